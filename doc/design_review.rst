@@ -8,7 +8,12 @@ by step: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept, and
 each was fixed in the plan. A second review of the corrected plan added
-DR-15 to DR-19.
+DR-15 to DR-19. The change of the echo column (stored record bits, shared
+read path, launch register; specification, Section 4) was reviewed from the
+requirements, the plan and the change's description, and added DR-20 to
+DR-26 (Table 2). That review worked its figures by hand; it did not read
+the RTL, and the per-sector places that replaced the unread flags came
+after it and were not reviewed.
 
 1. Findings
 ===========
@@ -146,3 +151,44 @@ still fails, as the named run records.
                    sequencer never reached its on state.
    ====== ======== ============================================== ============================================ ========================================== ===============
 
+.. table:: Table 2. Findings of the review of the echo column change
+
+   ====== ======== ============================================== ============================================ ========================================== ===============
+   ID     Severity Failing case                                   Fix                                          Covered by                                 Status
+   ====== ======== ============================================== ============================================ ========================================== ===============
+   DR-20  high     With 42-bit words alone, about 330 to 360 nets Per-sector written places and pending bits   Global route of run r18: overflow by       open
+                   still crossed the middle of the upper SRAM     replace the 1,024 unread flags, every        region; the top's detailed route.
+                   pair against about 320 tracks, and the         instance on an SRAM's nets and its March
+                   column's global route overflowed.              engine is held in a region beside the macro,
+                                                                  and the column cut counts by origin are
+                                                                  taken from the routed database.
+
+   DR-21  high     The arbiter's cycle could still miss by 0.4 to The launch register takes the grant's        Timing of run r18 at global route and      open
+                   1.1 ns, since the launch register removes only outcome, the SRAM input register the climb,  after detailed route.
+                   the wire, and the merged read word had no      and the word register at the top of the
+                   cycle of its own for the climb.                column the read word's climb.
+
+   DR-22  high     The order of the MBIST start was unstated: an  The controller closes ingress, answers code   mbist (start under traffic, run passes and in place;
+                   exclusion from the start could hang on a       table and echo accesses itself, and starts   decoding after reload). A start while the  start with
+                   dump, one from the engine start could lose a   the engines only after 32 idle cycles of     SoC holds ``echo_ready`` low is not        ``echo_ready``
+                   granted record.                                the top, the echo buffer and streamer        tested.                                    low untested
+                                                                  included (specification, MBIST).
+
+   DR-23  medium   The clear at the end of MBIST could withdraw   The output queue is empty when the engines   mbist: frames stream and decode after the  in place
+                   an offered record, and leave the streamer's    start, so the clear withdraws nothing; the   run.
+                   credits and pixel pointer stale.               clear resets the frame queue and the read
+                                                                  index, and credits count the queue and the
+                                                                  reads in flight.
+
+   DR-24  medium   March engines comparing from the pin register  The engines compare beside the macro from    mbist at RTL and sign-off's gate-level     in place
+                   would see stale words or test 42 of the 64     the full 64-bit DOUT; only start, done and   MBIST runs: every SRAM passes.
+                   columns.                                       pass or fail leave the column.
+
+   DR-25  low      A register read of a pixel with no record      Stated in the register table: before a       Interface specification, register map.     in place
+                   since power-up or MBIST has correct pixel and  pixel's first record only the pixel, sector
+                   sector fields and arbitrary others.            and zero fields are defined.
+
+   DR-26  low      A register read held high for several cycles   The register block raises the read for one   An assertion in the echo buffer, seen to   in place
+                   would stop the streamer for all of them.       cycle and the next only after the answer.    fire on a register block that holds the
+                                                                                                               request (backpressure test).
+   ====== ======== ============================================== ============================================ ========================================== ===============

@@ -166,7 +166,11 @@ Address         Name           Access Function
 + w                                   sector ``s``: interval 2w in [15:0],
                                       interval 2w+1 in [31:16]
 0x2000 + 2g + h ECHO(g, h)     RO     record of global pixel g = 256s + p;
-                                      h = 0 bits 31:0, h = 1 bits 63:32
+                                      h = 0 bits 31:0, h = 1 bits 63:32;
+                                      before the pixel's first record
+                                      after power-up or MBIST, only the
+                                      pixel, sector and zero fields are
+                                      defined
 =============== ============== ====== ============================================
 
 All RW registers reset to 0 on ``rst_n``. Unused bits read 0.
@@ -448,6 +452,8 @@ Sector record write, streamer read,         MBIST excludes the other three. Othe
 register read and MBIST on one echo SRAM    cycle: register read first, then the sector's write,
                                             then the streamer. A waiting request is served in the
                                             next free cycle; none is lost.
+A register read of a record and a streamer  The register read goes first, and the streamer waits
+read on different echo SRAMs                one cycle. The records and their order are unchanged.
 A register access to a sector that is off   Answered; a read gives 0, a write is dropped, and
                                             ERRORS.OFF_ACCESS is set.
 Frame start during a dump or while the      ``frame_ready`` is low, the pulse is ignored and

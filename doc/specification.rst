@@ -318,26 +318,49 @@ reason the front end must offer all events of a frame before it pulses
 During a dump the echo finder ranks each row in three registered stages
 (four groups of four bins, two halves, then the final merge into the
 queue). The sector sends records on ``rec_valid`` and ``rec_data`` from an
-output register, with the sector field 0, and the top inserts the sector
-number when it writes the record into the echo buffer. The records of each
-sector end in a six-entry receive buffer in the top, built as in Section
-2.1.
+output register, with the sector field 0. The records of each sector end in
+a six-entry receive buffer in the top, built as in Section 2.1.
+
+Of the 64 bits of a record, 42 carry information: the two valid flags, the
+bins, the counts and the offset. The pixel is the SRAM address, the sector
+is the SRAM, and bits 15:10 and 23:18 are 0 (interface specification,
+Table 2). The receive buffers keep the 42 bits and the pixel, the echo
+SRAMs store the 42 bits and write 0 into the others, and the read side
+builds the pixel, sector and zero fields again from the address that it
+read. Only 42 bits a record therefore travel in each direction along the
+echo column.
 
 4.2 Echo buffer
 ---------------
 
 The echo buffer keeps one record for each of the 1,024 pixels in four
 single-port 256x64 SRAMs, one per sector at address pixel, and keeps them
-while the sectors are off. An unread flag per pixel is set by the record's
-write and cleared by the streamer's read. A sector's record for pixel p is
-written only while p's flag is clear, and the streamer reads p only while
-it is set. A slow SoC therefore holds back the dumps without losing a
-record, and the streamer cannot send a record before it is written.
+while the sectors are off. A sector writes its records in pixel order, 0
+to 255, once a dump, and the streamer reads them in the same order, so
+each sector's unread records form one run of pixels and need no flag of
+their own. Per sector the buffer keeps a written place (the pixel after
+the last record written, eight bits) and a pending bit, set by the write
+of pixel 255 and cleared when the streamer is granted pixel 255. For the
+write, pixel p holds an unread record while the pending bit is set and p
+is at or past the streamer's place in that sector (pixel 0 while the
+streamer is elsewhere). For the streamer, p holds one while the pending
+bit is set, or while it is clear and p is below the written place. A
+sector's record for pixel p
+is written only while p holds no unread record, and the streamer reads p
+only while it does. A slow SoC therefore holds back the dumps without
+losing a record, and the streamer cannot send a record before it is
+written. Assertions in the RTL hold the writes to pixel order and the
+places to their bounds. MBIST's clear resets the pending bits and places.
 
 Each echo SRAM serves one access a cycle in the order of Table 6. A request
-that loses waits for the next free cycle and is not dropped. The winner is
-registered beside the macro and reaches its pins one cycle later, which
-moves every access by the same cycle and keeps the order of the outcomes.
+that loses waits for the next free cycle and is not dropped. The four SRAMs
+share one read path, so at most one of them is read in a cycle: a register
+read also holds back the streamer for that cycle in the other three. The
+winner is registered where it is decided, in the north of the column (the
+launch register), and again beside the macro (the SRAM input register).
+The lower SRAM pair stands about 1.5 mm from the arbiter, and the launch
+register gives that wire a cycle of its own. Every access passes both
+registers, so the order of the outcomes is unchanged.
 
 .. table:: Table 6. Echo SRAM arbitration
 
@@ -345,10 +368,24 @@ moves every access by the same cycle and keeps the order of the outcomes.
    Priority Requester                      Note
    ======== ============================== ===========================================
    1        MBIST                          excludes the other three for the whole run
-   2        register read of ECHO(g, h)    read data registered at the pins
-   3        record write of the sector     only while the pixel's flag is clear
-   4        streamer read                  only while the pixel's flag is set
+   2        register read of ECHO(g, h)    in every SRAM, the streamer waits
+   3        record write of the sector     only while the pixel holds no unread
+                                           record
+   4        streamer read                  only while the pixel holds an unread
+                                           record and no register read is granted
    ======== ============================== ===========================================
+
+DOUT of each macro is registered at its pins, the register clocked only at
+the edge after a read. A select register beside each pin register marks the
+SRAM that was read, and each pair merges its two words by AND and OR beside
+it, so that one word of 42 bits climbs the column past the upper pair.
+The merged word is registered at the top of the column (the word
+register), its clock also running only at the edge after a pin register
+load, so that the climb from the lower pair has a cycle of its own. The
+word reaches the streamer and the register block from that register, five
+edges after the grant. A register read is answered one edge later, from
+the read data register, and the register block waits for it (Section
+5.2).
 
 4.3 Streamer
 ------------
@@ -357,13 +394,16 @@ Each accepted frame start pushes a frame, with the mask of the powered
 sectors, into the streamer's frame queue of two. The streamer sends each
 frame on ``echo_data`` in the order sector 0 pixel 0 to sector 3 pixel 255,
 skipping sectors outside the mask, and sends all records of one frame
-before any record of the next. A streamer read reaches the pin register two
-edges after its grant (the SRAM input register, then the macro) and the
-output queue one edge later. The output queue has five entries, which cover
-the four cycles from a grant to the port, and its entry 0 drives
-``echo_data`` and ``echo_valid`` from flops. The streamer therefore sends
-one record a cycle while ``echo_ready`` is high and the records are
-written. While the frame queue is full, ``frame_ready`` is held low.
+before any record of the next. A streamer read reaches the pin register
+four edges after its grant (the launch register, the SRAM input register,
+the macro, then the pin register), the word register one edge later and
+the output queue one edge after that. The output queue has seven entries,
+which cover the six cycles from a grant to the port. An entry holds the
+42 stored bits and the record's sector and pixel, and its entry 0 drives
+``echo_data`` and ``echo_valid`` from flops.
+The streamer therefore sends one record a cycle while ``echo_ready`` is
+high, the records are written and no register read of a record is granted.
+While the frame queue is full, ``frame_ready`` is held low.
 
 5. Register port
 ================
@@ -739,9 +779,19 @@ buffer tree and stays within one ``clk_core`` period.
 MBIST is started through the TAP (MBIST_START) with ``test_mode`` at 0 and
 ``clk_reg`` running. A start is refused, with MBIST_STAT.REFUSED, unless
 the sequencer is in its on state with CONTROL.POWER_ON set. Otherwise the
-controller closes ingress and waits until the top has been idle for 32
+controller closes ingress, answers every code table and echo record
+access itself from then on, and waits until the top has been idle for 32
 cycles, and each sector closes its intake and waits until its receive
-buffer, pipeline and echo finder are empty. The 24 engines then run March
+buffer, pipeline and echo finder are empty. The top is idle when no record
+waits in a receive buffer, no SRAM access or register read is in flight,
+the frame queue is empty and the streamer's output queue is empty. The
+SoC must therefore take the records already queued on ``echo_data``
+before the engines start; while it holds ``echo_ready`` low the run waits
+in MBIST_STAT.RUNNING. The engines start only after these 32 cycles, so no
+functional access is at the macros when ``BIST_EN`` rises, and the output
+queue is empty when the run ends: the clear at the end withdraws no
+offered record, and the streamer's credits, counted from the queue and
+the reads in flight, are all free. The 24 engines then run March
 C- at ``clk_core``, twice, with an all-zero and then an all-one background.
 A run therefore takes 2 x 10 x 256 = 5,120 operations on each SRAM, one a
 cycle. On the two-port macros the writes use port B and the reads port A.
@@ -754,7 +804,8 @@ functional MEN is low around the change because the units are drained.
 A run destroys the contents of all 24 SRAMs. When all engines have
 finished, the controller latches the 24 results, asserts the sector resets
 for 16 cycles through the sequencer and marks the echo buffer empty by
-clearing the unread flags and the streamer's frame queue. The sector reset
+clearing the pending bits, the written places, the streamer's frame queue
+and its read index. The sector reset
 clears SECTOR_EN, the windows and the accumulator pipelines, and each
 sector runs its post-reset clear again. The streamer sends nothing until
 the next dump, and the code tables must be reloaded.
