@@ -73,6 +73,36 @@ proc prepare_global_route {} {
   puts $file [format "%-22s %12d" sector_inputs $inputs]
   puts $file [format "%-22s %12d" sector_loads $gates]
   close $file
+
+  repair_on_global_routes
+}
+
+# ============================================================================
+# Setup repair on a first global route
+# ============================================================================
+
+# Placement estimates miss the detours of the column and the channels, where
+# long nets lost up to a nanosecond against the placed stage. Setup is
+# therefore repaired once more on the wires of a first global route, and the
+# final route below is made on the repaired netlist.
+proc repair_on_global_routes {} {
+  global layer_adjustments run_dir
+  foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set before [sta::worst_slack -max]
+  run_hook place
+  repair_design
+  repair_timing -setup
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  set file [open $run_dir/reports/6_groute_repair.txt w]
+  puts $file [format "%-30s %9.3f" setup_wns_first_route_ns $before]
+  puts $file [format "%-30s %9d" cells_after_repair [llength [get_cells *]]]
+  close $file
 }
 
 source flow/lib/groute.tcl

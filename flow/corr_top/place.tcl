@@ -73,11 +73,10 @@ lassign [box_um [lindex $echo_srams 1]] channel_east
 
 # The SRAMs' clock-to-output leaves under 1 ns, so every cell that DOUT
 # drives sits in the channel beside the pins, and with it the SRAM's
-# wrapper. The March engine's write word and mismatch groups go there too:
-# the word is one bit copied 64 times and the groups fold the read word to
-# eight bits, so this keeps 120 wires an SRAM out of the channel's mouth.
-# The rest of the engine and the input registers stay free, since the half
-# channel cannot hold them as well.
+# wrapper. The registers that drive the SRAM's inputs and its whole March
+# engine go there too, so that only the launch word, the merged read word
+# and the engine's run and result climb the channel. Left free, the input
+# registers were placed up to 1 mm west of the column, in the north strip.
 set channel_middle [expr {round(($channel_west + $channel_east) / 2.0 / $site_width) * $site_width}]
 foreach sram $echo_srams {
   lassign [box_um $sram] - y1 - y2
@@ -88,10 +87,10 @@ foreach sram $echo_srams {
   }
   set wrapper [join [lrange [split [$sram getName] .] 0 end-1] .]
   set engine  [string map {u_sram u_march} $wrapper]
-  set members [insts_with_prefix [list $wrapper. $engine.mem_wdata $engine.group_mismatch]]
+  set members [insts_with_prefix [list $wrapper. $engine.]]
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getITerms]] > $guide_fanout} {
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $guide_fanout} {
       continue
     }
     foreach other [$net getITerms] {
@@ -114,6 +113,24 @@ foreach sram $echo_srams {
 # horizontal capacity for the top. Without it the global-route overflow
 # fell by a third over three seeds, at about 0.1 ns of setup behind the tree.
 global_placement -routability_driven -density $place_density
+
+# The pin regions are fences, which keep every other cell out of the
+# channel. Held to the end, they pushed the buffers of repair, the tree's
+# leaf buffers and the hold cells of the channel's registers into the 20 um
+# strip west of the column and the gap between the SRAM pairs, and each of
+# their nets crossed a macro on Metal5, the only horizontal layer over it
+# (global route of run r18: up to 14 tracks over in a gcell there). The
+# regions therefore shape the global placement only and are lifted here:
+# the members keep their places, and later cells may sit beside them.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # ============================================================================
 # Scan chains

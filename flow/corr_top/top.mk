@@ -124,15 +124,19 @@ corr_top-route-report:   $(TOP_ROUTE_REPORTS) $(TOP_DIR)/reports/6_groute_overfl
 corr_top-groute-picture: $(TOP_DIR)/reports/6_groute_congestion.png
 
 # Diodes at the sector edges, global routes and antenna repair on the tree
-$(TOP_DIR)/stamps/6_groute.sum: $(TOP_DIR)/5_cts.odb flow/corr_top/groute.tcl flow/corr_top/adjustments.tcl \
-                                flow/lib/groute.tcl flow/lib/floorplan.tcl $(TOP_ROUTE_FLOW) FORCE
+# Setup repair on a first global route, the final route and antennas at the
+# slow corner, then hold repair at the fast corner in a second session
+$(TOP_DIR)/stamps/6_groute.sum: $(TOP_DIR)/5_cts.odb flow/corr_top/groute.tcl flow/corr_top/groute_hold.tcl \
+                                flow/corr_top/adjustments.tcl flow/lib/groute.tcl flow/lib/floorplan.tcl \
+                                $(HOOK_PLACE) $(TOP_ROUTE_FLOW) FORCE
 	$(call stamp,$(THREADS))
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/stamps/6_groute.sum
 	$(call layout,flow/corr_top/groute.tcl,$(@D)/logs/6_groute.log)
+	$(call layout,flow/corr_top/groute_hold.tcl,$(@D)/logs/6_groute_hold.log)
 
 $(TOP_DIR)/reports/6_groute_overflow.txt: $(TOP_DIR)/6_groute.odb
-	sed -n '/Final congestion report/,/^Total/p' $(TOP_DIR)/logs/6_groute.log | tail -n +2 > $@
-	grep -E 'GRT-9011' $(TOP_DIR)/logs/6_groute.log >> $@ || true
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_DIR)/logs/6_groute_hold.log | tail -n +2 > $@
+	grep -E 'GRT-9011' $(TOP_DIR)/logs/6_groute_hold.log >> $@ || true
 	test -s $@
 
 # Detailed routes, antenna rounds and fill. A timer creates the route's

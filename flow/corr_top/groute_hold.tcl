@@ -1,0 +1,62 @@
+# ============================================================================
+# groute_hold.tcl : top hold repair at the fast corner on the global routes
+# ============================================================================
+
+# The tree's hold repair worked on placement estimates. On global-route
+# wires, scan paths from the gated pin registers into the March engines
+# missed hold by up to 0.14 ns at the fast corner. This session repairs hold
+# on the global routes at the fast corner alone and routes the level again.
+
+source flow/lib/setup.tcl
+source flow/lib/steps.tcl
+
+set stage   6_groute
+set reports $run_dir/reports
+load_stage 6_groute fast
+
+set ::clock_tree_built 1
+read_constraints $main_mode
+set_propagated_clock [all_clocks]
+foreach port $free_test_ports {
+  unset_case_analysis [get_ports $port]
+}
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+estimate_parasitics -global_routing
+
+# The constraints already hold 0.05 ns of hold uncertainty; a further
+# 0.05 ns of margin here padded 2,107 paths and its incremental route
+# overflowed, so the margin is 0.02 ns.
+set fast_hold_margin 0.02
+set before [sta::worst_slack -min]
+
+run_hook place
+repair_timing -hold -hold_margin $fast_hold_margin
+detailed_placement
+check_placement -verbose
+
+# The final global route, made again in whole with the level's layer
+# adjustments on the repaired netlist, so that its overflow is the one
+# that detailed routing meets
+source flow/corr_top/adjustments.tcl
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+timed global_route {
+  global_route -guide_file $run_dir/$stage.guide \
+    -congestion_report_file $reports/${stage}_congestion.rpt \
+    -allow_congestion -verbose
+}
+
+estimate_parasitics -global_routing
+set after [sta::worst_slack -min]
+set hold_cells [llength [get_cells -quiet hold*]]
+
+set file [open $reports/6_groute_hold.txt w]
+puts $file [format "%-30s %9.3f" hold_wns_before_ns $before]
+puts $file [format "%-30s %9.3f" hold_wns_after_ns $after]
+puts $file [format "%-30s %9d" hold_cells_in_design $hold_cells]
+close $file
+
+timed save { save_stage $stage }
