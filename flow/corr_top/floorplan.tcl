@@ -28,6 +28,15 @@ initialize_floorplan -site CoreSite \
   -core_area [list 0 0 $die_width $die_height]
 make_cell_tracks $signal_layers
 
+# The lowest row's supply rail lies on the die edge, and the grid's vias
+# from it to the Metal4 stripes reached 0.22 um outside the die (110 router
+# markers in run r17). That row is dropped, so every rail lies inside.
+foreach row [[ord::get_db_block] getRows] {
+  if {[lindex [$row getOrigin] 1] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # ============================================================================
 # Sector row
 # ============================================================================
@@ -162,7 +171,17 @@ foreach name [port_names *] {
 }
 set_io_pin_constraint -pin_names $north -region top:$west_margin-$row_east
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $west_margin
+# Pins on the south edge stay clear of the cell grid's Metal4 stripes,
+# which reach the edge there; pins placed on them shorted to VDD and VSS
+# (23 router markers in run r18).
+set stripe_excludes {}
+for {set x $metal4_offset} {$x < $die_width} {set x [expr {$x + $metal4_pitch / 2}]} {
+  set x1 [expr {max(0.0, $x - $metal4_width)}]
+  set x2 [expr {min($die_width, $x + $metal4_width)}]
+  lappend stripe_excludes -exclude bottom:$x1-$x2
+}
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance $west_margin \
+  {*}$stripe_excludes
 
 # ============================================================================
 # Report and save

@@ -76,7 +76,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net \
 define_pdn_grid -name cells -voltage_domains CORE -starts_with POWER
 add_pdn_stripe  -grid cells -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe  -grid cells -layer Metal4 -width $metal4_width -pitch $metal4_pitch \
-  -spacing [expr {$metal4_pitch / 2 - $metal4_width}] -offset 6.0 \
+  -spacing [expr {$metal4_pitch / 2 - $metal4_width}] -offset $metal4_offset \
   -nets [list $power_net $ground_net]
 add_pdn_stripe  -grid cells -layer Metal5 -width $metal5_width -pitch $rail_pitch \
   -spacing [expr {$rail_pitch / 2 - $metal5_width}] \
@@ -200,6 +200,12 @@ for {set s 1} {$s < [llength $sectors]} {incr s} {
 }
 lappend gaps [list $row_east [expr {min($echo_west, $keepout_x)}]]
 
+# On TopMetal2 the VDD strap of a channel between sectors widens west over
+# the sector edge, up to the clearance from that sector's outer strap, and
+# east to the clearance from the channel's VSS strap. These straps carry
+# VDD two millimetres down to the south strip, whose ingress slots and
+# clock buffers gave the worst VDD drop of the top (sign-off of run r17:
+# 0.962 % at a clock buffer in the south strip, over the 0.8 % share).
 set tap_candidates($power_net) {}
 foreach gap $gaps {
   lassign $gap west east
@@ -208,8 +214,19 @@ foreach gap $gaps {
   set vss_x [expr {$east - 3.0 - $width}]
   foreach {net x} [list $vdd $vdd_x $vss $vss_x] {
     draw $net TopMetal1 $x $strap_south [expr {$x + $width}] $strap_north
-    draw $net TopMetal2 $x 0.0 [expr {$x + $width}] $die_height
   }
+  set top_x1 $vdd_x
+  foreach strap $sector_straps {
+    lassign $strap center - strap_width
+    set strap_east [expr {$center + $strap_width / 2}]
+    if {$center < $west && $strap_east + $top_metal_clearance > $west - $channel_strap_width} {
+      set top_x1 [expr {min($top_x1, $strap_east + $top_metal_clearance)}]
+    }
+  }
+  set top_x2 [expr {$vss_x - $top_metal_clearance}]
+  draw $vdd TopMetal2 $top_x1 0.0 $top_x2 $die_height
+  draw $vss TopMetal2 $vss_x 0.0 [expr {$vss_x + $width}] $die_height
+  puts [format "channel %8.2f %8.2f: VDD TopMetal2 %8.2f to %8.2f (%.2f um)" $west $east $top_x1 $top_x2 [expr {$top_x2 - $top_x1}]]
   lappend tap_candidates($power_net) [expr {$vdd_x + $width / 2}]
 }
 set feed_x1 $vss_x

@@ -86,7 +86,8 @@ proc prepare_global_route {} {
 # therefore repaired once more on the wires of a first global route, and the
 # final route below is made on the repaired netlist.
 proc repair_on_global_routes {} {
-  global layer_adjustments run_dir
+  global layer_adjustments run_dir routing_layers clock_trunk_layers
+  set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
   foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
   }

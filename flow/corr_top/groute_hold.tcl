@@ -22,7 +22,7 @@ foreach port $free_test_ports {
 }
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
 estimate_parasitics -global_routing
 
 # The constraints already hold 0.05 ns of hold uncertainty; a further

@@ -78,6 +78,7 @@ set supply_taps        5
 set rail_width            0.44
 set metal4_width          1.20
 set metal4_pitch         25.20
+set metal4_offset         6.00
 set metal5_width          2.00
 
 # TopMetal1 collectors along the edges, TopMetal2 straps north-south. The
@@ -114,6 +115,12 @@ set supply_voltage              1.20
 # spreading them down the 2 mm channels.
 set place_density   0.80
 set routing_layers  Metal1-TopMetal1
+# Trunks of the clock trees, the nets that reach no register or macro
+# clock pin, keep to the upper layers, whose resistance is lowest. On the
+# lower layers the global route gave the top's trunks up to twice their
+# placed delay, and the receive buffers' clocks ended 0.35 ns later than
+# the placement had balanced them against the sectors (run r18).
+set clock_trunk_layers Metal4-TopMetal1
 set guide_fanout    16
 
 # test_mode keeps its case analysis: it selects the clk_reg clock mux, and
