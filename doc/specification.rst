@@ -735,12 +735,15 @@ All flops except those of the TAP are on scan chains. The TAP controls the
 test and must keep its state while the chains shift, so it is left off the
 chains and the exclusion is listed. A chain does not cross a power domain.
 Each sector has ``SECTOR_CHAINS`` chains and the top ``TOP_CHAINS``, both
-taken from ``corr_pkg`` (4 and 7, which gives 23 chains). Sector ``s``
+taken from ``corr_pkg`` (4 and 6, which gives 22 chains). Sector ``s``
 chain ``k`` runs from ``scan_in[4s+k]`` to ``scan_out[4s+k]``, and the top's
-own chains use ``scan_in[22:16]`` and ``scan_out[22:16]``. The chain length
+own chains use ``scan_in[21:16]`` and ``scan_out[21:16]``. The chain length
 is the number of flops of a domain divided by its chain count, which gives
-791 or 792 flops in a sector chain and 795 in a top chain. The longest of
-the 23 chains must be at most 1.10 times the shortest.
+791 or 792 flops in a sector chain and about 750 in a top chain. The top
+had seven chains until the echo column's rework took a fifth of its flops
+away, which left its chains at 645 flops, 1.23 times shorter than a
+sector's. The longest of the 22 chains must be at most 1.10 times the
+shortest.
 
 Flops are swapped for scan flops after the floorplan, and the chains are
 stitched after the first global placement. The flops of a level are put in

@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_case_top.v : top netlist with seven short scan chains
+// scan_case_top.v : top netlist with six short scan chains
 // ============================================================================
 
 module corr_top (clk_core, rst_n, clk_reg, rst_reg_n, tck, trst_n, cor_pwr_req, cor_pwr_ack,
@@ -43,8 +43,8 @@ module corr_top (clk_core, rst_n, clk_reg, rst_reg_n, tck, trst_n, cor_pwr_req, 
  output tdo;
  input scan_en;
  input test_mode;
- input [22:0] scan_in;
- output [22:0] scan_out;
+ input [21:0] scan_in;
+ output [21:0] scan_out;
 
  wire [3:0] sector0_scan_out;
  wire [3:0] sector1_scan_out;
@@ -56,7 +56,6 @@ module corr_top (clk_core, rst_n, clk_reg, rst_reg_n, tck, trst_n, cor_pwr_req, 
  wire [1:0] chain19_q;
  wire [2:0] chain20_q;
  wire [1:0] chain21_q;
- wire [2:0] chain22_q;
  wire tie_low;
 
  sg13g2_tielo tie (.L_LO(tie_low));
@@ -111,10 +110,6 @@ module corr_top (clk_core, rst_n, clk_reg, rst_reg_n, tck, trst_n, cor_pwr_req, 
  sg13g2_sdfrbpq_1 chain21_1 (.Q(chain21_q[1]), .CLK(clk_core), .D(chain21_q[1]), .RESET_B(rst_n), .SCD(chain21_q[0]), .SCE(scan_en));
  assign scan_out[21] = chain21_q[1];
 
- sg13g2_sdfrbpq_1 chain22_0 (.Q(chain22_q[0]), .CLK(clk_core), .D(chain22_q[0]), .RESET_B(rst_n), .SCD(scan_in[22]), .SCE(scan_en));
- sg13g2_sdfrbpq_1 chain22_1 (.Q(chain22_q[1]), .CLK(clk_core), .D(chain22_q[1]), .RESET_B(rst_n), .SCD(chain22_q[0]), .SCE(scan_en));
- sg13g2_sdfrbpq_1 chain22_2 (.Q(chain22_q[2]), .CLK(clk_core), .D(chain22_q[2]), .RESET_B(rst_n), .SCD(chain22_q[1]), .SCE(scan_en));
- assign scan_out[22] = chain22_q[2];
 
  assign ph0_ready = 1'b0;
  assign ph1_ready = 1'b0;
