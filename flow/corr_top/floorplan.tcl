@@ -23,19 +23,14 @@ proc snap_up {value step} {
 # Outline and rows
 # ============================================================================
 
+# The core starts one row above the south edge. With the core on the die
+# edge, the grid's Metal4 stripes ended 0.22 um outside the die, past the
+# lowest rail (110 router markers in run r17, and 219 with that row alone
+# dropped in run r18).
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_height $die_width $die_height]
 make_cell_tracks $signal_layers
-
-# The lowest row's supply rail lies on the die edge, and the grid's vias
-# from it to the Metal4 stripes reached 0.22 um outside the die (110 router
-# markers in run r17). That row is dropped, so every rail lies inside.
-foreach row [[ord::get_db_block] getRows] {
-  if {[lindex [$row getOrigin] 1] == 0} {
-    odb::dbRow_destroy $row
-  }
-}
 
 # ============================================================================
 # Sector row

@@ -78,9 +78,12 @@ add_pdn_stripe  -grid cells -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe  -grid cells -layer Metal4 -width $metal4_width -pitch $metal4_pitch \
   -spacing [expr {$metal4_pitch / 2 - $metal4_width}] -offset $metal4_offset \
   -nets [list $power_net $ground_net]
+# Offsets count from the core, which starts a row above the die edge; the
+# Metal5 rails must lie under the collectors, which count from the die.
+set core_south [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
 add_pdn_stripe  -grid cells -layer Metal5 -width $metal5_width -pitch $rail_pitch \
   -spacing [expr {$rail_pitch / 2 - $metal5_width}] \
-  -offset $south_vdd \
+  -offset [expr {$south_vdd - $core_south}] \
   -nets [list $power_net $ground_net]
 add_pdn_connect -grid cells -layers {Metal1 Metal4}
 add_pdn_connect -grid cells -layers {Metal4 Metal5}
@@ -283,6 +286,25 @@ define_pdn_grid -existing -name drawn
 add_pdn_connect -grid drawn -layers {Metal5 TopMetal1}
 add_pdn_connect -grid drawn -layers {TopMetal1 TopMetal2}
 pdngen -dont_add_pins -failed_via_report $reports/grid_failed_vias.txt
+
+# The generator drops the vias from the south VDD bar down to the Metal5
+# rail under it, as overlapping the via stacks of the Metal4 stripes, so
+# the south strip took its VDD only through the channels' Metal4 stripes
+# (sign-off of run r18: 1.27 % at a clock buffer in the south strip, with
+# the channel straps themselves under 2 mV). Single TopVia1 cuts are drawn
+# along the bar every 2 um, clear of the Metal4 stripes.
+set bar_via   [$tech findVia TopVia1EWNS]
+set bar_wire  [lindex [$vdd getSWires] 0]
+set bar_count 0
+for {set x [expr {$top_metal_clearance + 1.0}]} {$x < $south_end - 1.0} {set x [expr {$x + 2.0}]} {
+  set stripe [expr {$metal4_offset + round(($x - $metal4_offset) / ($metal4_pitch / 2)) * $metal4_pitch / 2}]
+  if {abs($x - $stripe) < $metal4_width / 2 + 1.0} {
+    continue
+  }
+  odb::dbSBox_create $bar_wire $bar_via [ord::microns_to_dbu $x] [ord::microns_to_dbu $south_vdd] STRIPE
+  incr bar_count
+}
+puts "south VDD bar: $bar_count TopVia1 cuts to the Metal5 rail"
 
 # ============================================================================
 # Supply taps

@@ -21,6 +21,40 @@ foreach port $free_test_ports {
 }
 buffer_ports
 
+# Ports that the mode's constants tie off get no buffer above: the sectors'
+# scan outputs are 0 in func through the clamp, so their AND gates drove
+# the pins (sign-off's electrical check, run r18). Each output port whose
+# driver is not a buffer gets one, between the driver's loads and the pin.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set block  [ord::get_db_block]
+  set inner  [odb::dbNet_create $block "port_buffer_net_$added"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$added"]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
+  incr added
+}
+puts "port buffers added for tied-off outputs: $added"
+
 # ============================================================================
 # Placement regions
 # ============================================================================

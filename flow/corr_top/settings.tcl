@@ -141,13 +141,13 @@ set core_clock      clk_core
 # ============================================================================
 
 # The TAP stays off the chains because it controls the test. The top's own
-# seven chains follow the sixteen that pass through the sectors. The
+# six chains follow the sixteen that pass through the sectors. The
 # register port's flops hang on the clk_reg tree, so a chain that crosses
 # to them does so through a lockup latch.
 set scan_enable_port scan_en
 set ties_per_cell    8
 set scan_exclude     {u_tap.* u_tap/*}
-set scan_chains      7
+set scan_chains      6
 set scan_first_chain 16
 set scan_band        30.0
 set scan_band_axis   x

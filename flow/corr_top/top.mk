@@ -114,8 +114,10 @@ TOP_ROUTE_FLOW    := flow/corr_top/settings.tcl flow/lib/setup.tcl flow/lib/step
                      tools/tools.mk $(TOP_SDC) $(TOP_VIEWS)
 
 # Minutes after which the detailed route is told to stop, with whatever
-# violations remain, so that the stage ends within 40 minutes
-TOP_ROUTE_MINUTES ?= 30
+# violations remain. The top's route settles within about five minutes;
+# after that the router only cycles over the two markers beside the echo
+# SRAMs' pins (run r18).
+TOP_ROUTE_MINUTES ?= 12
 
 .PHONY: corr_top-groute corr_top-route corr_top-route-report corr_top-groute-picture
 corr_top-groute:         $(TOP_DIR)/6_groute.odb
