@@ -147,3 +147,13 @@ reason = "IEEE 1149.1 test reset, which acts on the TAP directly and is released
 what   = "latch"
 names  = ["scan_lockup_latch_0"]
 reason = "lockup latch of a scan chain that crosses from the clk_core tree to the clk_reg tree"
+
+# The record's zero fields leave the echo port from tie cells: the echo
+# SRAMs store only the 42 information bits, and the read side adds the
+# pixel, the sector and these zeros again
+[[allow]]
+what   = "constant_output"
+names  = ["echo_data[10]", "echo_data[11]", "echo_data[12]", "echo_data[13]", "echo_data[14]",
+          "echo_data[15]", "echo_data[18]", "echo_data[19]", "echo_data[20]", "echo_data[21]",
+          "echo_data[22]", "echo_data[23]"]
+reason = "bits 15:10 and 23:18 of an echo record are 0 by the interface specification (Table 2, echo record)"
