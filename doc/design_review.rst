@@ -11,9 +11,12 @@ each was fixed in the plan. A second review of the corrected plan added
 DR-15 to DR-19. The change of the echo column (stored record bits, shared
 read path, launch register; specification, Section 4) was reviewed from the
 requirements, the plan and the change's description, and added DR-20 to
-DR-26 (Table 2). That review worked its figures by hand; it did not read
-the RTL, and the per-sector places that replaced the unread flags came
-after it and were not reviewed.
+DR-26 (Table 2). That review worked its figures by hand and did not read
+the RTL. A second review of the echo buffer's RTL (the per-sector places
+that replaced the unread flags, and the word register) worked its cases
+cycle by cycle, partly in a module-level simulation with a record
+scoreboard, and added DR-27 and DR-28. It found no lost or reordered
+record.
 
 1. Findings
 ===========
@@ -191,4 +194,16 @@ still fails, as the named run records.
    DR-26  low      A register read held high for several cycles   The register block raises the read for one   An assertion in the echo buffer, seen to   in place
                    would stop the streamer for all of them.       cycle and the next only after the answer.    fire on a register block that holds the
                                                                                                                request (backpressure test).
+
+   DR-27  medium   With the record write before the streamer on   The streamer goes before the sector's write  Module-level run of the review: 6,144      in place;
+                   one SRAM, a dump that followed the streamer    (Table 6); the dump waits behind its         records in 6,399 cycles over six frames.   no bench run
+                   took every other cycle: six back-to-back       receive buffer's back-pressure.              The ten bench runs pass; none of them     measures the
+                   frames left ``echo_ready`` high with nothing                                                measures the port's record rate.           rate
+                   offered for 5,100 cycles.
+
+   DR-28  low      The interface specification said a record is   The text now says the previous record must   Interface specification, frames and echo   in place
+                   written only after the previous frame's        have been read from the echo buffer, and     records.
+                   record of the pixel was sent; the RTL writes   that a register read can see the new record
+                   it once that record was read into the          while the port offers the old one.
+                   streamer's queue.
    ====== ======== ============================================== ============================================ ========================================== ===============

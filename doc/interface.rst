@@ -321,9 +321,12 @@ The echo buffer in the top keeps one record for each of the 1,024 pixels.
 The streamer sends the records of each frame on ``echo_data`` in the order
 sector 0 pixel 0 to sector 3 pixel 255, leaving out the sectors that did
 not dump that frame. A sector's record for pixel p is written only after
-the streamer has sent p's record of the previous frame, so a slow SoC holds
-back the dumps and no record is lost. The records of one frame are all sent
-before any record of the next.
+the streamer has read p's record of the previous frame from the echo
+buffer, so a slow SoC holds back the dumps and no record is lost. That
+read can come before the record leaves on ``echo_data``: with
+``echo_ready`` low, a register read of ECHO(g, h) can already return the
+new frame's record while the port still offers the old one. The records of
+one frame are all sent before any record of the next.
 
 3.5 Events while a sector is closed
 -----------------------------------
@@ -449,8 +452,8 @@ A register write to the code table while    The rebuild's read goes first; the r
 the rebuild reads it                        takes the next free cycle. The rebuild uses the new
                                             word from its next read of that word on.
 Sector record write, streamer read,         MBIST excludes the other three. Otherwise, in one
-register read and MBIST on one echo SRAM    cycle: register read first, then the sector's write,
-                                            then the streamer. A waiting request is served in the
+register read and MBIST on one echo SRAM    cycle: register read first, then the streamer, then
+                                            the sector's write. A waiting request is served in the
                                             next free cycle; none is lost.
 A register read of a record and a streamer  The register read goes first, and the streamer waits
 read on different echo SRAMs                one cycle. The records and their order are unchanged.

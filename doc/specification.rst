@@ -353,7 +353,11 @@ written. Assertions in the RTL hold the writes to pixel order and the
 places to their bounds. MBIST's clear resets the pending bits and places.
 
 Each echo SRAM serves one access a cycle in the order of Table 6. A request
-that loses waits for the next free cycle and is not dropped. The four SRAMs
+that loses waits for the next free cycle and is not dropped. The streamer
+goes before the sector's write: with the write first, a dump that followed
+the streamer through one SRAM took every other cycle, and back-to-back
+frames left the port idle for half of each frame with ``echo_ready`` high.
+The dump waits instead, behind its receive buffer's back-pressure. The four SRAMs
 share one read path, so at most one of them is read in a cycle: a register
 read also holds back the streamer for that cycle in the other three. The
 winner is registered where it is decided, in the north of the column (the
@@ -369,10 +373,10 @@ registers, so the order of the outcomes is unchanged.
    ======== ============================== ===========================================
    1        MBIST                          excludes the other three for the whole run
    2        register read of ECHO(g, h)    in every SRAM, the streamer waits
-   3        record write of the sector     only while the pixel holds no unread
-                                           record
-   4        streamer read                  only while the pixel holds an unread
+   3        streamer read                  only while the pixel holds an unread
                                            record and no register read is granted
+   4        record write of the sector     only while the pixel holds no unread
+                                           record
    ======== ============================== ===========================================
 
 DOUT of each macro is registered at its pins, the register clocked only at
