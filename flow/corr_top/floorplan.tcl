@@ -30,7 +30,13 @@ proc snap_up {value step} {
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width $die_height]
-make_cell_tracks $signal_layers
+
+# Metal3 tracks lie half a pitch off Metal1's, as in the sector, whose
+# turned SRAMs have the same Metal2 pins 0.51 um apart. On one 0.42 um grid
+# the stubs into a bit's mask and DOUT pins beside the echo SRAMs came
+# under 0.21 um apart at two to four bits (runs r18 and r19).
+make_cell_tracks [lsearch -all -inline -not $signal_layers Metal3]
+make_tracks Metal3 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
 
 # ============================================================================
 # Sector row

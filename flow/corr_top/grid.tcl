@@ -287,24 +287,6 @@ add_pdn_connect -grid drawn -layers {Metal5 TopMetal1}
 add_pdn_connect -grid drawn -layers {TopMetal1 TopMetal2}
 pdngen -dont_add_pins -failed_via_report $reports/grid_failed_vias.txt
 
-# The generator drops the vias from the south VDD bar down to the Metal5
-# rail under it, as overlapping the via stacks of the Metal4 stripes, so
-# the south strip took its VDD only through the channels' Metal4 stripes
-# (sign-off of run r18: 1.27 % at a clock buffer in the south strip, with
-# the channel straps themselves under 2 mV). Single TopVia1 cuts are drawn
-# along the bar every 2 um, clear of the Metal4 stripes.
-set bar_via   [$tech findVia TopVia1EWNS]
-set bar_wire  [lindex [$vdd getSWires] 0]
-set bar_count 0
-for {set x [expr {$top_metal_clearance + 1.0}]} {$x < $south_end - 1.0} {set x [expr {$x + 2.0}]} {
-  set stripe [expr {$metal4_offset + round(($x - $metal4_offset) / ($metal4_pitch / 2)) * $metal4_pitch / 2}]
-  if {abs($x - $stripe) < $metal4_width / 2 + 1.0} {
-    continue
-  }
-  odb::dbSBox_create $bar_wire $bar_via [ord::microns_to_dbu $x] [ord::microns_to_dbu $south_vdd] STRIPE
-  incr bar_count
-}
-puts "south VDD bar: $bar_count TopVia1 cuts to the Metal5 rail"
 
 # ============================================================================
 # Supply taps
