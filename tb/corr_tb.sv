@@ -1837,6 +1837,17 @@ module corr_tb;
     wait_power(1, 1);
     reload_and_decode(1);
 
+    note("MBIST after power-up");
+    // The TAP has sat in Test-Logic-Reset since start-up, and the TAP tasks
+    // start from Run-Test/Idle, so it is moved there first.
+    tap_reset();
+    check_idcode();
+    mbist_run(0);
+
+    // Nothing streamed after the run, then reload and decode
+    wait_core(2000);
+    reload_and_decode(1);
+
     note("rst_n while on");
     // rst_n while on, and a power-up request at once after it
     ack_delay_min = 1500;
