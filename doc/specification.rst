@@ -16,6 +16,11 @@ meet, is given in the Dandenong-CORR interface specification. This document
 gives the units behind them, their pipelines and budgets, and the physical
 plan.
 
+The RTL is frozen at commit ``db11a06`` (RTL freeze), after the echo
+column's rework and the arbitration change that its review called for, and
+with six top scan chains. Later changes to the design are ECOs on the
+frozen database.
+
 1. Structure
 ============
 
@@ -834,9 +839,9 @@ needs. The sector row alone needs a width of 4 x 642.24 + 430 = 2,999 um,
 and the top did not route on the first floorplan. The layout therefore
 uses 3,053.76 x 2,290.32 um (6.994 mm2), close to the largest 4:3 outline
 within 7 mm2. The extra width goes to the echo channel (62 to 116 um) and
-the extra height to the north strip (171 to 212 um). The outline is not
-locked, because the top's area will change with the rework of the echo
-column that its routing calls for.
+the extra height to the north strip (171 to 212 um). At RTL freeze the
+measured areas (Section 12.5) still give a die too narrow for the sector
+row, so this outline is the one proposed for locking.
 
 12.2 Sector
 -----------
@@ -904,26 +909,28 @@ carries only power.
 12.5 Placed area
 ----------------
 
-Table 13 gives the placed area of each level, measured on the routed
-sector (run r14) and on the top after its clock tree (run r15), and the die
-that the 63% rule gives. The top's figure includes its clock tree and
-repair buffers.
+Table 13 gives the placed area of each level at RTL freeze, measured on the
+routed sector (run r16) and the routed top (run r21), and the die that the
+63% rule gives. The top's figure includes its clock tree, repair, hold and
+port buffers and antenna diodes, and leaves out fill.
 
 .. table:: Table 13. Placed area and the die at 63%
 
    ============================ ============== ============== ==============
    Level                        Cells (mm2)    Macros (mm2)   Placed (mm2)
    ============================ ============== ============== ==============
-   Sector, each                 0.349          0.435          0.784
-   Four sectors                 1.396          1.738          3.134
-   Top                          0.589          0.373          0.962
-   Whole block                  1.985          2.111          4.096
+   Sector, each                 0.354          0.435          0.789
+   Four sectors                 1.416          1.738          3.154
+   Top                          0.460          0.373          0.833
+   Whole block                  1.876          2.111          3.987
    ============================ ============== ============== ==============
 
-The rule gives 4.096 / 0.63 + 0.09 = 6.592 mm2, a 4:3 outline of 2,964.96 x
-2,226.42 um on the placement grid (0.48 um sites, 3.78 um rows). That is
-34 um narrower than the sector row needs (Section 12.1). On the die in use
-the whole block is placed at 59.3% and each sector at 60.4%.
+The rule gives 3.987 / 0.63 + 0.09 = 6.419 mm2, a 4:3 outline of 2,925.60 x
+2,196.18 um on the placement grid (0.48 um sites, 3.78 um rows). That is
+74 um narrower than the sector row needs (Section 12.1), so the outline in
+use, 3,053.76 x 2,290.32 um (6.994 mm2), is the one proposed for locking.
+On it the whole block is placed at 57.7% of the area outside the keep-out,
+and each sector at 60.8% of its own die.
 
 13. Power grid
 ==============

@@ -10,7 +10,10 @@ at the slow corner (1.08 V, 125 C) with 5% derate early and late, 0.2 ns
 setup and 0.05 ns hold uncertainty, and ideal clocks until a clock tree
 exists, so the hold column before the tree only shows the SRAM inputs that
 the clock lead will cover. A dash marks a figure that the stage does not
-give. DRC is the router's count and is blank until routing.
+give. DRC is the router's count and is blank until routing. From r18 on,
+the hold column of a global-route row is the fast corner's after hold
+repair, and that of a sign-off row is sign-off's worst over every mode and
+corner, as are its setup columns.
 
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 Run    Level       Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Cell area (um2) Record
@@ -35,6 +38,14 @@ r15    corr_top    clock tree     +0.289   0.000    +0.051    --       --      5
 r15    corr_top    sign-off, GDS  -2.404   -236.5   -0.043    80,638   122,586 600,350         `r15 <r15_top_route.rst>`_
 r16    corr_sector sign-off, GDS  +1.067   0.000    +0.024    0        0       354,055         `r16 <r16_sector_tracks.rst>`_
 r17    corr_top    sign-off, GDS  -1.473   -285.1   +0.028    76,407   106,079 600,310         `r17 <r17_top_rebuilt.rst>`_
+r18a   corr_top    global route   -0.606   -0.836   -0.140    5,432    --      --              `r18 <r18_echo_column.rst>`_
+r18b   corr_top    global route   +0.531   0.000    +0.024    631      --      --              `r18 <r18_echo_column.rst>`_
+r18c   corr_top    global route   -2.185   -25.067  -0.033    860      --      --              `r18 <r18_echo_column.rst>`_
+r18d   corr_top    global route   +0.408   0.000    +0.066    449      --      --              `r18 <r18_echo_column.rst>`_
+r18e   corr_top    sign-off, GDS  +0.273   0.000    +0.049    497      2       459,800         `r18 <r18_echo_column.rst>`_
+r19    corr_top    global route   +0.514   0.000    +0.041    378      --      --              `r21 <r21_top_clean.rst>`_
+r20    corr_top    detailed route +0.059   0.000    +0.025    493      0       --              `r21 <r21_top_clean.rst>`_
+r21    corr_top    sign-off, GDS  +0.269   0.000    +0.018    81       0       459,847         `r21 <r21_top_clean.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record
