@@ -194,11 +194,12 @@ still fails, as the named run records.
                    would stop the streamer for all of them.       cycle and the next only after the answer.    fire on a register block that holds the
                                                                                                                request (backpressure test).
 
-   DR-27  medium   With the record write before the streamer on   The streamer goes before the sector's write  Module-level run of the review: 6,144      in place;
-                   one SRAM, a dump that followed the streamer    (Table 6); the dump waits behind its         records in 6,399 cycles over six frames.   no bench run
-                   took every other cycle: six back-to-back       receive buffer's back-pressure.              The ten bench runs pass; none of them     measures the
-                   frames left ``echo_ready`` high with nothing                                                measures the port's record rate.           rate
-                   offered for 5,100 cycles.
+   DR-27  medium   With the record write before the streamer on   Stated, not changed: the streamer sends a    Latency check: with the streamer first,    open; the port
+                   one SRAM, a dump that followed the streamer    record every other cycle while a dump        photons of the next frame waited up to     rate is not
+                   took every other cycle: six back-to-back       follows it through one SRAM (specification,  109 edges for their accumulator write     measured by a
+                   frames left ``echo_ready`` high with nothing   Streamer; interface, Table 8). Putting the   (bound 7), so the change was taken back.   bench run
+                   offered for 5,100 cycles.                      streamer first held the dump, and the
+                                                                  photons behind it, for a whole SRAM.
 
    DR-28  low      The interface specification said a record is   The text now says the previous record must   Interface specification, frames and echo   in place
                    written only after the previous frame's        have been read from the echo buffer, and     records.

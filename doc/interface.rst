@@ -452,9 +452,11 @@ A register write to the code table while    The rebuild's read goes first; the r
 the rebuild reads it                        takes the next free cycle. The rebuild uses the new
                                             word from its next read of that word on.
 Sector record write, streamer read,         MBIST excludes the other three. Otherwise, in one
-register read and MBIST on one echo SRAM    cycle: register read first, then the streamer, then
-                                            the sector's write. A waiting request is served in the
-                                            next free cycle; none is lost.
+register read and MBIST on one echo SRAM    cycle: register read first, then the sector's write,
+                                            then the streamer. A waiting request is served in the
+                                            next free cycle; none is lost. While a dump follows the
+                                            streamer through one SRAM, ``echo_data`` offers a
+                                            record every other cycle.
 A register read of a record and a streamer  The register read goes first, and the streamer waits
 read on different echo SRAMs                one cycle. The records and their order are unchanged.
 A register access to a sector that is off   Answered; a read gives 0, a write is dropped, and

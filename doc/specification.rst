@@ -358,11 +358,14 @@ written. Assertions in the RTL hold the writes to pixel order and the
 places to their bounds. MBIST's clear resets the pending bits and places.
 
 Each echo SRAM serves one access a cycle in the order of Table 6. A request
-that loses waits for the next free cycle and is not dropped. The streamer
-goes before the sector's write: with the write first, a dump that followed
-the streamer through one SRAM took every other cycle, and back-to-back
-frames left the port idle for half of each frame with ``echo_ready`` high.
-The dump waits instead, behind its receive buffer's back-pressure. The four SRAMs
+that loses waits for the next free cycle and is not dropped. The record
+write goes before the streamer, so that a sector's dump, and with it the
+photons that wait behind the dump in the accumulator, is not held back by
+the port: with the streamer first, a dump waited for the streamer to pass
+the whole SRAM, and photons of the next frame took up to 109 edges to
+their accumulator write against the bound of 7 (latency check). The cost
+is the port's rate while a dump follows the streamer through one SRAM:
+there the streamer gets every other cycle (Section 4.3). The four SRAMs
 share one read path, so at most one of them is read in a cycle: a register
 read also holds back the streamer for that cycle in the other three. The
 winner is registered where it is decided, in the north of the column (the
@@ -378,10 +381,10 @@ registers, so the order of the outcomes is unchanged.
    ======== ============================== ===========================================
    1        MBIST                          excludes the other three for the whole run
    2        register read of ECHO(g, h)    in every SRAM, the streamer waits
-   3        streamer read                  only while the pixel holds an unread
-                                           record and no register read is granted
-   4        record write of the sector     only while the pixel holds no unread
+   3        record write of the sector     only while the pixel holds no unread
                                            record
+   4        streamer read                  only while the pixel holds an unread
+                                           record and no register read is granted
    ======== ============================== ===========================================
 
 DOUT of each macro is registered at its pins, the register clocked only at
@@ -411,7 +414,9 @@ which cover the six cycles from a grant to the port. An entry holds the
 42 stored bits and the record's sector and pixel, and its entry 0 drives
 ``echo_data`` and ``echo_valid`` from flops.
 The streamer therefore sends one record a cycle while ``echo_ready`` is
-high, the records are written and no register read of a record is granted.
+high, the records are written, no register read of a record is granted and
+no dump writes the SRAM it reads. While the next frame's dump follows it
+through one SRAM, it sends a record every other cycle.
 While the frame queue is full, ``frame_ready`` is held low.
 
 5. Register port
