@@ -16,9 +16,9 @@ meet, is given in the Dandenong-CORR interface specification. This document
 gives the units behind them, their pipelines and budgets, and the physical
 plan.
 
-The RTL is frozen at commit ``db11a06`` (RTL freeze), after the echo
-column's rework and the arbitration change that its review called for, and
-with six top scan chains. Later changes to the design are ECOs on the
+The RTL is frozen at commit ``83279e1`` (RTL freeze), after the echo
+column's rework, with six top scan chains and with the record write ahead
+of the streamer on each echo SRAM. Later changes to the design are ECOs on the
 frozen database.
 
 1. Structure
