@@ -161,11 +161,11 @@ still fails, as the named run records.
    ====== ======== ============================================== ============================================ ========================================== ===============
    DR-20  high     With 42-bit words alone, about 330 to 360 nets Per-sector written places and pending bits   Global routes of runs r18 to r22 (the      in place
                    still crossed the middle of the upper SRAM     replace the 1,024 unread flags, and every    column's overflow gone); sign-off's
-                   pair against about 320 tracks, and the         instance on an SRAM's nets and its March     routing check of r22: no marker.
+                   pair against about 320 tracks, and the         instance on an SRAM's nets and its March     routing check of r23: no marker.
                    column's global route overflowed.              engine is placed first in a region beside
                                                                   the macro, lifted after global placement.
 
-   DR-21  high     The arbiter's cycle could still miss by 0.4 to The launch register takes the grant's        Sign-off's slack check of run r22: met in  in place
+   DR-21  high     The arbiter's cycle could still miss by 0.4 to The launch register takes the grant's        Sign-off's setup check of run r23: met in  in place
                    1.1 ns, since the launch register removes only outcome, the SRAM input register the climb,  every mode and corner.
                    the wire, and the merged read word had no      and the word register at the top of the
                    cycle of its own for the climb.                column the read word's climb.

@@ -915,7 +915,7 @@ carries only power.
 ----------------
 
 Table 13 gives the placed area of each level at RTL freeze, measured on the
-routed sector (run r16) and the routed top (run r21), and the die that the
+routed sector (run r16) and the routed top (run r23), and the die that the
 63% rule gives. The top's figure includes its clock tree, repair, hold and
 port buffers and antenna diodes, and leaves out fill.
 
@@ -926,15 +926,15 @@ port buffers and antenna diodes, and leaves out fill.
    ============================ ============== ============== ==============
    Sector, each                 0.354          0.435          0.789
    Four sectors                 1.416          1.738          3.154
-   Top                          0.460          0.373          0.833
-   Whole block                  1.876          2.111          3.987
+   Top                          0.462          0.373          0.835
+   Whole block                  1.878          2.111          3.989
    ============================ ============== ============== ==============
 
-The rule gives 3.987 / 0.63 + 0.09 = 6.419 mm2, a 4:3 outline of 2,925.60 x
+The rule gives 3.989 / 0.63 + 0.09 = 6.422 mm2, a 4:3 outline of 2,926.56 x
 2,196.18 um on the placement grid (0.48 um sites, 3.78 um rows). That is
-74 um narrower than the sector row needs (Section 12.1), so the outline in
+73 um narrower than the sector row needs (Section 12.1), so the outline in
 use, 3,053.76 x 2,290.32 um (6.994 mm2), is the one proposed for locking.
-On it the whole block is placed at 57.7% of the area outside the keep-out,
+On it the whole block is placed at 57.8% of the area outside the keep-out,
 and each sector at 60.8% of its own die.
 
 13. Power grid

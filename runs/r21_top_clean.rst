@@ -1,5 +1,5 @@
 ===========================================
-r19 to r22: the top routed clean, RTL freeze
+r19 to r23: the top routed clean, RTL freeze
 ===========================================
 
 These runs took up the misses of r18's sign-off, then the two findings of
@@ -69,8 +69,9 @@ sign-off (lines in ``excerpts/r22_corr_sector_signoff.txt`` and
   stale size row and on its record: the power moved from 91.204 to 88.708
   mW (2.7%) between r21 and r22. Its levels check stays open on the
   sector's FAIL.
-- Both levels were then run whole once more with ``--record`` and the rows
-  of ``signoff.csv`` written again (section 4).
+- Both levels were then run whole once more with ``--record``; the top
+  passed every check but its stale size row. Those rows were not kept,
+  because the next section took the arbitration change back.
 
 The project's own scripts on the same netlists (excerpts
 ``r22_flat_timing.txt`` and ``r22_layout_figures.txt``): scan shift,
@@ -85,3 +86,46 @@ flops (about 2.9 ns at slow) raise that mean above the top's ingress
 flops (2.2 ns), and the flat skew of ``clk_core`` is 0.634 ns against
 0.289 ns at the top alone. Each level meets its own timing. Balancing the
 top's tree against the sectors' flops is not done.
+
+4. r23: the arbitration change taken back
+=========================================
+
+A CI trial of a clean checkout of ``b0e6fb9`` failed one step of 24, the
+latency check: with the streamer ahead of the record write, a sector's dump
+waited for the streamer to pass the whole SRAM, and photons of the next
+frame took 70 to 109 edges to their accumulator write against the bound of
+7 (sector 0, pixels 10 to 13). The check passed on every commit before
+``db11a06`` and failed from it on, so the change was taken back
+(``83279e1``), and the port's half rate while a dump follows the streamer
+through one SRAM is stated in both specifications instead (DR-27 open).
+The RTL is frozen at ``83279e1``. The bench's figures return to those of
+r18, so the sector's recorded row of r16 stands.
+
+The layout was rebuilt on the frozen RTL (global route: overflow 350,
+setup +0.388 ns, hold +0.072 ns after repair; detailed route with no
+marker) and both levels were run whole through sign-off (excerpts
+``r23_corr_sector_signoff.txt`` and ``r23_corr_top_signoff.txt``; the top
+with ``--record``).
+
+- Sector: 28 checks passed, record included; only the stale size row
+  fails.
+- Top: 25 checks passed. Besides the stale size row and the open levels
+  row, three checks fail that passed on r22's layout: hold in scan_shift
+  alone (-0.048 ns at slow, -0.034 at typ, -0.022 at fast, from
+  ``reg_addr[1]`` to the register port's held address, 31 to 37 ends of
+  9,956), electrical (``scan_in[17]`` again meets a chain's first flop
+  ahead of its port buffer, though the placement moves such loads behind
+  the buffers; not analysed) and DRC (one M1.e fault at (2818.87, 1509.27)
+  um, at the east edge of an upper echo SRAM). Setup is +0.442 ns. The
+  mutants check caught the March engine's fail mutant in the power run
+  (top 90.0% and 70.0%).
+- Own scripts: scan shift, four-state, MBIST and power runs pass; the
+  whole-block figures pass (IR scaled by 1.25: VDD 0.474%, VDD_COR 0.332%,
+  VSS 0.925%; chains 752 to 792, ratio 1.053; 57.8% placed). Flat timing
+  meets setup in every mode and misses hold by 0.018 ns at fast in func
+  and mbist and by 0.020 ns in scan_shift, across the sector edges
+  (excerpts ``r23_flat_timing.txt`` and ``r23_layout_figures.txt``).
+
+These three misses stand open in ``signoff/pending``; no further layout
+run was made before landing.
+

@@ -46,6 +46,10 @@ r18e   corr_top    sign-off, GDS  +0.273   0.000    +0.049    497      2       4
 r19    corr_top    global route   +0.514   0.000    +0.041    378      --      --              `r21 <r21_top_clean.rst>`_
 r20    corr_top    detailed route +0.059   0.000    +0.025    493      0       --              `r21 <r21_top_clean.rst>`_
 r21    corr_top    sign-off, GDS  +0.269   0.000    +0.018    81       0       459,847         `r21 <r21_top_clean.rst>`_
+r22    corr_sector sign-off, GDS  +1.067   0.000    +0.024    0        0       354,050         `r21 <r21_top_clean.rst>`_
+r22    corr_top    sign-off, GDS  +0.344   0.000    +0.035    217      0       459,140         `r21 <r21_top_clean.rst>`_
+r23    corr_sector sign-off, GDS  +1.067   0.000    +0.024    0        0       354,055         `r21 <r21_top_clean.rst>`_
+r23    corr_top    sign-off, GDS  +0.442   0.000    -0.048    350      0       462,110         `r21 <r21_top_clean.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record
