@@ -77,9 +77,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # VSS on the south edge west of the keep-out. They are the supply pins that
 # the grid script makes, in microns.
 [power]
-sources.VDD = [["TopMetal2", 5.79, 2286.32], ["TopMetal2", 669.40, 2286.32], ["TopMetal2", 1341.88, 2286.32], ["TopMetal2", 2014.36, 2286.32], ["TopMetal2", 2685.63, 2286.32]]
-sources.VDD_COR = [["TopMetal2", 263.76, 4.0], ["TopMetal2", 785.04, 4.0], ["TopMetal2", 1381.92, 4.0], ["TopMetal2", 1911.12, 4.0], ["TopMetal2", 2432.40, 4.0]]
-sources.VSS = [["TopMetal2", 301.56, 4.0], ["TopMetal2", 822.84, 4.0], ["TopMetal2", 1419.72, 4.0], ["TopMetal2", 1873.32, 4.0], ["TopMetal2", 2394.60, 4.0]]
+sources.VDD = [["TopMetal2", 5.79, 2192.18], ["TopMetal2", 637.72, 2192.18], ["TopMetal2", 1278.52, 2192.18], ["TopMetal2", 1919.32, 2192.18], ["TopMetal2", 2558.91, 2192.18]]
+sources.VDD_COR = [["TopMetal2", 263.76, 4.00], ["TopMetal2", 753.36, 4.00], ["TopMetal2", 1318.56, 4.00], ["TopMetal2", 1772.16, 4.00], ["TopMetal2", 2337.36, 4.00]]
+sources.VSS = [["TopMetal2", 301.56, 4.00], ["TopMetal2", 791.16, 4.00], ["TopMetal2", 1244.76, 4.00], ["TopMetal2", 1809.96, 4.00], ["TopMetal2", 2299.56, 4.00]]
 
 # ============================================================================
 # Crossings

@@ -6,19 +6,24 @@
 # Settings
 # ============================================================================
 
-# The width is 1338 sites of 0.48 um, inside the (3000 - 430) / 4 = 642.5 um
-# that four sectors, their channels and the keep-out leave on a 3000 um die.
-# The height is 534 rows of 3.78 um, made of a south band of 70 rows, the
-# strips of two turned accumulators (2 x 702.83 um and a gap) and the north
-# band.
+# The width is 1272 sites of 0.48 um. On the 2926.56 um die four sectors,
+# three 30 um channels, the 20 um west margin and the 320 um keep-out
+# leave (2926.56 - 430) / 4 = 624.1 um a sector; 610.56 um leaves the echo
+# column's streamer channel the 116 um that cleared its congestion on the
+# earlier die. The middle column between the turned accumulators is then
+# 336.6 um wide.
+# The height is 509 rows of 3.78 um: a south band of 58 rows around the
+# code table, the strips of two turned accumulators (2 x 702.83 um and a
+# gap) and a north band of 71 rows. At 534 rows (84 north, 70 south) the
+# placed sector left the west and east ends of both bands nearly empty.
 # The first and last rows stay empty, so that the outer rails lie inside
 # the die (rows start on the die's own row grid).
 set row_height      3.78
 set row_margin      $row_height
-set die_width       642.24
-set die_height      [expr {534 * $row_height}]
+set die_width       610.56
+set die_height      [expr {509 * $row_height}]
 
-set strip_bottom    [expr {$row_margin + 70 * $row_height}]
+set strip_bottom    [expr {$row_margin + 58 * $row_height}]
 set strip_gap       [expr {189 * $row_height - 702.83}]
 set code_bottom     [expr {$row_margin + 10 * $row_height}]
 set pin_edge_keep   6.0

@@ -26,10 +26,11 @@ proc snap_up {value step} {
 # The core starts one row above the south edge. With the core on the die
 # edge, the grid's Metal4 stripes ended 0.22 um outside the die, past the
 # lowest rail (110 router markers in run r17, and 219 with that row alone
-# dropped in run r18).
+# dropped in run r18). It ends a row below the north edge, where the rows'
+# Metal4 stripes would otherwise reach under the north pins.
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row_height $die_width $die_height]
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 
 # Metal3 tracks lie half a pitch off Metal1's, as in the sector, whose
 # turned SRAMs have the same Metal2 pins 0.51 um apart. On one 0.42 um grid

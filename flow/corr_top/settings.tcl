@@ -4,6 +4,10 @@
 
 set design_top     corr_top
 set main_mode      func
+# Every mode that sign-off times. Hold repair loads them all, so that paths
+# that only one mode clocks (the register port through the clock mux in
+# scan_shift) are repaired too.
+set timing_modes   {func scan_shift mbist sectors_off}
 
 # Sector abstract and timing views, written when the sector is placed. A run
 # can take a frozen copy through TOP_SECTOR_VIEWS while the sector is rebuilt.
@@ -24,16 +28,17 @@ proc level_libs {corner} {
 # Floorplan
 # ============================================================================
 
-# The die is nearly the largest 4:3 outline under 7 mm2. Against 3000 x
-# 2250 um, the extra width goes to the echo channel (62 to 116 um) and the
-# extra height to the north strip (171 to 211 um). Over three placements
-# this lowered the global-route overflow by a quarter and kept TopMetal1
-# under 80 % of its tracks, where the smaller die reached 101 to 205 %.
-# The height leaves 3.4 um between the last row and the north edge. At
-# 2291.04 um the rows' Metal4 straps reached under the north pins and shut
-# seven of them off from the router.
-set die_width          3053.76
-set die_height         2290.32
+# The die is the outline that the specification's placed-area rule gives
+# at RTL freeze: 3.989 mm2 placed / 0.63 plus the 0.09 mm2 keep-out, 4:3
+# on the placement grid (6,097 sites by 581 rows). The sectors are 610.56 um
+# wide, so that the echo column's streamer channel keeps the 116 um that
+# it had on the earlier 3053.76 x 2290.32 um die (against 62 um on a
+# 3000 um die, that width and a taller north strip lowered the global-route
+# overflow by a quarter), and the north strip keeps its 211 um. The core leaves a row free along the north edge as along the
+# south one: with no room there the rows' Metal4 straps reached under the
+# north pins (seven pins shut off from the router at 0.36 um of room).
+set die_width          2926.56
+set die_height         2196.18
 set row_height            3.78
 set site_width            0.48
 
