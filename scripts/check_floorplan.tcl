@@ -302,6 +302,49 @@ proc check_pins {expect} {
 }
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every signal input port meets one buffer and nothing else, and every
+# signal output port is driven by a buffer that drives nothing else, so
+# that the level's edge sees one buffer pin on each port. Antenna diodes on
+# a port net are no load. The clock ports are left to the trees, whose
+# roots may be inverters or the clock mux. An unloaded input passes.
+set clock_ports {clk_core clk_reg tck}
+proc is_buffer {iterm} {
+  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+proc cell_names {iterms} {
+  set names [lsort -unique [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]]
+  return "[llength $iterms] pins on [join [lrange $names 0 2] {, }]"
+}
+set wrong {}
+set ports 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND} || $net eq "NULL" || $name in $clock_ports} {
+    continue
+  }
+  incr ports
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend iterms $iterm
+    }
+  }
+  if {[$term getIoType] eq "INPUT"} {
+    if {[llength $iterms] > 1 || ([llength $iterms] == 1 && ![is_buffer [lindex $iterms 0]])} {
+      lappend wrong "$name meets [cell_names $iterms]"
+    }
+  } elseif {[llength $iterms] != 1 || ![is_buffer [lindex $iterms 0]]} {
+    lappend wrong "$name on [cell_names $iterms]"
+  }
+}
+check port_buffers [expr {$ports > 0 && [llength $wrong] == 0}] \
+  "[llength $wrong] of $ports ports not on a buffer of their own [lrange $wrong 0 5]"
+
+# ============================================================================
 # Top level
 # ============================================================================
 

@@ -172,35 +172,8 @@ foreach region [[ord::get_db_block] getRegions] {
 
 source flow/lib/stitch.tcl
 
-# The stitch joins a chain's first flop to its scan input's port net, ahead
-# of the port buffer (scan_in[17] in run r21). Such loads move behind the
-# buffer, so that every input port meets its buffer alone.
-set moved 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set buffer ""
-  set others {}
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set buffer [$iterm getInst]
-    } else {
-      lappend others $iterm
-    }
-  }
-  if {$buffer eq "" || [llength $others] == 0} {
-    continue
-  }
-  set behind [[$buffer findITerm X] getNet]
-  foreach iterm $others {
-    $iterm disconnect
-    $iterm connect $behind
-    incr moved
-  }
-}
-puts "loads moved behind input port buffers: $moved"
+source flow/lib/ports.tcl
+hold_port_buffers sg13g2_buf_2 {clk_core clk_reg tck}
 
 # ============================================================================
 # Repair and legalisation

@@ -30,6 +30,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 if {[info exists scan_chains]} {
   source flow/lib/stitch.tcl
 }
+source flow/lib/ports.tcl
+hold_port_buffers sg13g2_buf_2 {clk_core}
 
 # ============================================================================
 # Port buffers
