@@ -26,8 +26,15 @@ if {$tree_built} {
 }
 
 # Routed wires are extracted with the kit's rules, earlier stages estimated.
+# The timer reads extracted wires only from SPEF: without the read_spef the
+# model was written with no wire load behind the routed tree, and its
+# clock tree paths came out 0.3 ns short of the sector's flops timed flat
+# at the slow corner (1.22 against 1.55 ns, run r24), so that the top's
+# tree clocked the sectors late.
 if {$::env(STAGE) eq "7_route"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${design_top}_$corner.spef
+  read_spef $views/${design_top}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
