@@ -127,7 +127,7 @@ $(SECTOR_DIR)/3_grid.odb: $(SECTOR_DIR)/stamps/3_grid.sum
 	$(call layout,flow/corr_sector/grid.tcl,$(@D)/logs/3_grid.log)
 
 $(SECTOR_DIR)/stamps/4_place.sum: $(SECTOR_DIR)/3_grid.odb flow/corr_sector/place.tcl flow/lib/stitch.tcl \
-                                  flow/lib/place.tcl $(SECTOR_SDC) $(SECTOR_BASE) FORCE
+                                  flow/lib/place.tcl flow/lib/ports.tcl $(SECTOR_SDC) $(SECTOR_BASE) FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(THREADS))
 $(SECTOR_DIR)/4_place.odb: $(SECTOR_DIR)/stamps/4_place.sum
 	$(call layout,flow/corr_sector/place.tcl,$(@D)/logs/4_place.log)
@@ -177,14 +177,18 @@ corr_sector-cts-report: $(SECTOR_DIR)/reports/5_cts_slow_summary.txt \
                         $(SECTOR_DIR)/reports/5_cts_typ_summary.txt \
                         $(SECTOR_DIR)/reports/5_cts_fast_summary.txt
 
-# Tree, timing repair behind it and detailed placement, from the placed stage
-$(SECTOR_DIR)/stamps/5_cts.sum: $(SECTOR_DIR)/4_place.odb flow/corr_sector/cts.tcl flow/lib/cts.tcl \
+# Tree, timing repair behind it and detailed placement, from the placed
+# stage, then hold repair in every mode at the slow and the fast corner, a
+# session each
+$(SECTOR_DIR)/stamps/5_cts.sum: $(SECTOR_DIR)/4_place.odb flow/corr_sector/cts.tcl flow/lib/cts.tcl flow/lib/hold.tcl \
                                 flow/lib/clock.tcl $(SECTOR_CTS_HOOK) $(HOOK_PLACE) $(SECTOR_SDC) \
                                 $(SECTOR_BASE) FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(THREADS))
 $(SECTOR_DIR)/5_cts.odb: export HOOK_CTS := $(SECTOR_CTS_HOOK)
 $(SECTOR_DIR)/5_cts.odb: $(SECTOR_DIR)/stamps/5_cts.sum
 	$(call layout,flow/corr_sector/cts.tcl,$(@D)/logs/5_cts.log)
+	HOLD_CORNER=slow $(call layout,flow/lib/hold.tcl,$(@D)/logs/5_cts_hold_slow.log)
+	HOLD_CORNER=fast $(call layout,flow/lib/hold.tcl,$(@D)/logs/5_cts_hold.log)
 
 # Timing, SRAM clock lead and tree figures, one session for each corner
 $(SECTOR_DIR)/stamps/5_cts_report_%.sum: $(SECTOR_DIR)/5_cts.odb flow/lib/cts_report.tcl \

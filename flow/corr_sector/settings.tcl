@@ -4,6 +4,8 @@
 
 set design_top      corr_sector
 set main_mode       func
+# Every mode that sign-off times, loaded together for hold repair
+set timing_modes    {func scan_shift mbist}
 
 set accum_master    RM_IHPSG13_2P_256x32_c2_bm_bist
 set code_master     RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -27,3 +29,13 @@ set tie_padding     1
 
 # Tied SRAM pins closer than this (um) share one tie cell
 set tie_merge_distance  0.6
+
+# Clock gates and hold cells stay out of repair, and the kit's own flow
+# settings bar sg13g2_dfrbp_2. The hold sessions read this list; the
+# placement and tree scripts repeat it.
+set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+
+# Hold margin of the fast corner's repair behind the tree. With 0.05 ns a
+# scan input's path ended at -0.000 ns once routed (run r27): routing moved
+# the flops' clock arrivals by up to 0.07 ns against the placement estimate.
+set fast_hold_margin 0.10

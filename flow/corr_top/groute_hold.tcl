@@ -1,25 +1,24 @@
 # ============================================================================
-# groute_hold.tcl : top hold repair at the fast corner on the global routes
+# groute_hold.tcl : top hold repair in every mode on the global routes
 # ============================================================================
 
 # The tree's hold repair worked on placement estimates. On global-route
 # wires, scan paths from the gated pin registers into the March engines
 # missed hold by up to 0.14 ns at the fast corner. This session repairs hold
-# on the global routes at the fast corner alone and routes the level again.
+# on the global routes in every mode at one corner, HOLD_CORNER, and routes
+# the level again. make runs the slow corner first and the fast one last,
+# so that the fast session's global route is the final one.
 
 source flow/lib/setup.tcl
 source flow/lib/steps.tcl
 
 set stage   6_groute
 set reports $run_dir/reports
-load_stage 6_groute fast
+set corner  $::env(HOLD_CORNER)
+load_stage 6_groute $corner
 
 set ::clock_tree_built 1
-read_constraints $main_mode
-set_propagated_clock [all_clocks]
-foreach port $free_test_ports {
-  unset_case_analysis [get_ports $port]
-}
+read_timing_modes
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
@@ -28,11 +27,11 @@ estimate_parasitics -global_routing
 # The constraints already hold 0.05 ns of hold uncertainty; a further
 # 0.05 ns of margin here padded 2,107 paths and its incremental route
 # overflowed, so the margin is 0.02 ns.
-set fast_hold_margin 0.02
+set hold_margin_here 0.02
 set before [sta::worst_slack -min]
 
 run_hook place
-repair_timing -hold -hold_margin $fast_hold_margin
+repair_timing -hold -hold_margin $hold_margin_here
 detailed_placement
 check_placement -verbose
 
@@ -53,7 +52,7 @@ estimate_parasitics -global_routing
 set after [sta::worst_slack -min]
 set hold_cells [llength [get_cells -quiet hold*]]
 
-set file [open $reports/6_groute_hold.txt w]
+set file [open $reports/6_groute_hold_$corner.txt w]
 puts $file [format "%-30s %9.3f" hold_wns_before_ns $before]
 puts $file [format "%-30s %9.3f" hold_wns_after_ns $after]
 puts $file [format "%-30s %9d" hold_cells_in_design $hold_cells]

@@ -84,14 +84,16 @@ corr_top-cts:          $(TOP_DIR)/5_cts.odb
 corr_top-cts-report:   $(TOP_CTS_REPORTS)
 
 # Tree, timing repair behind it and detailed placement, from the placed
-# stage, then hold repair at the fast corner in a second session
-$(TOP_DIR)/stamps/5_cts.sum: $(TOP_DIR)/4_place.odb flow/corr_top/cts.tcl flow/corr_top/cts_hold.tcl \
+# stage, then hold repair in every mode at the slow and the fast corner,
+# a session each
+$(TOP_DIR)/stamps/5_cts.sum: $(TOP_DIR)/4_place.odb flow/corr_top/cts.tcl flow/lib/hold.tcl \
                              $(TOP_CTS_HOOK) $(HOOK_PLACE) $(TOP_FLOW) FORCE
 	$(call stamp,$(THREADS))
 $(TOP_DIR)/5_cts.odb: export HOOK_CTS := $(TOP_CTS_HOOK)
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts.sum
 	$(call layout,flow/corr_top/cts.tcl,$(@D)/logs/5_cts.log)
-	$(call layout,flow/corr_top/cts_hold.tcl,$(@D)/logs/5_cts_hold.log)
+	HOLD_CORNER=slow $(call layout,flow/lib/hold.tcl,$(@D)/logs/5_cts_hold_slow.log)
+	HOLD_CORNER=fast $(call layout,flow/lib/hold.tcl,$(@D)/logs/5_cts_hold.log)
 
 # Timing, SRAM lead, sector balance and trees, one session for each corner
 $(TOP_DIR)/stamps/5_cts_report_%.sum: $(TOP_DIR)/5_cts.odb flow/corr_top/cts_report.tcl $(TOP_FLOW) FORCE
@@ -127,14 +129,17 @@ corr_top-groute-picture: $(TOP_DIR)/reports/6_groute_congestion.png
 
 # Diodes at the sector edges, global routes and antenna repair on the tree
 # Setup repair on a first global route, the final route and antennas at the
-# slow corner, then hold repair at the fast corner in a second session
+# slow corner, then hold repair in every mode at the slow and the fast
+# corner, a session each with a global route of its own; the fast one's is
+# the final global route
 $(TOP_DIR)/stamps/6_groute.sum: $(TOP_DIR)/5_cts.odb flow/corr_top/groute.tcl flow/corr_top/groute_hold.tcl \
                                 flow/corr_top/adjustments.tcl flow/lib/groute.tcl flow/lib/floorplan.tcl \
                                 $(HOOK_PLACE) $(TOP_ROUTE_FLOW) FORCE
 	$(call stamp,$(THREADS))
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/stamps/6_groute.sum
 	$(call layout,flow/corr_top/groute.tcl,$(@D)/logs/6_groute.log)
-	$(call layout,flow/corr_top/groute_hold.tcl,$(@D)/logs/6_groute_hold.log)
+	HOLD_CORNER=slow $(call layout,flow/corr_top/groute_hold.tcl,$(@D)/logs/6_groute_hold_slow.log)
+	HOLD_CORNER=fast $(call layout,flow/corr_top/groute_hold.tcl,$(@D)/logs/6_groute_hold.log)
 
 $(TOP_DIR)/reports/6_groute_overflow.txt: $(TOP_DIR)/6_groute.odb
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_DIR)/logs/6_groute_hold.log | tail -n +2 > $@

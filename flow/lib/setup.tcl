@@ -44,6 +44,8 @@ proc read_physical {} {
 # One corner per session, so that no view or report mixes corners.
 proc read_timing {corner} {
   global platform sram_dir macros cell_corner sram_corner
+  # The session's corner, for constraints that depend on it
+  set ::timing_corner $corner
   read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
   foreach macro $macros {
     read_liberty $sram_dir/lib/${macro}_$sram_corner($corner).lib
@@ -69,6 +71,27 @@ proc read_constraints {mode} {
   global level platform
   read_sdc constraints/$level/$mode.sdc
   source $platform/setRC.tcl
+}
+
+# Every mode of the level in one session, each with its own constraints,
+# propagated clocks and, in the main mode, the free test ports; the main
+# mode is then the mode of later commands. Slacks and repairs count over all
+# modes. The main mode is named before its constraints are read, since the
+# first mode named replaces the unnamed default mode and drops what that
+# mode held.
+proc read_timing_modes {} {
+  global main_mode timing_modes free_test_ports
+  foreach mode $timing_modes {
+    set_mode $mode
+    read_constraints $mode
+    set_propagated_clock [all_clocks]
+    if {$mode eq $main_mode} {
+      foreach port $free_test_ports {
+        unset_case_analysis [get_ports $port]
+      }
+    }
+  }
+  set_mode $main_mode
 }
 
 # ============================================================================
