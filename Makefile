@@ -418,15 +418,18 @@ SIGNOFF_STEPS := corr_sector-signoff corr_top-signoff corr_top-route-report corr
 .PHONY: corr_sector-final corr_sector-signoff corr_top-final corr_top-signoff signoff
 corr_sector-final: corr_sector-route-report corr_sector-views corr_sector-gds
 
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 corr_sector-signoff: corr_sector-final
-	signoff run signoff/corr_sector.toml --out $(BUILD)/signoff/corr_sector
+	signoff run signoff/corr_sector.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_sector
 
 # The top's sign-off needs only its routed database and GDS; its routed
 # reports and views extract the wires, which a layout with shorts refuses.
 corr_top-final: corr_top-route corr_top-gds
 
 corr_top-signoff: corr_top-final
-	signoff run signoff/corr_top.toml --out $(BUILD)/signoff/corr_top
+	signoff run signoff/corr_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_top
 
 signoff:
 	@mkdir -p $(BUILD)/signoff-steps

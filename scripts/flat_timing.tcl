@@ -67,6 +67,7 @@ report_parasitic_annotation > $out_dir/annotation.txt
 # Port budgets follow the mean register arrival of the built trees, which
 # now includes the sector flops.
 set ::clock_tree_built 1
+set ::flat_timing 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

@@ -49,6 +49,27 @@ if {$reg_clock} {
   set reg_side $core_side
 }
 
+# The block's port budgets count from the mean clock arrival of all its
+# flops, the sectors' included, but the top's own run sees only its own
+# flops, whose mean stood 0.055 ns after the whole block's at the fast
+# corner and 0.024 ns at the slow one (sign-off parasitics, run r28). An
+# input timed on clk_core may therefore change that much earlier than the
+# top's own run assumes. The hold budget takes the offset, rounded outwards
+# to 0.05 ns, with 0.05 ns more for the next build; flat timing, which sees
+# every flop, takes none (specification, Partition edge budgets).
+if {[info exists ::flat_timing] && $::flat_timing} {
+  set core_hold_budget 0.0
+} else {
+  if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set edge_corner $::env(SIGNOFF_CORNER)
+  } elseif {[info exists ::timing_corner]} {
+    set edge_corner $::timing_corner
+  } else {
+    set edge_corner slow
+  }
+  set core_hold_budget [expr {[string match fast* $edge_corner] ? -0.15 : -0.10}]
+}
+
 # ============================================================================
 # Photon ingress and frame control
 # ============================================================================
@@ -57,7 +78,7 @@ set event_inputs  [get_ports {ph*_data[*] ph*_valid frame_start}]
 set event_outputs [get_ports {ph*_ready frame_ready}]
 
 set_input_delay  {*}$core_side -max $event_budget $event_inputs
-set_input_delay  {*}$core_side -min 0.0           $event_inputs
+set_input_delay  {*}$core_side -min $core_hold_budget $event_inputs
 set_output_delay {*}$core_side -max $event_budget $event_outputs
 set_output_delay {*}$core_side -min 0.0           $event_outputs
 
@@ -66,7 +87,7 @@ set_output_delay {*}$core_side -min 0.0           $event_outputs
 # ============================================================================
 
 set_input_delay  {*}$core_side -max $echo_budget [get_ports echo_ready]
-set_input_delay  {*}$core_side -min 0.0          [get_ports echo_ready]
+set_input_delay  {*}$core_side -min $core_hold_budget [get_ports echo_ready]
 set_output_delay {*}$core_side -max $echo_budget [get_ports {echo_data[*] echo_valid}]
 set_output_delay {*}$core_side -min 0.0          [get_ports {echo_data[*] echo_valid}]
 
@@ -78,7 +99,11 @@ set reg_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 set_input_delay  {*}$reg_side -max 16.0 $reg_inputs
-set_input_delay  {*}$reg_side -min 0.0  $reg_inputs
+if {$reg_clock} {
+  set_input_delay  {*}$reg_side -min 0.0 $reg_inputs
+} else {
+  set_input_delay  {*}$reg_side -min $core_hold_budget $reg_inputs
+}
 set_output_delay {*}$reg_side -max 16.0 $reg_outputs
 set_output_delay {*}$reg_side -min 0.0  $reg_outputs
 
@@ -100,7 +125,7 @@ set scan_inputs  [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$core_side -max $scan_budget $scan_inputs
-set_input_delay  {*}$core_side -min 0.0          $scan_inputs
+set_input_delay  {*}$core_side -min $core_hold_budget $scan_inputs
 set_output_delay {*}$core_side -max $scan_budget $scan_outputs
 set_output_delay {*}$core_side -min 0.0          $scan_outputs
 

@@ -27,6 +27,7 @@ set strip_bottom    [expr {$row_margin + 58 * $row_height}]
 set strip_gap       [expr {189 * $row_height - 702.83}]
 set code_bottom     [expr {$row_margin + 10 * $row_height}]
 set pin_edge_keep   6.0
+set pin_edge_metal1_keep 0.5
 
 set pin_layer_ver   Metal4
 set pin_layer_hor   Metal3
@@ -102,6 +103,9 @@ place_fixed_macro $code $code_left $code_bottom MX
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 foreach inst [concat $accums $codes] {
   block_pin_edge $inst $pin_edge_keep
+}
+foreach inst $accums {
+  keep_metal1_off_pin_edge $inst $pin_edge_metal1_keep
 }
 
 # ============================================================================

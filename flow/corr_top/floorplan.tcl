@@ -134,6 +134,7 @@ foreach row [$block getRows] {
 }
 foreach sram $echo_srams {
   block_pin_edge $sram $pin_edge_keep
+  keep_metal1_off_pin_edge $sram $pin_edge_metal1_keep
 }
 
 # ============================================================================

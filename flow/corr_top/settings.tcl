@@ -61,6 +61,7 @@ set echo_gap             20.00
 set echo_east_margin      0.00
 set echo_stack_gap       15.12
 set pin_edge_keep         6.00
+set pin_edge_metal1_keep  0.50
 
 set signal_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layer_ver      Metal4

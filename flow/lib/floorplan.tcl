@@ -88,6 +88,23 @@ proc block_pin_edge {inst depth} {
   create_blockage -region $region
 }
 
+# Metal1 obstruction along the pin edge of a turned SRAM, outside the
+# macro. The router kept its Metal1 jogs to the pins 0.18 um from the
+# macro's edge, the LEF's spacing, but the macro's own Metal1 runs along
+# that edge, and a 2.3 um run broke the kit's 0.22 um spacing for lines
+# over 0.15 um wide and 1 um long (rule M1.e, top sign-off of run r23).
+proc keep_metal1_off_pin_edge {inst width} {
+  set box   [$inst getBBox]
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal1]
+  set depth [ord::microns_to_dbu $width]
+  switch -- [$inst getOrient] {
+    R90     { odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax] }
+    R270    { odb::dbObstruction_create $block $layer [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax] }
+    default { error "[$inst getName]: Metal1 keep-off is for turned SRAMs" }
+  }
+}
+
 # ============================================================================
 # Pins
 # ============================================================================

@@ -74,13 +74,14 @@ proc read_constraints {mode} {
 }
 
 # Every mode of the level in one session, each with its own constraints,
-# propagated clocks and, in the main mode, the free test ports; the main
-# mode is then the mode of later commands. Slacks and repairs count over all
-# modes. The main mode is named before its constraints are read, since the
-# first mode named replaces the unnamed default mode and drops what that
-# mode held.
+# propagated clocks and, in the main mode, the free test ports, and each
+# timed in a scene of its own on the session's libraries; the main mode is
+# then the mode of later commands. Slacks and repairs count over all
+# scenes. A mode without a scene is not timed: with set_mode alone, only
+# the last mode read was (runs r25 to r28).
 proc read_timing_modes {} {
   global main_mode timing_modes free_test_ports
+  set libraries [lmap library [get_libs *] {get_name $library}]
   foreach mode $timing_modes {
     set_mode $mode
     read_constraints $mode
@@ -90,6 +91,7 @@ proc read_timing_modes {} {
         unset_case_analysis [get_ports $port]
       }
     }
+    define_scene $mode -mode $mode -liberty $libraries
   }
   set_mode $main_mode
 }
