@@ -26,6 +26,7 @@ module corr_tb;
   localparam int  MARCH_CYCLES     = 10 * CODE_WORDS;
   localparam int  HELD_WAIT        = 40;
   localparam int  HELD_JUMP        = 20;
+  localparam int  MBIST_JUMP       = 200;
 
   typedef enum int {
     FRAME_WAIT,
@@ -952,8 +953,13 @@ module corr_tb;
   endtask
 
   task automatic mbist_request();
-    logic [63:0] ignored;
     tap_instruction(IR_MBIST_START);
+    mbist_update();
+  endtask
+
+  // Update-DR with 1, with MBIST_START already selected
+  task automatic mbist_update();
+    logic [63:0] ignored;
     tap_dr(1, 64'd1, ignored);
   endtask
 
@@ -1842,7 +1848,7 @@ module corr_tb;
     // start from Run-Test/Idle, so it is moved there first.
     tap_reset();
     check_idcode();
-    mbist_run(0);
+    mbist_run(0, 0);
 
     // Nothing streamed after the run, then reload and decode
     wait_core(2000);
@@ -1881,7 +1887,9 @@ module corr_tb;
     end
   endfunction
 
-  task automatic mbist_run(input bit under_traffic);
+  // With selected set, MBIST_START is already the TAP's instruction, so the
+  // request reaches the core within a few tck cycles
+  task automatic mbist_run(input bit under_traffic, input bit selected);
     logic [31:0] status;
     int          polls = 0;
     bit          accepted;
@@ -1891,7 +1899,11 @@ module corr_tb;
     model.mbist_phase       = MBIST_MOVING;
     model.enables_unsettled = 1;
     request_cycle           = cycle;
-    mbist_request();
+    if (selected) begin
+      mbist_update();
+    end else begin
+      mbist_request();
+    end
 
     // Wait for the run to show, then probe the block while it runs
     do begin
@@ -1983,7 +1995,7 @@ module corr_tb;
     wait_core(SECTOR_RESET + 24);
     model.sector_resets(1);
     model.power_phase = POWER_ON;
-    mbist_run(0);
+    mbist_run(0, 0);
   endtask
 
   task automatic test_mbist();
@@ -2015,7 +2027,7 @@ module corr_tb;
 
     // Sectors on and enabled, no traffic: passes, enables cleared, nothing streamed
     enable_sectors(4'hF);
-    mbist_run(0);
+    mbist_run(0, 0);
     wait_core(2000);
 
     // The block decodes after reload
@@ -2030,7 +2042,7 @@ module corr_tb;
     same_style(flood_style(20000), styles);
     next_frame(FRAME_WAIT, styles);
     wait_core(400);
-    mbist_run(1);
+    mbist_run(1, 0);
     flush_feeds();
     wait_core(100);
 
@@ -2050,9 +2062,38 @@ module corr_tb;
     run_frames(2, FRAME_WAIT, styles);
     close_frame();
     drain(200000);
+    mbist_behind_stall();
     tap_instruction(IR_IDCODE);
     check_idcode();
     check_registers();
+  endtask
+
+  // The run is requested while sectors 0 and 1 still hold a join stall of
+  // MBIST_JUMP and MBIST_JUMP + 1 emissions in their receive buffers, with
+  // nothing left in the top. Each sector starts its engines once its own
+  // receive buffer, pipeline and echo finder are empty, so the sectors'
+  // engines start and finish at different cycles, and the two stalls one
+  // emission apart keep sectors 0 and 1 apart too. The run must still
+  // finish with every result clean. The frame is long enough for the
+  // streamer to be idle before its end.
+  task automatic mbist_behind_stall();
+    corr_style styles [SECTORS];
+    corr_style stalled;
+    same_style(flood_style(2500), styles);
+    for (int number = 0; number < 2; number++) begin
+      stalled            = flood_style(2500);
+      stalled.tail_jump  = MBIST_JUMP + number;
+      stalled.tail_pixel = random.range(0, PIXELS - 1);
+      stalled.tail_bin   = random.range(0, BINS - 1);
+      stalled.tail_count = 2;
+      styles[number]     = stalled;
+    end
+    tap_instruction(IR_MBIST_START);
+    next_frame(FRAME_WAIT, styles);
+    // The frame's events join the queues at the next falling edge
+    wait_core(2);
+    wait_feeds_empty(100000);
+    mbist_run(0, 1);
   endtask
 
   // --------------------------------------------------------------------------
