@@ -83,19 +83,20 @@ still fails, as the named run records.
                    stock grid gives about 3% drop against the
                    top's 0.8%.
 
-   DR-8   medium   A 0.5 ns SRAM clock lead, sized from setup,    The SRAM clock pins lead their registers by  Sign-off timing after the clock tree at    sector in place, flat open
+   DR-8   medium   A 0.5 ns SRAM clock lead, sized from setup,    The SRAM clock pins lead their registers by  Sign-off timing after the clock tree at    in place
                    left the macros' input hold (up to 1.05 ns at  about 1.0 ns at the slow corner.             the slow and fast corners, with the hold
                    the slow corner) failing by 0.26 ns at slow                                                 into the SRAM pins and the pins' clock
-                   and 0.08 ns at fast, on about 200 pins a                                                    lead reported in the run records. The
-                   macro.                                                                                      sector meets hold (r16). The top's echo
-                                                                                                               SRAMs lead by 0.86 ns. The top meets hold
-                                                                                                               alone, but flat timing misses it by
-                                                                                                               0.034 ns across the sector edges (r17).
+                   and 0.08 ns at fast, on about 200 pins a                                                    lead reported in the run records. Both
+                   macro.                                                                                      levels meet hold alone, and flat timing
+                                                                                                               meets it in every mode and corner (r30).
+
+
 
    DR-9   medium   Sectors of 642 x 1,860 um were 75% dense (0.9  63% sets the die area only. The echo buffer  The floorplan check script reports each    in place
                    mm2 placed) and the top 32%. Holding 63% in    moves to the column above the keep-out, and  level's density. Global-route overflow of
-                   each level would have needed 7.85 mm2.         the sectors grow to about 642 x 2,020 um     the sector at the first placement.
-                                                                  (about 69%).
+                   each level would have needed 7.85 mm2.         the sectors grow to about 642 x 2,020 um     the sector at the first placement. On
+                                                                  (about 69%). On the outline of the rule at   the final outline the sector is 67.0%
+                                                                  RTL freeze they are 610.56 x 1,924.02 um.    placed and routes with no overflow (r28).
 
    DR-10  high     A three-entry receive buffer, with ready       Six entries, with ready high while at most   workload, with ``FIGURE                    in place
                    falling while fewer than three entries were    three will be taken after the current edge.  photons_per_kcycle`` at 4,000 or more.

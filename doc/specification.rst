@@ -49,6 +49,11 @@ synthesis to come nearest to 26,000 cells a sector. The package
 Both levels import the package, because the partition is instantiated
 without a parameter override.
 
+The estimates of Table 1 were made before the RTL. Synthesis of the frozen
+RTL gives 16,114 cells a sector at ``LANES`` = 28, the largest lane count
+accepted, and 16,488 cells in the top (run r23), and these are the design's
+corrected estimates.
+
 1.2 Sector units
 ----------------
 
@@ -590,6 +595,58 @@ is bounded by one ``clk_core`` period.
    ``cor_pwr_ack``               asynchronous       ``clk_core``       level, two-stage synchronizer, reset to 1
    ============================= ================== ================== ===========================================
 
+7.4 Partition edge budgets
+--------------------------
+
+Every functional port of the sector is registered on both sides of the
+edge, and each level is timed alone against budgets that count from the
+mean clock arrival of its own flops. The setup budget is 2.5 ns on each
+side. The hold budgets follow from where the top clocks its flops against
+the sectors. A sector input can change as early as the top's earliest flop
+is clocked, and a sector output must hold until the top's latest flop is
+clocked. With A the clock arrival of a flop timed flat, the sector's input
+and output hold budgets (``-min``) are
+
+    input  = min(0, A(top earliest) - A(sector mean)) - m
+    output = -(A(top latest) - A(sector mean)) - m
+
+rounded outwards to 0.05 ns, with a margin m of 0.05 ns for the next build.
+Clock-to-output and wire delays are left out, which only adds margin. The
+top's own run times its flops at the edge against the sector's timing
+views, whose clock tree paths carry the sector's extracted insertion delay,
+so both runs together cover every path across the edge. The project's flat
+timing of the routed levels confirms it.
+
+Table 11 gives the offsets measured flat on the routed layouts of runs r25
+and r26 and the budgets taken from their worst values. The typical corner
+takes the slow budgets.
+
+.. table:: Table 11. Sector hold budgets
+
+   ====== ======================= ======================= ========== ===========
+   Corner Top earliest (ns)       Top latest (ns)         Input (ns) Output (ns)
+   ====== ======================= ======================= ========== ===========
+   slow   +0.095, -0.083          +0.254, +0.091          -0.15      -0.35
+   fast   -0.008, -0.044          +0.100, +0.014          -0.10      -0.15
+   ====== ======================= ======================= ========== ===========
+
+The offsets moved by up to 0.18 ns between the two runs because the top's
+tree is built against views of the sector, which the new budgets changed.
+
+The block's own ports count from the mean arrival of all its flops, the
+sectors' included, but the top's run sees only the top's flops. Timed flat
+with sign-off's parasitics (run r28), the top's mean stood 0.055 ns after
+the whole block's at the fast corner and 0.024 ns at the slow one, and
+scan inputs met hold in the top's run by 0.006 ns and missed it flat by
+0.048 ns. The top's hold budget of every input timed on ``clk_core`` (the
+events, ``frame_start``, ``echo_ready``, the scan inputs, and the register
+port's inputs in ``scan_shift``) is therefore the offset, rounded outwards
+to 0.05 ns with the same margin: -0.15 ns at the fast corner and -0.10 ns
+at the others. Flat timing takes no offset.
+
+Hold at both levels is repaired in every mode at the slow and the fast
+corner.
+
 8. Resets
 =========
 
@@ -598,11 +655,11 @@ through a two-stage reset synchronizer in their own domain. ``trst_n`` acts
 directly on the TAP. The sector reset is a ``clk_core`` flop of the
 sequencer that drives the reset pins of the sector flops, so it is both
 asserted and released on a ``clk_core`` edge. No port accepts a transfer
-while the logic behind it is in reset. Table 11 takes the minimum lengths
+while the logic behind it is in reset. Table 12 takes the minimum lengths
 of the interface specification (Section 4.3) and gives the reason that each
 suffices.
 
-.. table:: Table 11. Reset lengths
+.. table:: Table 12. Reset lengths
 
    =============== ================= ======================================================================
    Reset           Minimum length    Why it suffices
@@ -653,11 +710,11 @@ A reset of one domain alone has these effects:
 9. Modes
 ========
 
-Timing is signed off in the four modes of Table 12 for the top and in
+Timing is signed off in the four modes of Table 13 for the top and in
 ``func``, ``scan_shift`` and ``mbist`` for the sector. A powered-down
 sector has no timing.
 
-.. table:: Table 12. Sign-off modes
+.. table:: Table 13. Sign-off modes
 
    =============== ============================================= ==============================================
    Mode            Clocks                                        Case analysis
@@ -833,20 +890,17 @@ the next dump, and the code tables must be reloaded.
 12.1 Die
 --------
 
-The outline is 4:3. Its area is to be fixed at RTL freeze as the placed
-area of all levels (standard cells and macros) divided by 0.63, plus the
-300 x 300 um keep-out, and must stay within the 7 mm2 that the chip allows.
-The first estimate was 0.9 mm2 of placed area a sector and 0.6 mm2 in the
-top, which gave a first floorplan of 3,000 x 2,250 um (6.75 mm2).
+The outline is 4:3. Its area is fixed at RTL freeze as the placed area of
+all levels (standard cells and macros) divided by 0.63, plus the 300 x 300
+um keep-out, and must stay within the 7 mm2 that the chip allows. The first
+estimate was 0.9 mm2 of placed area a sector and 0.6 mm2 in the top, which
+gave a first floorplan of 3,000 x 2,250 um (6.75 mm2).
 
-The measured areas (Section 12.5) give a smaller die than the floorplan
-needs. The sector row alone needs a width of 4 x 642.24 + 430 = 2,999 um,
-and the top did not route on the first floorplan. The layout therefore
-uses 3,053.76 x 2,290.32 um (6.994 mm2), close to the largest 4:3 outline
-within 7 mm2. The extra width goes to the echo channel (62 to 116 um) and
-the extra height to the north strip (171 to 212 um). At RTL freeze the
-measured areas (Section 12.5) still give a die too narrow for the sector
-row, so this outline is the one proposed for locking.
+At RTL freeze the placed area is 3.989 mm2 (Section 12.5), and the rule
+gives 3.989 / 0.63 + 0.09 = 6.422 mm2. On the placement grid (0.48 um
+sites, 3.78 um rows) the die is 6,097 sites by 581 rows, 2,926.56 x
+2,196.18 um (6.427 mm2). The core leaves one row free along the south and
+north edges.
 
 12.2 Sector
 -----------
@@ -854,36 +908,44 @@ row, so this outline is the one proposed for locking.
 The sectors form one row along the south edge, west of the keep-out in the
 southeast corner. A sector is at most (W - 430)/4 wide, where the 430 um
 are the 20 um west margin, three channels of 30 um, the 20 um clearance to
-the keep-out and the 300 um keep-out. At W = 3,000 um this gives 642 um,
+the keep-out and the 300 um keep-out. At W = 2,926.56 um this gives 624 um,
 narrower than the 703 um accumulator macro. The accumulator SRAMs are
 therefore turned a quarter and stand as two strips of two macros along the
 west and east edges of the sector, pins facing the middle column. The
-strips are 2 x 702.83 = 1,406 um long, and the column between them is 642 -
-2 x 137 = 368 um wide, about 340 um of it usable beside the macro halos.
-The column holds the lanes and bin sums in its centre and each bin's
-read-modify-write logic beside its SRAM's pins. The south band holds the
-receive buffer, the emission window and the code table (119 um tall), and
-the north band holds the echo finder, the MBIST engines and the pins to the
-top. With both bands the sector is about 642 x 2,020 um.
+strips are 2 x 702.83 = 1,406 um long.
+
+The sector is 1,272 sites wide (610.56 um), which leaves the echo column's
+streamer channel at the top 116 um wide (Section 12.3). The column between
+the strips is 610.56 - 2 x 136.97 = 336.6 um wide. It holds the lanes and
+bin sums in its centre and each bin's read-modify-write logic beside its
+SRAM's pins. The sector is 509 rows high (1,924.02 um): a free row at each
+edge, a south band of 58 rows that holds the receive buffer, the emission
+window and the code table (119 um tall, 37.8 um above the south edge), the
+accumulator strips (2 x 189 rows) and a north band of 71 rows with the echo
+finder, the MBIST engines and the pins to the top. On the first outline
+(642.24 x 2,018.52 um, bands of 70 and 84 rows) the west and east ends of
+both bands held almost no cells.
 
 12.3 Top
 --------
 
 The top owns a 60 um south strip under the sectors (ingress, ready clamps,
-marker injection), the channels between the sectors, a north strip of about
-212 um (sector clock gates, output clamps and record buffers above each
+marker injection), the channels between the sectors, a north strip above
+them (sector clock gates, output clamps and record buffers above each
 sector, register port, TAP, sequencer and MBIST controller), and the column
-above the keep-out. In height, 60 + 2,018.5 + 211.8 = 2,290.3 um. The south
-strip was first planned at 40 um. It was widened to 60 um because the
+above the keep-out. In height, 60.48 + 1,924.02 + 211.68 = 2,196.18 um. The
+south strip was first planned at 40 um. It was widened to 60 um because the
 VDD_COR and VSS collectors along the south edge, which carry every tap's
 current to the sector straps, need the width to keep the top's share of the
-IR drop in reach, and the north strip still holds its logic at about 53%
-density. The column is about 355 um wide and
-holds the four echo SRAMs turned a quarter, two side by side and two high
-(2 x 784.48 = 1,569 um), facing a 116 um channel with the echo buffer logic
-and the streamer. Without the column the echo buffer would need a north strip
-of about 320 um, and the sectors would be about 75% dense. Channels between
-the partitions are at most 40 um wide.
+IR drop in reach.
+
+The sector row ends at 20.16 + 4 x 610.56 + 3 x 30.24 = 2,553.12 um, 73 um
+west of the keep-out. The column is 353 um wide and holds the four echo
+SRAMs turned a quarter, two side by side and two high (2 x 784.48 = 1,569
+um), facing a 115.5 um channel with the echo buffer logic and the streamer.
+On a 3,000 um die a 62 um channel left a quarter more global-route overflow
+at its mouth. Without the column the echo buffer would need a north strip
+of about 320 um. Channels between the partitions are at most 40 um wide.
 
 The keep-out holds no cells and no metal on any layer. The floorplan
 enforces it with a placement blockage, an obstruction on each routing layer
@@ -914,12 +976,12 @@ carries only power.
 12.5 Placed area
 ----------------
 
-Table 13 gives the placed area of each level at RTL freeze, measured on the
+Table 15 gives the placed area of each level at RTL freeze, measured on the
 routed sector (run r16) and the routed top (run r23), and the die that the
 63% rule gives. The top's figure includes its clock tree, repair, hold and
 port buffers and antenna diodes, and leaves out fill.
 
-.. table:: Table 13. Placed area and the die at 63%
+.. table:: Table 15. Placed area and the die at 63%
 
    ============================ ============== ============== ==============
    Level                        Cells (mm2)    Macros (mm2)   Placed (mm2)
@@ -930,12 +992,11 @@ port buffers and antenna diodes, and leaves out fill.
    Whole block                  1.878          2.111          3.989
    ============================ ============== ============== ==============
 
-The rule gives 3.989 / 0.63 + 0.09 = 6.422 mm2, a 4:3 outline of 2,926.56 x
-2,196.18 um on the placement grid (0.48 um sites, 3.78 um rows). That is
-73 um narrower than the sector row needs (Section 12.1), so the outline in
-use, 3,053.76 x 2,290.32 um (6.994 mm2), is the one proposed for locking.
-On it the whole block is placed at 57.8% of the area outside the keep-out,
-and each sector at 60.8% of its own die.
+The rule gives 3.989 / 0.63 + 0.09 = 6.422 mm2, the die of Section 12.1.
+Laid out on it (run r31), the whole block places 3.983 mm2 in the 6.337
+mm2 outside the keep-out (62.9%), each sector 0.787 mm2 in its 1.175 mm2
+(67.0%), and the top 0.833 mm2 in the 1.638 mm2 that the sectors and the
+keep-out leave (50.9%).
 
 13. Power grid
 ==============
@@ -973,12 +1034,25 @@ power, and the drop scales with the current, so the limit there is 2% /
 into 0.8% in each partition and 0.8% in the top. The top's sign-off takes
 the real taps as its sources.
 
+Table 16 gives the drops that sign-off measured on the die of Section 12.1
+(run r31).
+
+.. table:: Table 16. Static IR drop at the workload's power
+
+   ======= ========== ============= =========== ================
+   Net     Top (%)    Sector (%)    Sum (%)     Sum x 1.25 (%)
+   ======= ========== ============= =========== ================
+   VDD     0.535      --            0.535       0.669
+   VDD_COR 0.230      0.039         0.269       0.336
+   VSS     0.570      0.039         0.609       0.761
+   ======= ========== ============= =========== ================
+
 14. Targets
 ===========
 
-Table 15 lists the targets and how each is measured.
+Table 17 lists the targets and how each is measured.
 
-.. table:: Table 15. Targets
+.. table:: Table 17. Targets
 
    ============================ ================================ =========================================
    Target                       Limit                            Measured by

@@ -50,6 +50,15 @@ r22    corr_sector sign-off, GDS  +1.067   0.000    +0.024    0        0       3
 r22    corr_top    sign-off, GDS  +0.344   0.000    +0.035    217      0       459,140         `r21 <r21_top_clean.rst>`_
 r23    corr_sector sign-off, GDS  +1.067   0.000    +0.024    0        0       354,055         `r21 <r21_top_clean.rst>`_
 r23    corr_top    sign-off, GDS  +0.442   0.000    -0.048    350      0       462,110         `r21 <r21_top_clean.rst>`_
+r24    corr_sector detailed route +0.923   0.000    +0.018    0        0       --              `r24 <r24_outline.rst>`_
+r24    corr_top    detailed route +0.247   0.000    +0.030    1,295    0       --              `r24 <r24_outline.rst>`_
+r25    corr_top    detailed route +0.264   0.000    +0.058    914      0       --              `r24 <r24_outline.rst>`_
+r27    corr_sector detailed route +1.023   0.000    -0.000    0        0       --              `r24 <r24_outline.rst>`_
+r28    corr_sector sign-off, GDS  +0.976   0.000    +0.042    0        0       352,910         `r24 <r24_outline.rst>`_
+r28    corr_top    sign-off, GDS  +0.355   0.000    +0.006    1,084    0       459,670         `r24 <r24_outline.rst>`_
+r29    corr_top    slack only     +0.251   0.000    -0.132    --       0       --              `r24 <r24_outline.rst>`_
+r30    corr_sector slack only     +0.958   0.000    +0.039    0        0       --              `r24 <r24_outline.rst>`_
+r30    corr_top    slack only     +0.260   0.000    +0.048    --       0       --              `r24 <r24_outline.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record
