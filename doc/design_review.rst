@@ -171,9 +171,9 @@ still fails, as the named run records.
                    the wire, and the merged read word had no      and the word register at the top of the
                    cycle of its own for the climb.                column the read word's climb.
 
-   DR-22  high     The order of the MBIST start was unstated: an  The controller closes ingress, answers code   mbist (start under traffic, run passes and in place;
-                   exclusion from the start could hang on a       table and echo accesses itself, and starts   decoding after reload). A start while the  start with
-                   dump, one from the engine start could lose a   the engines only after 32 idle cycles of     SoC holds ``echo_ready`` low is not        ``echo_ready``
+   DR-22  high     The order of the MBIST start was unstated: an  The controller closes ingress, answers code  mbist (start under traffic, run passes     in place;
+                   exclusion from the start could hang on a       table and echo accesses itself, and starts   and decoding after reload). A start while  start with
+                   dump, one from the engine start could lose a   the engines only after 32 idle cycles of     the SoC holds ``echo_ready`` low is not    ``echo_ready``
                    granted record.                                the top, the echo buffer and streamer        tested.                                    low untested
                                                                   included (specification, MBIST).
 
@@ -197,7 +197,7 @@ still fails, as the named run records.
 
    DR-27  medium   With the record write before the streamer on   Stated, not changed: the streamer sends a    Latency check: with the streamer first,    open; the port
                    one SRAM, a dump that followed the streamer    record every other cycle while a dump        photons of the next frame waited up to     rate is not
-                   took every other cycle: six back-to-back       follows it through one SRAM (specification,  109 edges for their accumulator write     measured by a
+                   took every other cycle: six back-to-back       follows it through one SRAM (specification,  109 edges for their accumulator write      measured by a
                    frames left ``echo_ready`` high with nothing   Streamer; interface, Table 8). Putting the   (bound 7), so the change was taken back.   bench run
                    offered for 5,100 cycles.                      streamer first held the dump, and the
                                                                   photons behind it, for a whole SRAM.

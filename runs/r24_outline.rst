@@ -83,7 +83,14 @@ r31
 
 r32
    The same from a clean checkout of ``51b9bcd``, whose bench adds an
-   MBIST run behind join stalls in two sectors (section 3).
+   MBIST run behind join stalls in two sectors (section 3). SIGNOFF PASS
+   at both levels, all ten steps passed, and the layout, timing and
+   whole-block figures equal r31's. Sector mutants rose to 96.7% (29 of
+   30) with control at 75.0%; the top's stayed at 90.0% and 70.0%. Its
+   record wrote both levels' rows of ``signoff.csv`` (excerpts
+   ``r32_corr_sector_signoff.txt``, ``r32_corr_top_signoff.txt`` and
+   ``r32_make_signoff.txt``). A CI trial of a clean checkout of the same
+   commit passed all 24 steps.
 
 2. Figures
 ==========
@@ -106,7 +113,7 @@ Table 1 gives the main figures before and after, at sign-off.
    Flat clk_core skew, slow (ns)      --                0.224
    Top DRC                            1 (M1.e)          0
    Unbuffered ports                   1                 0
-   Top global-route overflow          350               1,084
+   Top global-route overflow          350               1,075
    IR x 1.25: VDD, VDD_COR, VSS (%)   0.474, 0.332,     0.669, 0.336,
                                       0.925             0.761
    ================================== ================= =================

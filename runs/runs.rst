@@ -59,6 +59,10 @@ r28    corr_top    sign-off, GDS  +0.355   0.000    +0.006    1,084    0       4
 r29    corr_top    slack only     +0.251   0.000    -0.132    --       0       --              `r24 <r24_outline.rst>`_
 r30    corr_sector slack only     +0.958   0.000    +0.039    0        0       --              `r24 <r24_outline.rst>`_
 r30    corr_top    slack only     +0.260   0.000    +0.048    --       0       --              `r24 <r24_outline.rst>`_
+r31    corr_sector sign-off, GDS  +0.958   0.000    +0.039    0        0       352,914         `r24 <r24_outline.rst>`_
+r31    corr_top    sign-off, GDS  +0.260   0.000    +0.048    1,075    0       460,705         `r24 <r24_outline.rst>`_
+r32    corr_sector sign-off, GDS  +0.958   0.000    +0.039    0        0       352,914         `r24 <r24_outline.rst>`_
+r32    corr_top    sign-off, GDS  +0.260   0.000    +0.048    1,075    0       460,705         `r24 <r24_outline.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record

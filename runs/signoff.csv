@@ -1,36 +1,36 @@
 name,figure,value
-corr_sector,bench_cycles,77081
+corr_sector,bench_cycles,77129
 corr_sector,bench_flood_end_ns,487185
 corr_sector,bench_flood_start_ns,332673
 corr_sector,bench_photons_per_kcycle,4000
 corr_sector,bench_photons_per_kcycle_whole,3625.4
-corr_sector,cell_area_um2,354055
-corr_sector,core_area_um2,1.29152e+06
-corr_sector,die_area_um2,1.29637e+06
+corr_sector,cell_area_um2,352914
+corr_sector,core_area_um2,1.17011e+06
+corr_sector,die_area_um2,1.17473e+06
 corr_sector,excepted_endpoints,0
 corr_sector,exceptions,1
-corr_sector,hold_slack_ns,0.023696
+corr_sector,hold_slack_ns,0.038677
 corr_sector,period_ns,6.666
-corr_sector,power_mw,13.966
-corr_sector,setup_slack_ns,1.06733
+corr_sector,power_mw,13.3055
+corr_sector,setup_slack_ns,0.958442
 corr_sector,synth_cells,16114
 corr_sector,timed_endpoints,30243
-corr_sector,wire_length_um,1.11569e+06
+corr_sector,wire_length_um,1.12531e+06
 corr_top,bench_cycles,77129
 corr_top,bench_flood_end_ns,487185
 corr_top,bench_flood_start_ns,332673
 corr_top,bench_photons_per_kcycle,4000
 corr_top,bench_photons_per_kcycle_whole,3625.4
-corr_top,cell_area_um2,462110
-corr_top,core_area_um2,6.9721e+06
-corr_top,die_area_um2,6.99409e+06
+corr_top,cell_area_um2,460705
+corr_top,core_area_um2,6.40513e+06
+corr_top,die_area_um2,6.42725e+06
 corr_top,excepted_endpoints,10338
 corr_top,exceptions,16
-corr_top,hold_slack_ns,-0.048332
+corr_top,hold_slack_ns,0.04814
 corr_top,max_delays_ns,6.666
 corr_top,period_ns,6.666
-corr_top,power_mw,89.0078
-corr_top,setup_slack_ns,0.441582
+corr_top,power_mw,87.7658
+corr_top,setup_slack_ns,0.260381
 corr_top,synth_cells,16488
 corr_top,timed_endpoints,57946
-corr_top,wire_length_um,2.23935e+06
+corr_top,wire_length_um,2.16838e+06
