@@ -360,11 +360,15 @@ and every data output 0.
 MBIST is started through the TAP with ``test_mode`` at 0 and ``clk_reg``
 running. A start is refused, with the status bit REFUSED, when the
 sequencer is not in its on state or CONTROL.POWER_ON is 0. A start during
-a run is ignored. Otherwise ``frame_ready`` and every
-``ph<s>_ready`` fall, the sectors finish their pipelines and any dump, and
-a March C- test runs on all 24 SRAMs at ``clk_core``: the 20 in the sectors
-and the four of the echo buffer. Each macro's MEN is held low for one cycle
-on each side of every change of its BIST_EN. The run destroys every SRAM's
+a run is ignored. Otherwise ``frame_ready`` and every ``ph<s>_ready``
+fall, the sectors finish their pipelines and any dump, and every record of
+the frames already accepted must be taken on ``echo_data``. While
+``echo_ready`` is held low the run waits with MBIST_STAT.RUNNING set, no
+SRAM is tested and DONE stays 0. The test starts 32 cycles after the last
+of these records leaves. A March C- test runs on all 24 SRAMs at
+``clk_core``: the 20 in the sectors and the four of the echo buffer. Each
+macro's MEN is held low for one cycle on each side of every change of its
+BIST_EN. The run destroys every SRAM's
 contents. At its end the block asserts the sector resets for 16 cycles,
 which clears SECTOR_EN, the windows and the accumulators (each sector runs
 its post-reset clear again), and marks the echo buffer empty so that the
