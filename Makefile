@@ -450,20 +450,7 @@ signoff:
 # Hand-off
 # ============================================================================
 
-# The block as chip integration takes it: GDS, abstract, timing models by
-# corner, final netlist, extracted parasitics and constraints of the top,
-# with the sector's own views beside them
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: corr_sector-final corr_top-final corr_top-route-report corr_top-views
-	@mkdir -p $(HANDOFF)/corr_top $(HANDOFF)/corr_sector
-	cp $(TOP_DIR)/corr_top.gds $(TOP_DIR)/7_route.v $(TOP_DIR)/7_route_slow.spef \
-	  $(TOP_DIR)/7_route_fast.spef $(TOP_OWN_VIEWS)/corr_top.lef $(TOP_OWN_VIEWS)/corr_top_*.lib \
-	  $(TOP_SDC) upf/corr_top.upf $(HANDOFF)/corr_top/
-	cp $(SECTOR_DIR)/corr_sector.gds $(SECTOR_DIR)/7_route.v $(SECTOR_DIR)/7_route_slow.spef \
-	  $(SECTOR_DIR)/7_route_fast.spef $(SECTOR_VIEWS)/corr_sector.lef $(SECTOR_VIEWS)/corr_sector_*.lib \
-	  $(SECTOR_SDC) $(HANDOFF)/corr_sector/
+include scripts/handoff.mk
 
 .PHONY: clean
 clean:

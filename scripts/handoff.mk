@@ -1,0 +1,165 @@
+# ============================================================================
+# handoff.mk : views for chip integration and their read-back
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+TOP_HANDOFF     := $(HANDOFF)/corr_top
+SECTOR_HANDOFF  := $(HANDOFF)/corr_sector
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_THREADS ?= 4
+
+TOP_MODES    := func scan_shift mbist sectors_off
+SECTOR_MODES := func scan_shift mbist
+
+TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/, corr_top.gds corr_top.lef corr_top.v corr_top.upf corr_top_rtl.upf \
+                       $(foreach corner,$(HANDOFF_CORNERS),corr_top_$(corner).lib corr_top_$(corner).spef) \
+                       $(foreach mode,$(TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),corr_top_$(mode)_$(corner).sdc)))
+SECTOR_HANDOFF_FILES := $(addprefix $(SECTOR_HANDOFF)/, corr_sector.gds corr_sector.lef corr_sector.v \
+                          $(foreach corner,$(HANDOFF_CORNERS),corr_sector_$(corner).lib corr_sector_$(corner).spef) \
+                          $(foreach mode,$(SECTOR_MODES),$(foreach corner,$(HANDOFF_CORNERS),corr_sector_$(mode)_$(corner).sdc)))
+
+.PHONY: handoff handoff-check case-handoff
+handoff: $(TOP_HANDOFF_FILES) $(SECTOR_HANDOFF_FILES)
+
+# ============================================================================
+# Top
+# ============================================================================
+
+$(TOP_HANDOFF)/corr_top.gds: $(TOP_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/corr_top.v: $(TOP_DIR)/7_route.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/corr_top_rtl.upf: upf/corr_top.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The RTL UPF names the isolation signal by an RTL net that the netlist does
+# not keep. The session finds the isolation register's output net and writes
+# it into a copy of the RTL power intent.
+$(TOP_HANDOFF)/corr_top.upf: private THREADS := $(HANDOFF_THREADS)
+$(TOP_HANDOFF)/corr_top.upf: upf/corr_top.upf $(TOP_HANDOFF)/corr_top.v $(SECTOR_HANDOFF)/corr_sector.lef \
+                             scripts/handoff/netlist_upf.tcl scripts/handoff/session.tcl
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_DIR=$(HANDOFF) NETLIST=$(TOP_HANDOFF)/corr_top.v UPF_IN=$< UPF_OUT=$@ \
+	  $(call layout,scripts/handoff/netlist_upf.tcl,$(HANDOFF)/logs/corr_top_upf.log)
+
+$(TOP_HANDOFF)/corr_top_%.lib: $(TOP_OWN_VIEWS)/corr_top_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The views session writes the wires that its model was timed with
+$(TOP_HANDOFF)/corr_top_%.spef: $(TOP_OWN_VIEWS)/corr_top_%.lib
+	@mkdir -p $(@D)
+	cp $(TOP_OWN_VIEWS)/corr_top_$*.spef $@
+
+# The abstract writer obstructs the metal layers over the whole die, the
+# keep-out included. Its rectangles are cut around the keep-out, so that the
+# chip can place the fuse bank there, and the block's shape is given on the
+# OVERLAP layer.
+$(TOP_HANDOFF)/corr_top.lef: $(TOP_OWN_VIEWS)/corr_top.lef $(TOP_DIR)/7_route.odb scripts/handoff/keepout.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff/keepout.py --lef $< --def $(TOP_DIR)/7_route.def \
+	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --macro corr_top --out $@
+
+# ============================================================================
+# Sector
+# ============================================================================
+
+$(SECTOR_HANDOFF)/corr_sector.gds: $(SECTOR_GDS_VIEW)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SECTOR_HANDOFF)/corr_sector.v: $(SECTOR_DIR)/7_route.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SECTOR_HANDOFF)/corr_sector.lef: $(SECTOR_VIEWS)/corr_sector.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SECTOR_HANDOFF)/corr_sector_%.lib: $(SECTOR_VIEWS)/corr_sector_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SECTOR_HANDOFF)/corr_sector_%.spef: $(SECTOR_VIEWS)/corr_sector_%.lib
+	@mkdir -p $(@D)
+	cp $(SECTOR_VIEWS)/corr_sector_$*.spef $@
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# One session for each mode and corner, since the hold budgets and the
+# reference pins of the port budgets depend on the corner. Static patterns
+# give each corner its own SPEF as a prerequisite. The sessions run on
+# HANDOFF_THREADS. THREADS is set private so that the routed stages behind
+# them keep their stamps at the flow's count.
+# $(call handoff_sdc,CORNER)
+define handoff_sdc
+$(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/corr_top_$(mode)_$(1).sdc): private THREADS := $(HANDOFF_THREADS)
+$(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/corr_top_$(mode)_$(1).sdc): \
+  $(TOP_HANDOFF)/corr_top_%_$(1).sdc: $(TOP_DIR)/7_route.odb $(TOP_HANDOFF)/corr_top_$(1).spef \
+                                      scripts/handoff/write_sdc.tcl $(TOP_FLOW)
+	@mkdir -p $(HANDOFF)/logs
+	LEVEL=corr_top RUN_DIR=$(TOP_DIR) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) MODE=$$* CORNER=$(1) \
+	  SPEF=$(TOP_HANDOFF)/corr_top_$(1).spef SDC_OUT=$$@ \
+	  $$(call layout,scripts/handoff/write_sdc.tcl,$(HANDOFF)/logs/corr_top_$$*_$(1)_sdc.log)
+
+$(foreach mode,$(SECTOR_MODES),$(SECTOR_HANDOFF)/corr_sector_$(mode)_$(1).sdc): private THREADS := $(HANDOFF_THREADS)
+$(foreach mode,$(SECTOR_MODES),$(SECTOR_HANDOFF)/corr_sector_$(mode)_$(1).sdc): \
+  $(SECTOR_HANDOFF)/corr_sector_%_$(1).sdc: $(SECTOR_DIR)/7_route.odb $(SECTOR_HANDOFF)/corr_sector_$(1).spef \
+                                            scripts/handoff/write_sdc.tcl $(SECTOR_SDC) $(SECTOR_BASE)
+	@mkdir -p $(HANDOFF)/logs
+	LEVEL=corr_sector RUN_DIR=$(SECTOR_DIR) MODE=$$* CORNER=$(1) \
+	  SPEF=$(SECTOR_HANDOFF)/corr_sector_$(1).spef SDC_OUT=$$@ \
+	  $$(call layout,scripts/handoff/write_sdc.tcl,$(HANDOFF)/logs/corr_sector_$$*_$(1)_sdc.log)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(corner))))
+
+# ============================================================================
+# Read-back
+# ============================================================================
+
+HANDOFF_CHECK   := python3 scripts/handoff/check.py --sector-def $(SECTOR_DIR)/7_route.def --threads $(HANDOFF_THREADS)
+HANDOFF_SCRIPTS := $(wildcard scripts/handoff/*.tcl) scripts/handoff/check.py scripts/handoff/chip.v
+
+# The views read back with the open tools, each item on a line of its own.
+# The check's status is kept by hand, since a pipe into tee would drop it.
+handoff-check: handoff $(HANDOFF_SCRIPTS)
+	$(HANDOFF_CHECK) --top-def $(TOP_DIR)/7_route.def --handoff $(HANDOFF) --out $(HANDOFF)/check \
+	  > $(HANDOFF)/check.txt; status=$$?; cat $(HANDOFF)/check.txt; exit $$status
+
+# The same check on a copy whose top abstract has echo_ready moved and Via3
+# closed over the keep-out, whose routed DEF has a cell, a wire and a stripe
+# in the keep-out, and whose netlist UPF is the RTL one. It must fail on
+# these faults and nothing else: the pin and the pin count, the layer, the
+# three kinds of layout shape, and the isolation signal with its clamps.
+HANDOFF_CASE := $(HANDOFF)/case
+
+case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed tests/cases/handoff_bad_layout.sed
+	rm -rf $(HANDOFF_CASE)
+	mkdir -p $(HANDOFF_CASE)/corr_top $(HANDOFF_CASE)/corr_sector
+	ln -s $(abspath $(filter-out %.lef %/corr_top.upf,$(TOP_HANDOFF_FILES))) $(HANDOFF_CASE)/corr_top/
+	ln -s $(abspath $(SECTOR_HANDOFF_FILES)) $(HANDOFF_CASE)/corr_sector/
+	sed -f tests/cases/handoff_bad_abstract.sed $(TOP_HANDOFF)/corr_top.lef > $(HANDOFF_CASE)/corr_top/corr_top.lef
+	sed -f tests/cases/handoff_bad_layout.sed $(TOP_DIR)/7_route.def > $(HANDOFF_CASE)/7_route.def
+	cp upf/corr_top.upf $(HANDOFF_CASE)/corr_top/corr_top.upf
+	! cmp -s $(TOP_HANDOFF)/corr_top.lef $(HANDOFF_CASE)/corr_top/corr_top.lef
+	! cmp -s $(TOP_DIR)/7_route.def $(HANDOFF_CASE)/7_route.def
+	! $(HANDOFF_CHECK) --top-def $(HANDOFF_CASE)/7_route.def --handoff $(HANDOFF_CASE) --out $(HANDOFF_CASE)/check \
+	  --only files abstract upf > $(HANDOFF_CASE)/check.txt
+	cat $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  signal/corr_top/echo_ready .*LEF Metal4 (100.000 2195.460)' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  signal/corr_top  *343 of 344 DEF pins' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  keepout/corr_top/Via3 .*90000.00 um2 of the keep-out obstructed' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  keepout_def/corr_top/components .*1 of [0-9]* components in the keep-out: u_power_seq.isolate' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  keepout_def/corr_top/wires .*1 nets in the keep-out: echo_ready$$' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  keepout_def/corr_top/special .*1 special nets in the keep-out: VDD$$' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  upf/isolation_signal  *isolate is not a net of the netlist' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  upf/isolation_clamps  *not traced' $(HANDOFF_CASE)/check.txt
+	test "$$(grep -c '^FAIL' $(HANDOFF_CASE)/check.txt)" -eq 8
+	grep -qx 'handoff check: [0-9]* passed, 8 failed' $(HANDOFF_CASE)/check.txt
