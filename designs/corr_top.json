@@ -89,7 +89,8 @@
       "+test=power",
       "+test=mbist",
       "+test=stagger",
-      "+test=darkgap"
+      "+test=darkgap",
+      "+test=echorate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,11 +27,16 @@ module corr_tb;
   localparam int  HELD_WAIT        = 40;
   localparam int  HELD_JUMP        = 20;
   localparam int  MBIST_JUMP       = 200;
+  localparam int  MBIST_HOLD       = 2 * MARCH_CYCLES + 1000;
+  localparam int  MBIST_QUIET      = 32;
+  localparam int  RECORD_SETTLE    = 32;
+  localparam int  PERIOD_FRAMES    = 12;
 
   typedef enum int {
     FRAME_WAIT,
     FRAME_COINCIDE,
     FRAME_HELD,
+    FRAME_PERIODIC,
     FRAME_FORCE
   } frame_mode_t;
 
@@ -153,12 +158,17 @@ module corr_tb;
   int           held_sector        = 0;
   int           held_wait          = 0;
   int           held_hits [SECTORS] = '{default: 0};
+  int           frame_period       = 0;
+  bit           frame_late         = 1'b0;
 
   // Echo sink
   echo_mode_t   echo_mode          = ECHO_ALWAYS;
   int           echo_percent       = 100;
   bit           echo_held          = 1'b0;
   logic [63:0]  echo_held_data     = 64'd0;
+  longint       last_record_cycle  = 0;
+  bit           record_log         = 1'b0;
+  longint       record_cycle [$];
 
   // Power controller
   int           ack_delay_min      = 60;
@@ -551,6 +561,10 @@ module corr_tb;
     echo_held      = echo_valid === 1'b1 && echo_ready !== 1'b1;
     echo_held_data = echo_data;
     if (echo_valid === 1'b1 && echo_ready === 1'b1) begin
+      last_record_cycle = cycle;
+      if (record_log) begin
+        record_cycle.push_back(cycle);
+      end
       if (model.stream.size() == 0) begin
         fail($sformatf("unexpected record %s", record_text(echo_data)));
       end else if (!model.take_record(echo_data, expected)) begin
@@ -617,6 +631,7 @@ module corr_tb;
       FRAME_WAIT:     go = feeds_idle() && frame_ready === 1'b1;
       FRAME_COINCIDE: go = last_events_ready() && frame_ready === 1'b1;
       FRAME_HELD:     go = held_frame_start();
+      FRAME_PERIODIC: go = periodic_frame_start();
       default:        go = 1;
     endcase
     if (go) begin
@@ -639,6 +654,19 @@ module corr_tb;
     end
     held_wait++;
     return held_wait > HELD_WAIT;
+  endfunction
+
+  // The start goes out frame_period cycles after the last one. If
+  // frame_ready is low then, the start is noted as late and waits for it.
+  function automatic bit periodic_frame_start();
+    if (cycle - frame_start_cycle < frame_period - 1) begin
+      return 0;
+    end
+    if (frame_ready !== 1'b1) begin
+      frame_late = 1;
+      return 0;
+    end
+    return 1;
   endfunction
 
   function automatic void consume_events();
@@ -902,12 +930,16 @@ module corr_tb;
     tap_step(0, 0, ignored);
   endtask
 
+  // The register is captured at the tck edge that leaves Capture-DR
+  longint tap_capture_cycle = 0;
+
   task automatic tap_dr(input int width, input logic [63:0] data_in, output logic [63:0] data_out);
     bit ignored;
     data_out = '0;
     tap_step(1, 0, ignored);
     tap_step(0, 0, ignored);
     tap_step(0, 0, ignored);
+    tap_capture_cycle = cycle;
     for (int index = 0; index < width; index++) begin
       tap_step(index == width - 1, data_in[index], data_out[index]);
     end
@@ -1945,9 +1977,14 @@ module corr_tb;
 
     // The run may end from here on, without the bench seeing the moment
     model.mbist_phase = MBIST_MOVING;
+    mbist_result(request_cycle);
+  endtask
 
-    // Result
-    polls = 0;
+  // Clean pass, then the sector resets and clears that end the run
+  task automatic mbist_result(input longint request_cycle);
+    logic [31:0] status;
+    int          polls = 0;
+
     do begin
       mbist_status(status);
       check_march_time(status, request_cycle);
@@ -2062,6 +2099,8 @@ module corr_tb;
     run_frames(2, FRAME_WAIT, styles);
     close_frame();
     drain(200000);
+    mbist_stalled_soc();
+    reload_and_decode(1);
     mbist_behind_stall();
     tap_instruction(IR_IDCODE);
     check_idcode();
@@ -2094,6 +2133,94 @@ module corr_tb;
     wait_core(2);
     wait_feeds_empty(100000);
     mbist_run(0, 1);
+  endtask
+
+  // Two frames of records are owed to an SoC that holds echo_ready low when
+  // the run is requested. The run must wait in RUNNING, with DONE low and
+  // every SRAM untouched, for longer than a whole run would take. Once
+  // echo_ready returns, every owed record must arrive as the model has it,
+  // and DONE may not be seen before the 32 quiet cycles and both March
+  // passes have followed the last record.
+  task automatic mbist_stalled_soc();
+    corr_style   styles [SECTORS];
+    logic [31:0] status;
+    longint      request_cycle;
+    longint      hold_start;
+    longint      hold_cycles;
+    longint      earliest_done;
+    int          polls = 0;
+    bit          accepted;
+
+    echo_mode = ECHO_STALLED;
+    same_style(flood_style(600), styles);
+    next_frame(FRAME_WAIT, styles);
+    close_frame();
+    wait_feeds_empty(100000);
+    wait_core(400);
+    if (model.stream.size() != 2 * ALL_PIXELS) begin
+      fail($sformatf("bench fault: %0d records owed before MBIST, expected %0d",
+                     model.stream.size(), 2 * ALL_PIXELS));
+    end
+
+    // Request with the records still owed
+    stop_accounting();
+    model.mbist_phase       = MBIST_MOVING;
+    model.enables_unsettled = 1;
+    request_cycle           = cycle;
+    mbist_request();
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (!status[MBIST_RUNNING] && !status[MBIST_DONE] && polls < 50);
+    if (!status[MBIST_RUNNING] || status[MBIST_DONE] || status[MBIST_REFUSED]) begin
+      fail($sformatf("MBIST with records owed gave status 0x%08h", status));
+    end
+    model.mbist_phase = MBIST_ACTIVE;
+
+    // Held for longer than a run takes, with the block closed
+    hold_start = cycle;
+    while (cycle - hold_start < MBIST_HOLD) begin
+      mbist_status(status);
+      if (!status[MBIST_RUNNING] || status[MBIST_DONE] || status[MBIST_REFUSED] || status[23:0] !== 24'd0) begin
+        fail($sformatf("MBIST status 0x%08h while echo_ready is held low", status));
+      end
+      if (frame_ready !== 1'b0) begin
+        fail("frame_ready high while MBIST waits for the SoC");
+      end
+      case (polls % 4)
+        0: reg_check(ADDR_STATUS);
+        1: reg_check(ADDR_ECHO + 16'(random.range(0, 2 * ALL_PIXELS - 1)));
+        2: reg_check(ADDR_CODE + 16'(256 * random.range(0, SECTORS - 1) + random.range(0, CODE_WORDS - 1)));
+        default: reg_check(ADDR_ERRORS);
+      endcase
+      polls++;
+    end
+    hold_cycles = cycle - hold_start;
+    pulse_frame_start(FRAME_FORCE, 1000, accepted);
+    if (accepted) begin
+      fail("frame start accepted while MBIST waits for the SoC");
+    end
+    if (model.stream.size() != 2 * ALL_PIXELS) begin
+      fail("bench fault: records taken while echo_ready was low");
+    end
+
+    // The SoC takes the records again, then the run goes ahead
+    echo_mode = ECHO_ALWAYS;
+    wait_stream_empty(20000);
+    earliest_done = last_record_cycle + MBIST_QUIET + 2 * MARCH_CYCLES;
+    model.mbist_phase = MBIST_MOVING;
+    polls = 0;
+    do begin
+      mbist_status(status);
+      if (status[MBIST_DONE] && tap_capture_cycle < earliest_done) begin
+        fail($sformatf("MBIST done %0d cycles after the last owed record",
+                       tap_capture_cycle - last_record_cycle));
+      end
+      polls++;
+    end while (!status[MBIST_DONE] && polls < 400);
+    note($sformatf("MBIST held %0d cycles with %0d records owed; done captured %0d cycles after the last record",
+                   hold_cycles, 2 * ALL_PIXELS, tap_capture_cycle - last_record_cycle));
+    mbist_result(request_cycle);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2157,6 +2284,168 @@ module corr_tb;
     check_registers();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Echo record rate with an SoC that never stalls
+  // --------------------------------------------------------------------------
+
+  // Records per 1,000 cycles between two entries of the record log
+  function automatic real records_per_kcycle(int first, int last);
+    if (last <= first) begin
+      return 0.0;
+    end
+    return 1000.0 * real'(last - first) / real'(record_cycle[last] - record_cycle[first]);
+  endfunction
+
+  function automatic longint widest_gap(int first, int last);
+    longint widest = 0;
+    for (int index = first + 1; index <= last; index++) begin
+      if (record_cycle[index] - record_cycle[index - 1] > widest) begin
+        widest = record_cycle[index] - record_cycle[index - 1];
+      end
+    end
+    return widest;
+  endfunction
+
+  // First logged record taken at or after the cycle
+  function automatic int record_from(longint from_cycle, int first, int last);
+    for (int index = first; index <= last; index++) begin
+      if (record_cycle[index] >= from_cycle) begin
+        return index;
+      end
+    end
+    return last + 1;
+  endfunction
+
+  // One empty frame from an idle streamer, as a reference for the period
+  task automatic lone_frame(output longint first_offset, output longint last_offset);
+    longint start;
+    int     base;
+    drain(40000);
+    base = record_cycle.size();
+    close_frame();
+    start = frame_start_cycle;
+    drain(40000);
+    first_offset = record_cycle[base] - start;
+    last_offset  = record_cycle[base + ALL_PIXELS - 1] - start;
+  endtask
+
+  // Frame starts every period cycles from an idle streamer. Returns whether
+  // frame_ready was low at one of them.
+  task automatic periodic_frames(input int period, input int count, output bit late);
+    bit accepted;
+    drain(40000);
+    close_frame();
+    frame_period = period;
+    frame_late   = 0;
+    for (int index = 0; index < count; index++) begin
+      pulse_frame_start(FRAME_PERIODIC, 20 * period, accepted);
+      if (!accepted) begin
+        fail("periodic frame start not accepted");
+      end
+    end
+    late = frame_late;
+    drain(40000);
+  endtask
+
+  // Frames carry no events, since only the records matter here: every
+  // powered sector dumps 256 records at each frame start. No register read
+  // touches the echo buffer while records are logged.
+  task automatic test_echorate();
+    longint start_two;
+    longint ready_two;
+    longint previous_start;
+    longint first_offset;
+    longint last_offset;
+    int     behind_first;
+    int     steady_first;
+    real    behind_rate;
+    real    steady_rate;
+    int     clean_period;
+    int     held_period;
+    bit     late;
+
+    echo_mode = ECHO_ALWAYS;
+    power_up();
+    configure(1, 3, 1000, 1);
+    wait_until_frame_ready(2000);
+    record_log = 1;
+    record_cycle.delete();
+
+    // Frame one from an idle streamer, frame two as soon as frame_ready allows
+    close_frame();
+    close_frame();
+    start_two = frame_start_cycle;
+    wait_until_frame_ready(40000);
+    ready_two = cycle;
+    drain(40000);
+    if (record_cycle.size() != 2 * ALL_PIXELS) begin
+      fail($sformatf("bench fault: %0d records logged, expected %0d", record_cycle.size(), 2 * ALL_PIXELS));
+      return;
+    end
+
+    // Frame one's records while frame two's dump follows the streamer
+    behind_first = record_from(start_two + RECORD_SETTLE, 0, ALL_PIXELS - 1);
+    behind_rate  = records_per_kcycle(behind_first, ALL_PIXELS - 1);
+    $display("behind dump: records %0d to %0d, cycles %0d to %0d after frame start two",
+             behind_first, ALL_PIXELS - 1, record_cycle[behind_first] - start_two,
+             record_cycle[ALL_PIXELS - 1] - start_two);
+    $display("FIGURE echo_records_per_kcycle_behind_dump %0.1f", behind_rate);
+    $display("FIGURE echo_frame_cycles_behind_dump %0d", record_cycle[ALL_PIXELS - 1] - record_cycle[0]);
+    if (ALL_PIXELS - behind_first < PIXELS) begin
+      fail("bench fault: too few records behind the dump");
+    end else if (widest_gap(behind_first, ALL_PIXELS - 1) > 2) begin
+      fail($sformatf("%0d cycles between two records behind a dump", widest_gap(behind_first, ALL_PIXELS - 1)));
+    end
+
+    // Frame two's records, all written before the streamer reaches them
+    steady_first = record_from(ready_two + RECORD_SETTLE, ALL_PIXELS, 2 * ALL_PIXELS - 1);
+    steady_rate  = records_per_kcycle(steady_first, 2 * ALL_PIXELS - 1);
+    $display("steady: records %0d to %0d, cycles %0d to %0d after frame start two",
+             steady_first, 2 * ALL_PIXELS - 1, record_cycle[steady_first] - start_two,
+             record_cycle[2 * ALL_PIXELS - 1] - start_two);
+    $display("FIGURE echo_records_per_kcycle_steady %0.1f", steady_rate);
+    $display("FIGURE echo_frame_cycles_steady %0d", record_cycle[2 * ALL_PIXELS - 1] - record_cycle[ALL_PIXELS]);
+    if (2 * ALL_PIXELS - steady_first < 3 * PIXELS) begin
+      fail("bench fault: too few records in the steady window");
+    end else if (widest_gap(steady_first, 2 * ALL_PIXELS - 1) > 1) begin
+      fail($sformatf("%0d cycles between two records with no dump running",
+                     widest_gap(steady_first, 2 * ALL_PIXELS - 1)));
+    end
+
+    // Frame starts as soon as frame_ready allows: each dump then follows the
+    // streamer through the frame before it
+    drain(40000);
+    close_frame();
+    for (int index = 0; index < PERIOD_FRAMES / 2; index++) begin
+      previous_start = frame_start_cycle;
+      close_frame();
+    end
+    $display("FIGURE frame_period_at_frame_ready_cycles %0d", frame_start_cycle - previous_start);
+
+    // Shortest period at which frame_ready is high at every frame start.
+    // Starts one cycle after a lone frame's last record always find the
+    // streamer idle, and 1,024 records at one a cycle bound it from below.
+    lone_frame(first_offset, last_offset);
+    $display("lone frame: records %0d to %0d cycles after its frame start", first_offset, last_offset);
+    clean_period = int'(last_offset) + 1;
+    held_period  = ALL_PIXELS - 1;
+    periodic_frames(clean_period, PERIOD_FRAMES, late);
+    if (late) begin
+      fail($sformatf("frame starts %0d cycles apart held back, after a lone frame's last record", clean_period));
+    end
+    while (clean_period - held_period > 1) begin
+      int period = (clean_period + held_period) / 2;
+      periodic_frames(period, PERIOD_FRAMES, late);
+      $display("period %0d: %s", period, late ? "held back" : "never held back");
+      if (late) begin
+        held_period = period;
+      end else begin
+        clean_period = period;
+      end
+    end
+    $display("FIGURE shortest_frame_period_cycles %0d", clean_period);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":     test_workload();
@@ -2168,6 +2457,7 @@ module corr_tb;
       "mbist":        test_mbist();
       "stagger":      test_stagger();
       "darkgap":      test_darkgap();
+      "echorate":     test_echorate();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
   endtask

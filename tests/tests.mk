@@ -18,7 +18,7 @@ BENCH_FILES := $(MODEL_FILES) tb/corr_tb_pkg.sv tb/corr_tb.sv
 # Runs of the top-level testbench
 # ============================================================================
 
-BENCH_RUNS := workload random1 random2 frames backpressure resets power mbist stagger darkgap
+BENCH_RUNS := workload random1 random2 frames backpressure resets power mbist stagger darkgap echorate
 
 RUN_workload     := +test=workload
 RUN_random1      := +test=random +seed=1
@@ -30,6 +30,7 @@ RUN_power        := +test=power
 RUN_mbist        := +test=mbist
 RUN_stagger      := +test=stagger
 RUN_darkgap      := +test=darkgap
+RUN_echorate     := +test=echorate
 
 # ============================================================================
 # File lists
