@@ -171,11 +171,12 @@ still fails, as the named run records.
                    the wire, and the merged read word had no      and the word register at the top of the
                    cycle of its own for the climb.                column the read word's climb.
 
-   DR-22  high     The order of the MBIST start was unstated: an  The controller closes ingress, answers code  mbist (start under traffic, run passes     in place;
-                   exclusion from the start could hang on a       table and echo accesses itself, and starts   and decoding after reload). A start while  start with
-                   dump, one from the engine start could lose a   the engines only after 32 idle cycles of     the SoC holds ``echo_ready`` low is not    ``echo_ready``
-                   granted record.                                the top, the echo buffer and streamer        tested.                                    low untested
-                                                                  included (specification, MBIST).
+   DR-22  high     The order of the MBIST start was unstated: an  The controller closes ingress, answers code  mbist: start under traffic, run passes     in place
+                   exclusion from the start could hang on a       table and echo accesses itself, and starts   and decoding after reload, and a start
+                   dump, one from the engine start could lose a   the engines only after 32 idle cycles of     while the SoC owes two frames with
+                   granted record.                                the top, the echo buffer and streamer        ``echo_ready`` low: held in RUNNING for
+                                                                  included (specification, MBIST).             6,155 cycles, every owed record then
+                                                                                                               delivered as the model has it.
 
    DR-23  medium   The clear at the end of MBIST could withdraw   The output queue is empty when the engines   mbist: frames stream and decode after the  in place
                    an offered record, and leave the streamer's    start, so the clear withdraws nothing; the   run.
@@ -195,12 +196,14 @@ still fails, as the named run records.
                    would stop the streamer for all of them.       cycle and the next only after the answer.    fire on a register block that holds the
                                                                                                                request (backpressure test).
 
-   DR-27  medium   With the record write before the streamer on   Stated, not changed: the streamer sends a    Latency check: with the streamer first,    open; the port
-                   one SRAM, a dump that followed the streamer    record every other cycle while a dump        photons of the next frame waited up to     rate is not
-                   took every other cycle: six back-to-back       follows it through one SRAM (specification,  109 edges for their accumulator write      measured by a
-                   frames left ``echo_ready`` high with nothing   Streamer; interface, Table 8). Putting the   (bound 7), so the change was taken back.   bench run
-                   offered for 5,100 cycles.                      streamer first held the dump, and the
-                                                                  photons behind it, for a whole SRAM.
+   DR-27  medium   With the record write before the streamer on   Stated, not changed: the streamer sends a    echorate: 1,000.0 records a 1,000 cycles   in place;
+                   one SRAM, a dump that followed the streamer    record every other cycle while a dump        steady, 500.7 behind a dump; frame         half rate
+                   took every other cycle: six back-to-back       follows it through one SRAM (specification,  starts every 1,254 cycles never held back  stated
+                   frames left ``echo_ready`` high with nothing   Streamer; interface, Table 9). Putting the   (interface specification, echo port
+                   offered for 5,100 cycles.                      streamer first held the dump, and the        rates). Latency check: with the streamer
+                                                                  photons behind it, for a whole SRAM.         first, photons of the next frame waited
+                                                                                                               up to 109 edges (bound 7), so the change
+                                                                                                               was taken back.
 
    DR-28  low      The interface specification said a record is   The text now says the previous record must   Interface specification, frames and echo   in place
                    written only after the previous frame's        have been read from the echo buffer, and     records.

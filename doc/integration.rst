@@ -207,7 +207,7 @@ through a two-stage synchronizer on their clock. ``trst_n`` acts
 directly on the TAP and must be released while ``tck`` is stopped. The
 sector reset is internal and is driven by the power sequencer. Table 4
 gives the minimum lengths of the interface specification (Section 4.3,
-Table 6).
+Table 7).
 
 .. table:: Table 4. Resets
 
@@ -388,7 +388,14 @@ with the sectors that did not dump that frame left out, so a frame brings
 before any record of the next.
 
 The streamer offers one record a cycle while ``echo_ready`` is high, and
-every other cycle while a dump follows the streamer through one SRAM. A
+every other cycle while a dump follows the streamer through one SRAM. The
+testbench's echorate run measured 1,000.0 and 500.7 records a 1,000
+cycles in these two cases, with an SoC that never stalls. Frame starts
+1,254 cycles (8.4 us) apart or more then always find ``frame_ready`` high,
+which is the shortest frame period that the block allows. A front end that
+gives each frame start as soon as ``frame_ready`` rises gets one frame
+every 2,044 cycles instead, because each dump then follows the streamer
+through the frame before it (interface specification, Section 3.6). A
 register read of an echo record also holds the streamer back for one
 cycle. A slow SoC holds back the dumps, and with them ``frame_ready`` and
 the sectors' ``ph<s>_ready``, but no record is lost.
@@ -560,8 +567,11 @@ marked empty, so the streamer sends nothing until the next dump, and
 SECTOR_EN is cleared. During the run a code table or echo record access is
 answered with read data 0 and sets ERRORS.BUSY_ACCESS, and a ``frame_start``
 pulse is ignored. The testbench's MBIST run and the MBIST run on the
-routed netlists passed in run r32. A start while the SoC holds
-``echo_ready`` low has not been tested.
+routed netlists passed in run r32. The testbench's MBIST run also starts
+a run while the SoC owes two frames of records with ``echo_ready`` low:
+it waited in RUNNING for the 6,155 cycles of the test, and once
+``echo_ready`` returned every owed record arrived before the March test
+began.
 
 13. Hand-off views
 ==================

@@ -336,6 +336,36 @@ sector accepts its events and discards them; markers are still honoured.
 While the sectors are off or in reset, and during a sector's post-reset
 clear, ``ph<s>_ready`` is 0.
 
+3.6 Echo port rate
+------------------
+
+Table 6 gives the rate of the echo port with an SoC that holds
+``echo_ready`` high, as the testbench's echorate run measures it on frames
+without events. The streamer sends one record a cycle while no dump writes
+the SRAM that it reads. Where the next frame's dump follows the streamer
+through one SRAM, the port offers a record every other cycle.
+
+.. table:: Table 6. Echo port rate with ``echo_ready`` always high (echorate run)
+
+   ============================================= ===================
+   Case                                          Measured
+   ============================================= ===================
+   Records a 1,000 cycles, no dump behind        1,000.0
+   Records a 1,000 cycles, dump behind           500.7
+   First to last record of a frame, no dump      1,023 cycles
+   First to last record of a frame, dump behind  2,043 cycles
+   Shortest frame period never held back         1,254 cycles
+   Period with each start at once on frame_ready 2,044 cycles
+   ============================================= ===================
+
+A lone frame's records leave 276 to 1,299 cycles after its frame start.
+Frame starts 1,254 cycles (8.4 us) apart or more find ``frame_ready`` high
+every time, so this is the shortest frame period that the block allows with
+an SoC that never stalls. A front end that gives each frame start as soon
+as ``frame_ready`` rises gets a longer period, one frame every 2,044
+cycles, because each dump then follows the streamer through the frame
+before it and halves the port's rate.
+
 4. Power-down, MBIST and resets
 ===============================
 
@@ -378,7 +408,7 @@ reloaded.
 4.3 Resets
 ----------
 
-Each reset's minimum length and its effect alone are given in Table 6.
+Each reset's minimum length and its effect alone are given in Table 7.
 
 =============== ================ ==============================================================
 Reset           Minimum length   Effect of this reset alone
@@ -420,11 +450,11 @@ IDCODE      0b0001  32 bits: version 0x1 [31:28], part 0xC042 [27:12],
                     manufacturer [11:1] (parameter ``IDCODE_MANUFACTURER``
                     of ``corr_top``, default 0), 1 [0]
 MBIST_START 0b1000  1 bit; Update-DR with 1 requests an MBIST run
-MBIST_STAT  0b1001  32 bits, captured at Capture-DR, Table 7
+MBIST_STAT  0b1001  32 bits, captured at Capture-DR, Table 8
 BYPASS      0b1111  1 bit; every code not listed also selects BYPASS
 =========== ======= ========================================================
 
-The MBIST status word is laid out as in Table 7.
+The MBIST status word is laid out as in Table 8.
 
 ====== =========== ==================================================================
 Bits   Name        Meaning
@@ -441,7 +471,7 @@ Bits   Name        Meaning
 6. Where requests meet
 ======================
 
-Table 8 gives the outcome wherever two requests can meet on one address or
+Table 9 gives the outcome wherever two requests can meet on one address or
 resource.
 
 =========================================== =======================================================
@@ -470,7 +500,7 @@ streamer is blocked                         ERRORS.FRAME_OVERRUN is set.
 A timestamp that reaches two pending        The event waits one extra cycle at the head while the
 emissions                                   second emission joins; it is then correlated with
                                             both.
-An access in the first cycle after each     Table 6.
+An access in the first cycle after each     Table 7.
 reset ends
 A frame start while a sector is closed      The sector dumps and reports no echo.
 =========================================== =======================================================

@@ -421,7 +421,9 @@ which cover the six cycles from a grant to the port. An entry holds the
 The streamer therefore sends one record a cycle while ``echo_ready`` is
 high, the records are written, no register read of a record is granted and
 no dump writes the SRAM it reads. While the next frame's dump follows it
-through one SRAM, it sends a record every other cycle.
+through one SRAM, it sends a record every other cycle. The rates measured
+by the testbench, and the shortest frame period that they allow, are given
+in the interface specification (Echo port rate).
 While the frame queue is full, ``frame_ready`` is held low.
 
 5. Register port
