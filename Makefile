@@ -316,6 +316,7 @@ include flow/gds.mk
 
 include tests/tests.mk
 include tests/netlist.mk
+include tests/resets.mk
 
 # ============================================================================
 # README picture

@@ -47,9 +47,11 @@ $(NETLIST_BUILD)/netlists.sum: FORCE
 
 # The sectors sit in a wrapper that makes them unknown while VDD_COR is off.
 # Exactly four instances must be renamed.
+POWERED_SECTORS := s/^( *)corr_sector (u_sector[0-3] )/\1corr_sector_powered \2/
+
 $(NETLIST_BUILD)/gate/corr_top_powered.v: $(TOP_NETLIST) $(NETLIST_BUILD)/netlists.sum
 	@mkdir -p $(@D)
-	sed -E 's/^( *)corr_sector (u_sector[0-3] )/\1corr_sector_powered \2/' $< > $@
+	sed -E '$(POWERED_SECTORS)' $< > $@
 	test "$$(grep -cE '^ *corr_sector_powered u_sector[0-3] ' $@)" -eq 4
 
 # ============================================================================
@@ -63,6 +65,16 @@ GATE_FILES  = $(PACKAGE) $(SRAM_MODELS) $(CELL_MODELS) $(SECTOR_NETLIST) \
 
 $(NETLIST_BUILD)/gate_power.f: FORCE
 	$(call file_list,$(GATE_FILES))
+
+$(NETLIST_BUILD)/gate_resets.f: FORCE
+	$(call file_list,$(GATE_FILES))
+
+$(NETLIST_BUILD)/gate_resets_random.f: FORCE
+	$(call file_list,$(GATE_FILES) tests/resets/corr_start_probe.sv tests/resets/corr_start_gate.sv)
+
+$(NETLIST_BUILD)/case_gate_resets.f: FORCE
+	$(call file_list,$(patsubst $(NETLIST_BUILD)/gate/corr_top_powered.v,$(NETLIST_BUILD)/resets/corr_top_port_reset.v, \
+	  $(GATE_FILES)))
 
 $(NETLIST_BUILD)/gate_mbist.f: FORCE
 	$(call file_list,$(GATE_FILES) tests/gate/corr_bist_count.sv)
@@ -97,8 +109,8 @@ $(NETLIST_BUILD)/case_xprop.f: FORCE
 # Gate-level runs of the testbench
 # ============================================================================
 
-.PHONY: test-netlist test-gate-mbist test-gate-power
-test-netlist: test-scan-shift test-xprop test-gate-mbist test-gate-power
+.PHONY: test-netlist test-gate-mbist test-gate-power test-gate-resets
+test-netlist: test-scan-shift test-xprop test-gate-mbist test-gate-power test-gate-resets
 
 # MBIST through the TAP: a clean status from every run, and each of the 24
 # SRAMs seen to take whole March C- runs
@@ -114,6 +126,28 @@ test-gate-power: $(NETLIST_BUILD)/gate_power.f $(NETLIST_BUILD)/gate/corr_top_po
 	$(call simulate,corr_tb,$<,$(RUN_power),$(NETLIST_BUILD)/gate_power.log)
 	grep -qx 'BENCH PASS' $(NETLIST_BUILD)/gate_power.log
 	grep -qx 'OUTPUT CHECK PASSED' $(NETLIST_BUILD)/gate_power.log
+
+# Each reset alone, in mid-traffic and all together, at its minimum length
+test-gate-resets: $(NETLIST_BUILD)/gate_resets.f $(NETLIST_BUILD)/gate/corr_top_powered.v
+	$(call simulate,corr_tb,$<,$(RUN_resets),$(NETLIST_BUILD)/gate_resets.log)
+	grep -qx 'BENCH PASS' $(NETLIST_BUILD)/gate_resets.log
+	grep -qx 'OUTPUT CHECK PASSED' $(NETLIST_BUILD)/gate_resets.log
+
+# The same run from a random start state. The output check is two-state
+# here and can see no unknown, so only the testbench decides.
+GATE_RESET_SEEDS ?= 1 2
+
+# The seeds run side by side, since each takes 12 to 15 minutes
+.PHONY: test-gate-resets-random
+test-gate-resets-random: $(NETLIST_BUILD)/gate_resets_random.f $(NETLIST_BUILD)/gate/corr_top_powered.v
+	$(MAKE) --no-print-directory -j $(words $(GATE_RESET_SEEDS)) $(addprefix gate-resets-random-,$(GATE_RESET_SEEDS))
+	test "$$(cat $(patsubst %,$(NETLIST_BUILD)/gate_resets_random_%.log,$(GATE_RESET_SEEDS)) | \
+	  grep '^start state: ' | sort -u | wc -l)" -eq $(words $(GATE_RESET_SEEDS))
+
+gate-resets-random-%: $(NETLIST_BUILD)/gate_resets_random.f $(NETLIST_BUILD)/gate/corr_top_powered.v
+	$(call simulate_random,corr_tb,$<,$(RUN_resets),$(NETLIST_BUILD)/gate_resets_random_$*.log,corr_top,$*)
+	grep -qx 'BENCH PASS' $(NETLIST_BUILD)/gate_resets_random_$*.log
+	grep -q '^start state: ' $(NETLIST_BUILD)/gate_resets_random_$*.log
 
 # ============================================================================
 # Scan shift
@@ -151,8 +185,8 @@ test-xprop: $(NETLIST_BUILD)/xprop.f $(NETLIST_BUILD)/netlists.sum
 
 # Each case must end with its own failure message, so that a run that
 # fails for another reason is not taken for the check firing.
-.PHONY: netlist-cases case-gate-mbist case-gate-power case-scan case-scan-broken case-xprop
-netlist-cases: case-gate-mbist case-gate-power case-scan case-scan-broken case-xprop
+.PHONY: netlist-cases case-gate-mbist case-gate-power case-gate-resets case-scan case-scan-broken case-xprop
+netlist-cases: case-gate-mbist case-gate-power case-gate-resets case-scan case-scan-broken case-xprop
 
 # A stuck read bit in the code table SRAM of sector 2 (FAIL bit 14)
 case-gate-mbist: $(NETLIST_BUILD)/case_gate_mbist.f $(NETLIST_BUILD)/gate/corr_top_powered.v
@@ -164,6 +198,20 @@ case-gate-power: $(NETLIST_BUILD)/case_gate_power.f $(NETLIST_BUILD)/gate/corr_t
 	! $(call simulate,corr_tb,$<,$(RUN_power),$(NETLIST_BUILD)/case_gate_power.log)
 	grep -q 'ERROR output check: unknown with the sector supply off' $(NETLIST_BUILD)/case_gate_power.log
 	grep -qx 'OUTPUT CHECK FAILED' $(NETLIST_BUILD)/case_gate_power.log
+
+# The register port's reset synchronizer cleared by rst_n in place of rst_reg_n
+$(NETLIST_BUILD)/resets/corr_top_port_reset.v: $(TOP_NETLIST) tests/cases/resets_port_on_core.sed \
+                                               $(NETLIST_BUILD)/netlists.sum
+	@mkdir -p $(@D)
+	sed -E -f tests/cases/resets_port_on_core.sed -e '$(POWERED_SECTORS)' $< > $@
+	test "$$(grep -c 'RESET_B(rst_n)' $@)" -eq 2
+	test "$$(grep -cE '^ *corr_sector_powered u_sector[0-3] ' $@)" -eq 4
+
+case-gate-resets: $(NETLIST_BUILD)/case_gate_resets.f $(NETLIST_BUILD)/resets/corr_top_port_reset.v
+	! $(call simulate,corr_tb,$<,$(RUN_resets),$(NETLIST_BUILD)/case_gate_resets.log)
+	grep -q 'ERROR register request 0x0000 never answered' $(NETLIST_BUILD)/case_gate_resets.log
+	grep -q 'ERROR reg_ack high while rst_reg_n is low' $(NETLIST_BUILD)/case_gate_resets.log
+	grep -q '^BENCH FAIL' $(NETLIST_BUILD)/case_gate_resets.log
 
 # The scan bench on a small hand-made netlist, whole and with a chain one
 # flop short of its table and the power request taken from a chain flop
