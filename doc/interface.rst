@@ -419,7 +419,8 @@ Reset           Minimum length   Effect of this reset alone
                                  low, ``ph<s>_ready``, ``frame_ready`` and ``echo_valid`` are
                                  0, and the register port answers every request itself with
                                  read data 0, dropping writes. A transfer in progress at the
-                                 crossing is answered the same way.
+                                 crossing is answered the same way. An MBIST run in progress
+                                 stops, and MBIST_STAT then reads RUNNING and DONE 0.
 ``rst_reg_n``   4 ``clk_reg``    Clears the register port. ``reg_ack`` is 0 while it is low.
                 cycles (160 ns)  A request that the core had taken completes in the core, and
                                  its answer is discarded. After release the port takes a new
@@ -427,6 +428,10 @@ Reset           Minimum length   Effect of this reset alone
                                  cycles.
 ``trst_n``      1 ``tck`` cycle  Puts the TAP in Test-Logic-Reset with IDCODE selected. An
                                  MBIST run in progress goes on; its result stays readable.
+                                 A start whose handshake it meets has either been taken by
+                                 the core, and then runs, or is dropped. A start requested
+                                 after the release is taken once the previous handshake is
+                                 seen closed.
 sector reset    16 ``clk_core``  Driven by the sequencer only. Clears the sector's window,
                 cycles           pipeline and MBIST engine; the sector then clears its
                                  accumulator.
