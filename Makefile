@@ -351,7 +351,8 @@ CI_STEPS := corr_top-function corr_sector-function corr_top-coverage \
             corr_top-report corr_top-early-placed corr_top-check \
             corr_top-cts-report corr_top-cts-early \
             corr_sector-route-report corr_sector-routing corr_top-route corr_top-routing \
-            corr_sector-coverage eq-corr_sector eq-corr_sector-broken eq-corr_top eq-corr_top-broken
+            corr_sector-coverage eq-corr_sector eq-corr_sector-broken eq-corr_top eq-corr_top-broken \
+            test-resets-random case-resets-start
 
 .PHONY: corr_top-function corr_sector-function corr_top-coverage corr_sector-coverage \
         corr_top-mutants corr_sector-mutants
@@ -410,11 +411,13 @@ ci:
 # ============================================================================
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# sector first, then the project's own scripts on the final netlists. It
-# runs outside CI. Every step runs, and the last line counts them.
+# sector first, then the project's own scripts on the final netlists, each
+# with its case that must fail, and the hand-off views read back. It runs
+# outside CI. Every step runs, and the last line counts them.
 SIGNOFF_STEPS := corr_sector-signoff corr_top-signoff corr_top-route-report corr_top-views \
                  test-scan-shift test-xprop test-gate-mbist test-gate-power \
-                 flat-timing layout-figures
+                 test-gate-resets test-gate-resets-random netlist-cases \
+                 flat-timing layout-figures handoff-check case-handoff
 
 .PHONY: corr_sector-final corr_sector-signoff corr_top-final corr_top-signoff signoff
 corr_sector-final: corr_sector-route-report corr_sector-views corr_sector-gds
