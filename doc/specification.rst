@@ -886,6 +886,54 @@ clears SECTOR_EN, the windows and the accumulator pipelines, and each
 sector runs its post-reset clear again. The streamer sends nothing until
 the next dump, and the code tables must be reloaded.
 
+11.3 Test plan
+--------------
+
+Table 14 names the run that covers each test of the block. Runs at RTL
+take the testbench's runs (``+test=NAME``), which sign-off's bench check
+also runs, and the final-netlist runs take the routed netlists of both
+levels with the kit's cell and SRAM models and no timing. CI runs the
+first group on every change, and ``make signoff`` runs the second on the
+netlists that it has just routed, after sign-off of both levels.
+
+.. table:: Table 14. Test plan
+
+   ================================================= ======================================== ============
+   Test                                              Run or target                            Where
+   ================================================= ======================================== ============
+   Workload at full flood, throughput figure         bench run ``workload``                   CI
+   Random traffic with backpressure                  bench runs ``random1``, ``random2``      CI
+   Frame starts, dumps, closed sectors               bench runs ``frames``, ``stagger``,      CI
+                                                     ``darkgap``
+   Record backpressure from the SoC                  bench run ``backpressure``               CI
+   Echo port rate, steady and behind a dump, and     bench run ``echorate``                   CI
+   the shortest frame period
+   Each reset alone, in mid-traffic, at its minimum  bench run ``resets``                     CI
+   length, all together, in each cycle of a
+   register transfer, and an access in the first
+   cycle after each
+   The same from a random start state                ``test-resets-random`` (seeds 1 to 4)    CI
+   Power cycles, reload and a decoded first frame    bench run ``power``                      CI
+   MBIST through the TAP, refused, under traffic,    bench run ``mbist``                      CI
+   behind join stalls and with ``echo_ready`` low
+   Photon to accumulator write within 7 cycles       ``test-latency``                         CI
+   Reference model                                   ``test-model``                           CI
+   Coverage and mutants                              sign-off's coverage and mutants checks   CI
+   Routed netlists equal to the RTL                  ``eq-corr_sector``, ``eq-corr_top``      CI
+   MBIST on all 24 SRAMs through the TAP, final      ``test-gate-mbist``                      make signoff
+   netlists
+   Every top output known while the sector outputs   ``test-gate-power``                      make signoff
+   are unknown, and a frame that decodes against
+   the model after power returns, final netlists
+   The resets run on the final netlists              ``test-gate-resets``                     make signoff
+   The same from a random start state                ``test-gate-resets-random`` (seeds 1, 2) make signoff
+   No control output unknown after reset             ``test-xprop``                           make signoff
+   Scan shift through every chain                    ``test-scan-shift``                      make signoff
+   Each final-netlist check failing on a bad input   ``netlist-cases``                        make signoff
+   Timing across the partition edges                 ``flat-timing``                          make signoff
+   Hand-off views read back and held to the layout   ``handoff-check``, ``case-handoff``      make signoff
+   ================================================= ======================================== ============
+
 12. Floorplan
 =============
 
@@ -956,9 +1004,9 @@ and the removal of the rows inside it.
 12.4 Pins and layers
 --------------------
 
-The pins are placed as in Table 14.
+The pins are placed as in Table 15.
 
-.. table:: Table 14. Pin sides
+.. table:: Table 15. Pin sides
 
    ====================================================== ======================================
    Pins                                                   Side
@@ -978,12 +1026,12 @@ carries only power.
 12.5 Placed area
 ----------------
 
-Table 15 gives the placed area of each level at RTL freeze, measured on the
+Table 16 gives the placed area of each level at RTL freeze, measured on the
 routed sector (run r16) and the routed top (run r23), and the die that the
 63% rule gives. The top's figure includes its clock tree, repair, hold and
 port buffers and antenna diodes, and leaves out fill.
 
-.. table:: Table 15. Placed area and the die at 63%
+.. table:: Table 16. Placed area and the die at 63%
 
    ============================ ============== ============== ==============
    Level                        Cells (mm2)    Macros (mm2)   Placed (mm2)
@@ -1036,10 +1084,10 @@ power, and the drop scales with the current, so the limit there is 2% /
 into 0.8% in each partition and 0.8% in the top. The top's sign-off takes
 the real taps as its sources.
 
-Table 16 gives the drops that sign-off measured on the die of Section 12.1
+Table 17 gives the drops that sign-off measured on the die of Section 12.1
 (run r31).
 
-.. table:: Table 16. Static IR drop at the workload's power
+.. table:: Table 17. Static IR drop at the workload's power
 
    ======= ========== ============= =========== ================
    Net     Top (%)    Sector (%)    Sum (%)     Sum x 1.25 (%)
@@ -1052,9 +1100,9 @@ Table 16 gives the drops that sign-off measured on the die of Section 12.1
 14. Targets
 ===========
 
-Table 17 lists the targets and how each is measured.
+Table 18 lists the targets and how each is measured.
 
-.. table:: Table 17. Targets
+.. table:: Table 18. Targets
 
    ============================ ================================ =========================================
    Target                       Limit                            Measured by
