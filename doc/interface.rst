@@ -438,7 +438,9 @@ sector reset    16 ``clk_core``  Driven by the sequencer only. Clears the sector
 =============== ================ ==============================================================
 
 A request raised on ``reg_req`` in the first ``clk_reg`` cycle after
-``rst_reg_n`` rises is answered normally. An event offered in the first
+``rst_reg_n`` or ``rst_n`` rises is answered normally. A request raised
+while ``rst_n`` is low and answered after it rises returns either 0 or the
+register's value, so the order of the two is free. An event offered in the first
 ``clk_core`` cycle after ``rst_n`` rises is not accepted, since the sectors
 are then off.
 

@@ -1,9 +1,15 @@
 name,figure,value
 corr_sector,bench_cycles,77129
+corr_sector,bench_echo_frame_cycles_behind_dump,2043
+corr_sector,bench_echo_frame_cycles_steady,1023
+corr_sector,bench_echo_records_per_kcycle_behind_dump,500.7
+corr_sector,bench_echo_records_per_kcycle_steady,1000
 corr_sector,bench_flood_end_ns,487185
 corr_sector,bench_flood_start_ns,332673
+corr_sector,bench_frame_period_at_frame_ready_cycles,2044
 corr_sector,bench_photons_per_kcycle,4000
 corr_sector,bench_photons_per_kcycle_whole,3625.4
+corr_sector,bench_shortest_frame_period_cycles,1254
 corr_sector,cell_area_um2,352914
 corr_sector,core_area_um2,1.17011e+06
 corr_sector,die_area_um2,1.17473e+06
@@ -17,10 +23,16 @@ corr_sector,synth_cells,16114
 corr_sector,timed_endpoints,30243
 corr_sector,wire_length_um,1.12531e+06
 corr_top,bench_cycles,77129
+corr_top,bench_echo_frame_cycles_behind_dump,2043
+corr_top,bench_echo_frame_cycles_steady,1023
+corr_top,bench_echo_records_per_kcycle_behind_dump,500.7
+corr_top,bench_echo_records_per_kcycle_steady,1000
 corr_top,bench_flood_end_ns,487185
 corr_top,bench_flood_start_ns,332673
+corr_top,bench_frame_period_at_frame_ready_cycles,2044
 corr_top,bench_photons_per_kcycle,4000
 corr_top,bench_photons_per_kcycle_whole,3625.4
+corr_top,bench_shortest_frame_period_cycles,1254
 corr_top,cell_area_um2,460705
 corr_top,core_area_um2,6.40513e+06
 corr_top,die_area_um2,6.42725e+06

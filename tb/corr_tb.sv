@@ -1628,28 +1628,28 @@ module corr_tb;
   // Resets alone, in mid-traffic, at their minimum length
   // --------------------------------------------------------------------------
 
-  // Register reset at each clk_reg cycle of a transfer, until one lands after it
-  task automatic register_reset_sweep(input int most);
+  // Register reset at each clk_reg cycle of a transfer, from the rise of
+  // reg_req until one lands after the crossing is idle again. The reset
+  // falls in the first half of a clk_reg cycle, so the access after it is
+  // raised in the first cycle after the release.
+  task automatic register_reset_sweep(input bit write, input logic [15:0] address, input int most);
     logic [31:0] data;
     bit          caught;
     for (int phase = 0; phase < most; phase++) begin
       logic [31:0] value = random.range(1, 65535);
       fork
-        reg_write(ADDR_WIN_STEP, value);
+        reg_transfer(write, address, write ? value : 32'd0, data);
         begin
           @(posedge reg_req);
           repeat (phase) @(posedge clk_reg);
-          #(random.range(1, 30) * 1.0);
-          rst_reg_n = 1'b0;
-          #(RST_REG_CYCLES * REG_PERIOD_NS);
-          @(negedge clk_reg);
-          rst_reg_n = 1'b1;
+          #(random.range(1, 19) * 1.0);
+          register_reset_minimum();
         end
       join
       caught = transfer_aborted;
 
       // An access in the first cycle after the release
-      reg_read(ADDR_WIN_STEP, data);
+      reg_read(address, data);
       if (transfer_cycles > 8 + transfer_worst) begin
         fail($sformatf("first access after rst_reg_n took %0d cycles", transfer_cycles));
       end
@@ -1658,41 +1658,259 @@ module corr_tb;
         if (phase < 4) begin
           fail("bench fault: a transfer ended before the register reset");
         end
+        note($sformatf("rst_reg_n over %0d cycles of a transfer of 0x%04h", phase, address));
+        return;
+      end
+    end
+    fail($sformatf("bench fault: transfers of 0x%04h outlast %0d register reset points", address, most));
+  endtask
+
+  // Each reset held for exactly its minimum length
+  task automatic core_reset_minimum();
+    rst_n = 1'b0;
+    #(RST_N_REG_CYCLES * REG_PERIOD_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic register_reset_minimum();
+    rst_reg_n = 1'b0;
+    #(RST_REG_CYCLES * REG_PERIOD_NS);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // tms is low at the release, so the TAP leaves Test-Logic-Reset at the
+  // first tck edge after it
+  task automatic tap_reset_minimum();
+    trst_n = 1'b0;
+    #(TCK_PERIOD_NS);
+    trst_n = 1'b1;
+    tms    = 1'b0;
+  endtask
+
+  // Test-Logic-Reset from one falling tck edge to the next, then
+  // Run-Test/Idle at the first rising edge after the release
+  task automatic tap_reset_pulse();
+    @(negedge tck);
+    tap_reset_minimum();
+    @(posedge tck);
+  endtask
+
+  // Delay from now after which a reset of the given length ends a quarter
+  // period after a rising clk_core edge
+  function automatic real core_release_delay(input real length);
+    real phase;
+    phase = $realtime + length - core_edge_time;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    phase = period_ns / 4.0 - phase;
+    if (phase < -0.05) begin
+      phase += period_ns;
+    end else if (phase < 0.0) begin
+      phase = 0.0;
+    end
+    return phase;
+  endfunction
+
+  // rst_n at its minimum, ending a quarter clk_core period after a rising
+  // edge. Every port offers an event and a frame start is driven from the
+  // first clk_core cycle after the release; neither may be taken. The model
+  // counts the frame start as an overrun, which the specification leaves
+  // open here, so callers clear ERRORS before reading it.
+  task automatic core_reset_offered();
+    #(core_release_delay(RST_N_REG_CYCLES * REG_PERIOD_NS));
+    rst_n = 1'b0;
+    fork
+      #(RST_N_REG_CYCLES * REG_PERIOD_NS);
+      begin
+        @(posedge clk_core);
+        foreach (feed[number]) begin
+          logic [31:0] word = random.next();
+          word[EV_FLAG_TIMING] = 1'b0;
+          feed[number].clear();
+          feed[number].push(word, 0);
+          offering[number] = 0;
+        end
+        frame_mode    = FRAME_FORCE;
+        frame_request = 1;
+      end
+    join
+    rst_n = 1'b1;
+
+    // First clk_core edge after the release
+    @(posedge clk_core);
+    foreach (ph_valid[number]) begin
+      if (ph_valid[number] !== 1'b1) begin
+        fail($sformatf("bench fault: no event offered on sector %0d after rst_n", number));
+      end else if (ph_ready[number] !== 1'b0) begin
+        fail($sformatf("ph%0d_ready high in the first clk_core cycle after rst_n", number));
+      end
+    end
+    if (frame_start !== 1'b1) begin
+      fail("bench fault: no frame start offered after rst_n");
+    end else if (frame_ready !== 1'b0) begin
+      fail("frame_ready high in the first clk_core cycle after rst_n");
+    end
+
+    // Offers withdrawn before the next falling edge
+    #(period_ns / 4.0);
+    foreach (feed[number]) begin
+      feed[number].clear();
+      offering[number] = 0;
+      took[number]     = 0;
+    end
+  endtask
+
+  // One read of address with rst_n falling phase clk_reg cycles after
+  // reg_req rises, in the first half of a clk_reg cycle. Returns whether the
+  // reset fell before the crossing was idle again. Register reads follow in
+  // the first clk_reg cycle after the release, once the transfer is over.
+  task automatic core_reset_in_transfer(input logic [15:0] address, input int phase, output bit caught);
+    bit      done     = 0;
+    realtime fell     = 0.0;
+    realtime finished = 0.0;
+    fork
+      begin
+        reg_check(address);
+        finished = $realtime;
+        done     = 1;
+      end
+      begin
+        @(posedge reg_req);
+        repeat (phase) @(posedge clk_reg);
+        #(random.range(1, 12) * 1.0);
+        core_reset_offered();
+      end
+      begin
+        @(negedge rst_n);
+        fell = $realtime;
+        @(posedge rst_n);
+        wait (done);
+        reg_check(ADDR_ID);
+        reg_check(address);
+      end
+    join
+    caught = fell < finished;
+    reg_write(ADDR_ERRORS, 32'h0000_0007);
+  endtask
+
+  // Core reset at each clk_reg cycle of a transfer, from the rise of reg_req
+  // until one lands after the crossing is idle again, with the sectors off.
+  // The echo buffer stays powered, and its records answer later than a
+  // register.
+  task automatic core_reset_sweep(input logic [15:0] address, input int most);
+    bit caught;
+    for (int phase = 0; phase < most; phase++) begin
+      if (address == ADDR_WIN_LIMIT) begin
+        reg_write(ADDR_WIN_LIMIT, random.range(1, 65535));
+      end
+      core_reset_in_transfer(address, phase, caught);
+      if (!caught) begin
+        note($sformatf("rst_n over %0d cycles of a transfer of 0x%04h", phase, address));
+        return;
+      end
+    end
+    fail($sformatf("bench fault: transfers of 0x%04h outlast %0d core reset points", address, most));
+  endtask
+
+  // Sectors on and closed, so they take events and discard them without
+  // code tables, while the frame's records stream out to a slow SoC.
+  // Returns once every sector has taken an event.
+  task automatic start_closed_traffic();
+    corr_style styles [SECTORS];
+    longint    taken  [SECTORS];
+    int        cycles = 0;
+    power_up();
+    configure(40, 40, 200, 3);
+    echo_mode    = ECHO_RANDOM;
+    echo_percent = 30;
+    same_style(flood_style(3000), styles);
+    next_frame(FRAME_WAIT, styles);
+    taken = taken_count;
+    forever begin
+      bit all_taken = 1;
+      foreach (taken[number]) begin
+        if (taken_count[number] == taken[number]) begin
+          all_taken = 0;
+        end
+      end
+      if (all_taken) begin
+        break;
+      end
+      @(negedge clk_core);
+      cycles++;
+      if (cycles > 4000) begin
+        fail("bench fault: closed sectors never took an event");
         break;
       end
     end
-  endtask
-
-  // Core reset at each clk_reg cycle of a transfer, sectors off
-  task automatic core_reset_sweep(input int cycles);
-    for (int phase = 0; phase < cycles; phase++) begin
-      reg_write(ADDR_WIN_LIMIT, random.range(1, 65535));
-      fork
-        reg_check(ADDR_WIN_LIMIT);
-        begin
-          @(posedge reg_req);
-          repeat (phase) @(posedge clk_reg);
-          #(random.range(1, 30) * 1.0);
-          core_reset_pulse(RST_N_REG_CYCLES);
-        end
-      join
-      // Accesses in the first cycle after the release
-      reg_check(ADDR_ID);
-      reg_check(ADDR_WIN_LIMIT);
-      model.power_phase = POWER_OFF;
+    if (feeds_idle() || model.stream.size() == 0) begin
+      fail("bench fault: no events or records in flight");
     end
   endtask
 
-  // Test-Logic-Reset, then Run-Test/Idle in the first tck cycle after
-  task automatic tap_reset_pulse();
-    bit ignored;
-    @(negedge tck);
-    #3.0;
-    trst_n = 1'b0;
-    #(TCK_PERIOD_NS);
-    @(negedge tck);
-    trst_n = 1'b1;
-    tap_step(0, 0, ignored);
+  // Core reset at each clk_reg cycle of a register transfer in mid-traffic
+  task automatic core_reset_traffic_sweep(input int most);
+    bit caught;
+    for (int phase = 0; phase < most; phase++) begin
+      start_closed_traffic();
+      core_reset_in_transfer(ADDR_FRAME_COUNT, phase, caught);
+      echo_mode = ECHO_ALWAYS;
+      settle_after_core_reset();
+      if (!caught) begin
+        note($sformatf("rst_n in mid-traffic over %0d cycles of a transfer", phase));
+        return;
+      end
+    end
+    fail($sformatf("bench fault: transfers outlast %0d core reset points in mid-traffic", most));
+  endtask
+
+  // rst_n, rst_reg_n and trst_n, each at its own minimum length and falling
+  // at its own offset in ns; a negative offset leaves that reset out. The
+  // TAP is accessed in the first tck cycle after trst_n rises, the register
+  // port in the first clk_reg cycle after rst_reg_n rises (after rst_n
+  // without it), and the core ports as core_reset_offered does. WIN_STEP
+  // reads the same whether the port or the core answers, since rst_n
+  // clears it.
+  task automatic resets_together(input real core_at, input real register_at, input real tap_at);
+    logic [31:0] data;
+    reg_write(ADDR_WIN_STEP, random.range(1, 65535));
+    @(posedge clk_reg);
+    #(5.0);
+    if (core_at >= 0.0) begin
+      #(core_release_delay(core_at + RST_N_REG_CYCLES * REG_PERIOD_NS));
+    end
+    fork
+      if (core_at >= 0.0) begin
+        #(core_at);
+        core_reset_offered();
+      end
+      if (register_at >= 0.0) begin
+        #(register_at);
+        register_reset_minimum();
+      end
+      if (tap_at >= 0.0) begin
+        #(tap_at);
+        tap_reset_minimum();
+        @(posedge tck);
+        check_idcode();
+      end
+      begin
+        if (register_at >= 0.0) begin
+          @(posedge rst_reg_n);
+        end else begin
+          @(posedge rst_n);
+        end
+        reg_read(ADDR_WIN_STEP, data);
+        if (transfer_cycles > 8 + transfer_worst) begin
+          fail($sformatf("first access after the resets took %0d cycles", transfer_cycles));
+        end
+        reg_check(ADDR_ID);
+      end
+    join
+    if (core_at >= 0.0) begin
+      reg_write(ADDR_ERRORS, 32'h0000_0007);
+    end
+    reg_check(ADDR_CONTROL);
+    reg_check(ADDR_WIN_STEP);
   endtask
 
   // Widths of the read-write registers; read-only and unlisted words ignore writes
@@ -1713,6 +1931,130 @@ module corr_tb;
     model.enables_unsettled = 0;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Resets over the MBIST start handshake
+  // --------------------------------------------------------------------------
+
+  // tck edges from the one that enters Update-DR to the one at which the TAP
+  // sees the start handshake closed
+  localparam int START_EDGES = 8;
+
+  // A start must be taken; rst_n at its minimum then stops the run, and
+  // MBIST_STAT reads RUNNING and DONE 0. The sectors are off after it.
+  task automatic mbist_start_then_core_reset(input string after);
+    logic [31:0] status;
+    int          polls = 0;
+    stop_accounting();
+    model.mbist_phase       = MBIST_MOVING;
+    model.enables_unsettled = 1;
+    mbist_request();
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (!status[MBIST_RUNNING] && polls < 4);
+    if (!status[MBIST_RUNNING] || status[MBIST_REFUSED]) begin
+      fail($sformatf("start %s not taken (status 0x%08h)", after, status));
+    end
+    core_reset_minimum();
+    reg_check(ADDR_ID);
+    mbist_status(status);
+    if (status[MBIST_RUNNING] || status[MBIST_DONE]) begin
+      fail($sformatf("status 0x%08h after rst_n stopped a run", status));
+    end
+    settle_after_core_reset();
+  endtask
+
+  // trst_n for one tck cycle over the edge_index-th tck edge of the window.
+  // A start that was taken must run to a clean DONE that can be read after;
+  // one that was dropped must leave MBIST_STAT as it was, and the next start
+  // must then run. Returns whether the start was taken.
+  task automatic mbist_tap_reset_point(input int edge_index, output bit taken);
+    logic [31:0] earlier;
+    logic [31:0] status;
+    longint      request_cycle;
+    mbist_status(earlier);
+    tap_instruction(IR_MBIST_START);
+    stop_accounting();
+    model.mbist_phase       = MBIST_MOVING;
+    model.enables_unsettled = 1;
+
+    // Update-DR is entered at the fifth rising tck edge of the scan
+    @(posedge tck);
+    request_cycle = cycle;
+    fork
+      mbist_update();
+      begin
+        repeat (4 + edge_index) @(posedge tck);
+        tap_reset_pulse();
+      end
+    join
+    check_idcode();
+
+    mbist_status(status);
+    taken = status[MBIST_RUNNING];
+    if (taken) begin
+      mbist_result(request_cycle);
+      return;
+    end
+    wait_core(200);
+    mbist_status(status);
+    if (status !== earlier) begin
+      fail($sformatf("start dropped by trst_n at edge %0d changed MBIST_STAT from 0x%08h to 0x%08h",
+                     edge_index, earlier, status));
+    end
+    model.mbist_phase       = MBIST_IDLE;
+    model.enables_unsettled = 0;
+    mbist_start_then_core_reset("after one dropped by trst_n");
+    power_up();
+  endtask
+
+  // rst_n at its minimum, falling at a random point of the tck cycle that
+  // ends at the edge_index-th edge of the window. No run may be left
+  // running or done. The sectors are on at entry and at exit.
+  task automatic mbist_core_reset_point(input int edge_index);
+    logic [31:0] status;
+    tap_instruction(IR_MBIST_START);
+    stop_accounting();
+    model.mbist_phase       = MBIST_MOVING;
+    model.enables_unsettled = 1;
+    @(posedge tck);
+    fork
+      mbist_update();
+      begin
+        repeat (4 + edge_index) @(posedge tck);
+        @(negedge tck);
+        #(random.range(0, 39) * 1.0);
+        core_reset_minimum();
+      end
+      begin
+        @(posedge rst_n);
+        reg_check(ADDR_ID);
+      end
+    join
+    mbist_status(status);
+    if (status[MBIST_RUNNING] || status[MBIST_DONE]) begin
+      fail($sformatf("status 0x%08h after rst_n at tck edge %0d of a start", status, edge_index));
+    end
+    settle_after_core_reset();
+    power_up();
+  endtask
+
+  // Both resets over each tck edge of the window. The start of the trst_n
+  // point is the next start after the rst_n point; where trst_n drops it, a
+  // clean start follows and must run.
+  task automatic mbist_handshake_resets();
+    int starts_taken = 0;
+    bit taken;
+    power_up();
+    for (int edge_index = 0; edge_index < START_EDGES; edge_index++) begin
+      mbist_core_reset_point(edge_index);
+      mbist_tap_reset_point(edge_index, taken);
+      starts_taken += taken;
+    end
+    note($sformatf("trst_n over the start handshake: %0d of %0d starts taken", starts_taken, START_EDGES));
+    mbist_start_then_core_reset("after the handshake sweeps");
+  endtask
+
   task automatic test_resets();
     corr_style   styles [SECTORS];
     logic [63:0] value;
@@ -1731,9 +2073,9 @@ module corr_tb;
 
     register_map_check();
 
-    // Each reset alone with the sectors off
-    register_reset_sweep(16);
-    core_reset_sweep(8);
+    // Each reset alone with the sectors off, over every cycle of a transfer
+    register_reset_sweep(1, ADDR_WIN_STEP, 24);
+    core_reset_sweep(ADDR_WIN_LIMIT, 24);
 
     // TAP reset in the middle of a scan, IDCODE at once after it
     tap_reset();
@@ -1754,7 +2096,9 @@ module corr_tb;
     echo_percent = 30;
     same_style(flood_style(3000), styles);
     next_frame(FRAME_COINCIDE, styles);
-    register_reset_sweep(3);
+    register_reset_sweep(1, ADDR_WIN_STEP, 24);
+    register_reset_sweep(0, ADDR_CODE + 16'h0105, 24);
+    register_reset_sweep(0, ADDR_ECHO + 16'h0203, 24);
     reg_check(ADDR_CODE + 16'h0105);
     tap_reset_pulse();
     check_idcode();
@@ -1795,6 +2139,31 @@ module corr_tb;
       end
     join
     model.power_phase = POWER_OFF;
+
+    // Pairs, all three and staggered, each at its own minimum length
+    resets_together(0.0, 0.0, 0.0);
+    resets_together(0.0, 0.0, -1.0);
+    resets_together(0.0, -1.0, 0.0);
+    resets_together(-1.0, 0.0, 0.0);
+    resets_together(0.0, 120.0, 280.0);
+    resets_together(120.0, 0.0, 60.0);
+    resets_together(0.0, 240.0, 200.0);
+    resets_together(170.0, 0.0, 330.0);
+
+    // Staggered in mid-traffic
+    start_closed_traffic();
+    resets_together(80.0, 0.0, 200.0);
+    echo_mode = ECHO_ALWAYS;
+    settle_after_core_reset();
+
+    // Core reset over each cycle of a slow transfer and of one in
+    // mid-traffic. The echo sweep runs only here, after frames have written
+    // the record it reads, because an unwritten one reads unknown.
+    core_reset_sweep(ADDR_ECHO + 16'h0203, 24);
+    core_reset_traffic_sweep(24);
+
+    // Each reset over each tck cycle of an MBIST start handshake
+    mbist_handshake_resets();
 
     // The block decodes again after the resets
     bring_up(4'hF);
