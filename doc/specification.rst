@@ -909,9 +909,10 @@ netlists that it has just routed, after sign-off of both levels.
    Echo port rate, steady and behind a dump, and     bench run ``echorate``                   CI
    the shortest frame period
    Each reset alone, in mid-traffic, at its minimum  bench run ``resets``                     CI
-   length, all together, in each cycle of a
-   register transfer, and an access in the first
-   cycle after each
+   length, in pairs, staggered and all together, in
+   each cycle of a register transfer and of an
+   MBIST start handshake, and an access in the
+   first cycle after each
    The same from a random start state                ``test-resets-random`` (seeds 1 to 4)    CI
    Power cycles, reload and a decoded first frame    bench run ``power``                      CI
    MBIST through the TAP, refused, under traffic,    bench run ``mbist``                      CI
