@@ -193,10 +193,12 @@ case-gate-mbist: $(NETLIST_BUILD)/case_gate_mbist.f $(NETLIST_BUILD)/gate/corr_t
 	! $(call simulate,corr_tb,$<,$(RUN_mbist),$(NETLIST_BUILD)/case_gate_mbist.log)
 	grep -q 'ERROR MBIST status 0x01004000, expected a clean pass' $(NETLIST_BUILD)/case_gate_mbist.log
 
-# Isolation clamps held open
+# Isolation clamps held open. On the layouts of the 63% outline the first
+# unknown reaches reg_ack before the first power cycle, while the supply
+# model still reports the supply on, so either message is the check firing.
 case-gate-power: $(NETLIST_BUILD)/case_gate_power.f $(NETLIST_BUILD)/gate/corr_top_powered.v
 	! $(call simulate,corr_tb,$<,$(RUN_power),$(NETLIST_BUILD)/case_gate_power.log)
-	grep -q 'ERROR output check: unknown with the sector supply off' $(NETLIST_BUILD)/case_gate_power.log
+	grep -qE 'ERROR output check: unknown with the sector supply (on|off)' $(NETLIST_BUILD)/case_gate_power.log
 	grep -qx 'OUTPUT CHECK FAILED' $(NETLIST_BUILD)/case_gate_power.log
 
 # The register port's reset synchronizer cleared by rst_n in place of rst_reg_n
