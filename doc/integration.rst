@@ -6,9 +6,11 @@ Dandenong-CORR is delivered to chip integration as one hard block,
 ``corr_top``, whose GDS contains the four sector partitions, the 24 SRAMs
 and the power grid. The behaviour behind the ports is given in the
 Dandenong-CORR interface specification and the physical plan in the
-Dandenong-CORR design specification. Figures come from run r32, ``make
-signoff`` from a clean checkout of commit ``51b9bcd``, unless another run
-is named.
+Dandenong-CORR design specification. The block is delivered as release
+1.0, built in run r33 from a clean checkout of commit ``00c7a9d``. Its
+layouts equal those of run r32 (``make signoff`` from a clean checkout of
+commit ``51b9bcd``): both GDS files have the same checksums and sign-off
+gave the same figures. Figures that were read from r32's reports name r32.
 
 1. Block
 ========
@@ -577,9 +579,10 @@ began.
 ==================
 
 ``make handoff`` writes the views of Table 10 under ``build/handoff/``, in
-one folder for each level, from the routed layouts of run r32. The corners
+one folder for each level, from the routed layouts. The corners
 are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
-The target and its read-back were run in run r33.
+``make signoff`` built them and ran their read-back in the release run
+r33.
 
 .. table:: Table 10. Hand-off views
 
@@ -609,7 +612,7 @@ mode and one corner and stands alone: it sources no other file, its hold
 budgets are those of its corner, and its port budgets take their reference
 pins from that corner's extracted clock arrivals. The netlist UPF is the RTL UPF with the isolation
 signal renamed to the net on the Q of the isolation register
-``u_power_seq.isolate$_DFFE_PN1P_`` (``_0511_`` in run r32's netlist), since
+``u_power_seq.isolate$_DFFE_PN1P_`` (``_0511_`` in the netlist of release 1.0), since
 the netlist has no net ``isolate``. The RTL UPF is delivered beside it
 unchanged, for tools that read the RTL. The Liberty models carry no input
 driver, so the chip's constraints must set one. Their setup and hold checks
@@ -621,25 +624,22 @@ view back with the open tools and passed all 158 items in run r33.
 14. Open items
 ==============
 
-These items are open at run r32:
+These items are open at release 1.0 (run r33). The release note gives
+each with its cause.
 
-* At the top, mutants 5, 19 and 25 and control mutants 99, 100, 102, 103,
-  105 and 106 survive (90.0% and 70.0%, the control draw at its bar), judged
-  unobservable, among them the streamer's queue shift for its last entry,
-  which is always written before it is read.
-* At the sector, mutants 27, 92, 93, 97, 100 and 106 survive (96.7% and
-  75.0%), judged unobservable at the ports. 27, 92 and 106 would be caught
-  by an SRAM model that checks the MEN rule around BIST_EN and takes a
-  fault from the bench, which has not been written.
-* While the next frame's dump follows the streamer through one echo SRAM
-  the port offers a record every other cycle, because putting the streamer
-  first broke the photon latency bound, and no bench run measures the
-  port's record rate.
-* An MBIST start while the SoC holds ``echo_ready`` low has not been
-  tested.
+* The top's control mutants are caught at 70.0%, exactly at the bar, and
+  the sector's at 75.0%. The survivors that need an SRAM with a fault
+  (top 105, sector 27 and 92) wait for an SRAM model of the project's own,
+  since sign-off refuses a testbench that forces faults inside the design.
+* The resets run does not sweep the resets over the tck cycles in which
+  MBIST's DONE reaches the TAP.
+* The netlist UPF names the isolation register's output, which does not
+  include the ``test_mode`` mask of the RTL's ``isolate``.
+* Nine arcs of the top's Liberty models were held to the routed layout,
+  within 0.010 ns at each corner, and the sector's models to none. No
+  mode times the scan capture cycle.
 * The top's global route keeps an overflow of 1,075 (0.2% of the die above
   the router's capacity, worst at the north end of the channel between
   sectors 2 and 3), and detailed routing leaves no marker.
 * The top's congestion heat map did not finish within 30 minutes, because
-  it runs a global route in the open layout tool's graphical interface.
-* The kit's strict antenna deck has not been run on the final top GDS.
+  it runs a global route in the open tools' graphical interface.

@@ -2,9 +2,12 @@
 r33: hand-off views and their read-back
 =======================================
 
-This run builds the views that chip integration takes from the routed
-layouts of run r32 and reads each of them back with OpenROAD, as an
-integrator would. No layout stage was rerun, and sign-off was not run.
+This record covers the views that chip integration takes and their
+read-back with OpenROAD, as an integrator would read them. The scripts were
+written on the routed layouts of run r32. In the release run r33 (a clean
+checkout of ``00c7a9d``, whose layouts equal r32's) ``make signoff`` built
+the views again and ran the read-back and its case that must fail, with
+the results below.
 
 1. Views
 ========
@@ -79,8 +82,10 @@ stay as the writer left them, without obstructions.
 ============
 
 ``make handoff-check`` reads the views back in 15 OpenROAD sessions at 4
-threads and took 71 and 80 s in two runs. Both ended with ``handoff check:
-158 passed, 0 failed``. Table 3 lists the items.
+threads and took 71 and 80 s in two runs on r32's layouts, and 80 s in
+``make signoff`` of the release run. Each ended with ``handoff check: 158
+passed, 0 failed``, and in the release run ``case-handoff`` failed its
+damaged copy on the eight items it must. Table 3 lists the items.
 
 .. table:: Table 3. Read-back items
 
