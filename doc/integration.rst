@@ -268,11 +268,11 @@ The sequencer talks to the SoC's power controller over ``cor_pwr_req`` and
 ``cor_pwr_ack`` with a four-phase handshake, in which a high
 ``cor_pwr_ack`` tells the block that VDD_COR is on. The controller raises
 it after ``cor_pwr_req`` rises and VDD_COR is on, and lowers it after
-``cor_pwr_req`` falls and VDD_COR is switched off. The sequencer starts a transition only from a settled acknowledge,
-so a stale acknowledge cannot release isolation while VDD_COR is still
-falling. After ``rst_n`` the sequencer is in its off state and waits there
-until the synchronized acknowledge is low. The handshake has no time
-limit.
+``cor_pwr_req`` falls and VDD_COR is switched off. The sequencer starts
+a transition only from a settled acknowledge, so a stale acknowledge
+cannot release isolation while VDD_COR is still falling. After ``rst_n``
+the sequencer is in its off state and waits there until the synchronized
+acknowledge is low. The handshake has no time limit.
 
 ``cor_pwr_req`` leaves a ``clk_core`` flop and must be synchronized by the
 controller. ``cor_pwr_ack`` is asynchronous and passes a two-stage
@@ -610,8 +610,8 @@ hold the same wires, since the kit's extraction rules have one process
 corner. Each SDC file is written by the timer on the routed layout for one
 mode and one corner and stands alone: it sources no other file, its hold
 budgets are those of its corner, and its port budgets take their reference
-pins from that corner's extracted clock arrivals. The netlist UPF is the RTL UPF with the isolation
-signal renamed to the net on the Q of the isolation register
+pins from that corner's extracted clock arrivals. The netlist UPF is the
+RTL UPF with the isolation signal renamed to the net on the Q of the isolation register
 ``u_power_seq.isolate$_DFFE_PN1P_`` (``_0511_`` in the netlist of release 1.0), since
 the netlist has no net ``isolate``. The RTL UPF is delivered beside it
 unchanged, for tools that read the RTL. The Liberty models carry no input
