@@ -138,7 +138,11 @@ of the MEN rule around BIST_EN, would catch them and is not written.
   idle cycles) and 97 (a valid bit loaded during the sector reset).
 * The resets run does not sweep the resets over the tck cycles in which
   MBIST's DONE reaches the TAP, and the random-start runs are two-state,
-  so their output check cannot see an unknown.
+  so their output check cannot see an unknown. Only the start state
+  differs between the random-start runs; their traffic seed is the same.
+  The case that breaks the register port's reset and the start-state probe
+  of the netlists name instances and nets of the present netlists, so a
+  new layout may need them renamed.
 * The netlist UPF names the isolation register's output. The RTL's
   ``isolate`` also masks ``test_mode``, so a tool that reads the netlist
   UPF literally sees isolation on in ``test_mode``.
