@@ -49,6 +49,8 @@ output check's message for the supply on, where it expected the one for
 the supply off. Commit ``a72f093`` accepts either message, and all six
 cases then passed on the netlists of r33. Between ``00c7a9d`` and the
 commit that records the release only documents and this case changed.
+Run r34, ``make signoff`` from a clean checkout of ``a72f093``, passed all
+15 steps with the figures of r33.
 
 2. Targets
 ==========

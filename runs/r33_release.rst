@@ -107,7 +107,23 @@ rules. It ran on the GDS of a clean checkout of commit ``5cbeec4``,
 whose checksum equals the release GDS's, so the result holds for the
 release. It is not part of ``make signoff``.
 
-4. Not checked
+4. Run r34
+==========
+
+Run r34 repeated ``make signoff`` from a clean checkout of commit
+``a72f093``, which differs from the release commit in the open-clamp
+case and in documents. All 15 steps passed in 66 minutes, the netlist
+cases included. Both levels gave SIGNOFF PASS with the figures of r33,
+and the top's GDS has r33's checksum.
+
+.. code-block:: text
+
+   PASS  netlist-cases  (27 s)
+   PASS  handoff-check  (70 s)
+   PASS  case-handoff  (7 s)
+   signoff: 15 passed, 0 failed
+
+5. Not checked
 ==============
 
 The Verilator and simulator benches of the echorate run use frames without
