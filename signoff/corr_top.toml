@@ -17,6 +17,10 @@ name = "scan_shift"
 sdc  = ["constraints/corr_top/scan_shift.sdc"]
 
 [[mode]]
+name = "scan_capture"
+sdc  = ["constraints/corr_top/scan_capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc  = ["constraints/corr_top/mbist.sdc"]
 
@@ -27,7 +31,7 @@ sdc  = ["constraints/corr_top/sectors_off.sdc"]
 # frame_ready stands beside frame_start, on the same budget
 [[timing.port]]
 name      = "frame_ready"
-modes     = ["scan_shift"]
+modes     = ["scan_shift", "scan_capture"]
 output_ns = [0.0, 16.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20

@@ -1,8 +1,9 @@
 # ============================================================================
 # common.sdc : top clocks, crossings and port budgets
 # ============================================================================
-# The mode file sets core_period, test_value, reg_clock (1 where clk_reg runs
-# on its own pin) and shift_budget before sourcing this file.
+# The mode file sets core_period, test_value, scan_value, reg_clock (1 where
+# clk_reg runs on its own pin) and the port budgets before sourcing this
+# file, and reset_timed where the reset pins are timed as data.
 
 # ============================================================================
 # Clocks
@@ -29,7 +30,7 @@ set_timing_derate -late  1.05 -net_delay
 # Scan enable and test mode are static in every mode. Test mode also selects
 # clk_core for the clk_reg domain in its clock mux, takes every reset straight
 # from its pin and holds cor_pwr_req high.
-set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis $scan_value [get_ports scan_en]
 set_case_analysis $test_value [get_ports test_mode]
 
 # ============================================================================
@@ -136,7 +137,15 @@ set_output_delay {*}$core_side -min 0.0          $scan_outputs
 # The resets are asserted asynchronously and released through synchronizers
 # (in test mode straight from the pins), and cor_pwr_ack is synchronized in
 # the sequencer. Each is bounded by one clk_core period instead of a budget.
+# In capture the tester drives rst_n and rst_reg_n as data, on the scan
+# pins' budget, and their release gets recovery and removal checks.
 set async_inputs [get_ports {rst_n rst_reg_n trst_n cor_pwr_ack}]
+if {[info exists reset_timed] && $reset_timed} {
+  set reset_inputs [get_ports {rst_n rst_reg_n}]
+  set async_inputs [get_ports {trst_n cor_pwr_ack}]
+  set_input_delay {*}$core_side -max $scan_budget $reset_inputs
+  set_input_delay {*}$core_side -min 0.0 $reset_inputs
+}
 set_max_delay 6.666 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
@@ -157,7 +166,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
 # The register port crosses by a four-phase handshake with held words, on
-# the same bound. In scan_shift the clk_reg domain runs on clk_core.
+# the same bound. In the scan modes the clk_reg domain runs on clk_core, and
+# these paths are timed as paths of one clock.
 if {$reg_clock} {
   set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
   set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -6,6 +6,7 @@
 # engines' paths are timed at full rate under the functional constants.
 set core_period  6.666
 set test_value   0
+set scan_value   0
 set reg_clock    1
 set event_budget 3.0
 set echo_budget  3.3

@@ -4,6 +4,7 @@
 
 set core_period  40.0
 set test_value   1
+set scan_value   1
 set reg_clock    0
 set event_budget 16.0
 set echo_budget  16.0
