@@ -205,6 +205,10 @@ corr_sector-cts-early: $(SECTOR_DIR)/5_cts.odb
 # Sector routing
 # ============================================================================
 
+# Congestion maps of the global-route stages. NumPy is held to one thread.
+CONGESTION_SCRIPTS := scripts/congestion.tcl scripts/congestion.py
+CONGESTION_MAP      = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON_EXE) scripts/congestion.py
+
 SECTOR_ROUTE_HOOK    := tools/hooks/route.tcl
 SECTOR_ROUTE_REPORTS := $(foreach stage,6_groute 7_route,$(foreach corner,slow fast, \
                           $(SECTOR_DIR)/reports/$(stage)_$(corner)_summary.txt))
@@ -251,13 +255,54 @@ $(SECTOR_DIR)/stamps/7_route_report_%.sum: $(SECTOR_DIR)/7_route.odb flow/lib/ro
 $(SECTOR_DIR)/reports/7_route_%_summary.txt: $(SECTOR_DIR)/stamps/7_route_report_%.sum
 	STAGE=7_route CORNER=$* $(call layout,flow/lib/route_report.tcl,$(SECTOR_DIR)/logs/7_route_report_$*.log)
 
-# Global-route congestion over the stage's DEF. The heat map needs the
-# GUI, which the offscreen platform runs without a display.
-$(SECTOR_DIR)/reports/6_groute_congestion.png: $(SECTOR_DIR)/6_groute.odb flow/lib/congestion.tcl \
+# Global-route congestion of the saved stage. A session of the router writes
+# the stage's guides and gcell grid, and the map is drawn from them once its
+# overflow agrees with the final congestion report of the stage's log. With
+# SECTOR_GROUTE_ODB= on the command line, make draws the stage as it stands
+# and rebuilds none.
+SECTOR_GROUTE_ODB ?= $(SECTOR_DIR)/6_groute.odb
+SECTOR_SAVED      := $(SECTOR_DIR)/6_groute_saved
+
+$(SECTOR_DIR)/reports/6_groute_congestion.png: $(SECTOR_GROUTE_ODB) $(CONGESTION_SCRIPTS) \
                                                flow/corr_sector/adjustments.tcl
-	DEF=$(SECTOR_DIR)/6_groute.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui flow/lib/congestion.tcl > $(SECTOR_DIR)/logs/6_groute_picture.log 2>&1
-	test -s $@
+	STAGE=6_groute CONGESTION_OUT=$(SECTOR_SAVED) \
+	  $(call layout,scripts/congestion.tcl,$(SECTOR_DIR)/logs/6_groute_picture.log)
+	$(CONGESTION_MAP) --level corr_sector --gcells $(SECTOR_SAVED).gcells \
+	  --guides $(SECTOR_SAVED).guide --log $(SECTOR_DIR)/logs/6_groute.log \
+	  --adjustments flow/corr_sector/adjustments.tcl --width 800 \
+	  --report $(SECTOR_DIR)/reports/6_groute_congestion.txt --out $@
+
+# The map's check on bad copies of the sector's inputs: a log whose Metal2
+# overflow is altered, a log without its final report, guides short of one
+# net and gcell tables short of their last row
+CONGESTION_CASES := $(BUILD)/congestion_cases
+
+# $(call congestion_case,NAME,LOG,GUIDES,GCELLS,MESSAGE), the saved stage's
+# files where GUIDES or GCELLS is empty
+define congestion_case
+	! $(CONGESTION_MAP) --level corr_sector --log $(2) --guides $(or $(3),$(SECTOR_SAVED).guide) \
+	  --gcells $(or $(4),$(SECTOR_SAVED).gcells) --adjustments flow/corr_sector/adjustments.tcl \
+	  --report $(CONGESTION_CASES)/$(1).txt
+	grep -q '$(5)' $(CONGESTION_CASES)/$(1).txt
+endef
+
+.PHONY: case-groute-picture
+case-groute-picture: $(SECTOR_DIR)/reports/6_groute_congestion.png \
+                     tests/cases/congestion_overflow_changed.sed tests/cases/congestion_report_cut.sed
+	@mkdir -p $(CONGESTION_CASES)
+	sed -f tests/cases/congestion_overflow_changed.sed $(SECTOR_DIR)/logs/6_groute.log \
+	  > $(CONGESTION_CASES)/changed.log
+	sed -f tests/cases/congestion_report_cut.sed $(SECTOR_DIR)/logs/6_groute.log \
+	  > $(CONGESTION_CASES)/cut.log
+	sed '1,/^)$$/d' $(SECTOR_SAVED).guide > $(CONGESTION_CASES)/short.guide
+	head -n -1 $(SECTOR_SAVED).gcells > $(CONGESTION_CASES)/short.gcells
+	! cmp -s $(SECTOR_DIR)/logs/6_groute.log $(CONGESTION_CASES)/changed.log
+	$(call congestion_case,changed,$(CONGESTION_CASES)/changed.log,,,^FAIL  Metal2: overflow 0 against)
+	$(call congestion_case,cut,$(CONGESTION_CASES)/cut.log,,,no final congestion report)
+	$(call congestion_case,short_guides,$(SECTOR_DIR)/logs/6_groute.log,$(CONGESTION_CASES)/short.guide,, \
+	  the database has guides for)
+	$(call congestion_case,short_gcells,$(SECTOR_DIR)/logs/6_groute.log,,$(CONGESTION_CASES)/short.gcells, \
+	  lacks rows)
 
 # ============================================================================
 # Checks

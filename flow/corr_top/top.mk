@@ -169,13 +169,20 @@ $(TOP_DIR)/stamps/7_route_report_%.sum: $(TOP_DIR)/7_route.odb flow/lib/route_re
 $(TOP_DIR)/reports/7_route_%_summary.txt: $(TOP_DIR)/stamps/7_route_report_%.sum
 	STAGE=7_route CORNER=$* $(call layout,flow/lib/route_report.tcl,$(TOP_DIR)/logs/7_route_report_$*.log)
 
-# Congestion heat map of the stage's DEF, routed again by the open tools
-$(TOP_DIR)/reports/6_groute_congestion.png: $(TOP_DIR)/6_groute.odb flow/lib/congestion.tcl \
+# Congestion map of the saved stage, as for the sector. The final global
+# route is the fast hold session's, so its log holds the report to agree
+# with.
+TOP_GROUTE_ODB ?= $(TOP_DIR)/6_groute.odb
+TOP_SAVED      := $(TOP_DIR)/6_groute_saved
+
+$(TOP_DIR)/reports/6_groute_congestion.png: $(TOP_GROUTE_ODB) $(CONGESTION_SCRIPTS) \
                                             flow/corr_top/adjustments.tcl
-	LEVEL=corr_top DEF=$(TOP_DIR)/6_groute.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -threads $(THREADS) -no_init -no_splash -gui flow/lib/congestion.tcl \
-	  > $(TOP_DIR)/logs/6_groute_picture.log 2>&1
-	test -s $@
+	STAGE=6_groute CONGESTION_OUT=$(TOP_SAVED) \
+	  $(call layout,scripts/congestion.tcl,$(TOP_DIR)/logs/6_groute_picture.log)
+	$(CONGESTION_MAP) --level corr_top --partition corr_sector \
+	  --gcells $(TOP_SAVED).gcells --guides $(TOP_SAVED).guide \
+	  --log $(TOP_DIR)/logs/6_groute_hold.log --adjustments flow/corr_top/adjustments.tcl \
+	  --width 1800 --report $(TOP_DIR)/reports/6_groute_congestion.txt --out $@
 
 # ============================================================================
 # Checks
