@@ -380,6 +380,13 @@ readme-picture: $(TOP_DIR)/7_route.odb $(SECTOR_DIR)/7_route.odb flow/lib/pictur
 	  IMAGE=doc/images/corr_sector_routed.png PICTURE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(SECTOR_DIR)/logs/readme_picture.log 2>&1
 
+# The congestion maps of both levels that the documents show
+.PHONY: congestion-pictures
+congestion-pictures: $(TOP_DIR)/reports/6_groute_congestion.png $(SECTOR_DIR)/reports/6_groute_congestion.png
+	@mkdir -p doc/images
+	cp $(TOP_DIR)/reports/6_groute_congestion.png doc/images/corr_top_congestion.png
+	cp $(SECTOR_DIR)/reports/6_groute_congestion.png doc/images/corr_sector_congestion.png
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

@@ -1049,6 +1049,17 @@ mm2 outside the keep-out (62.9%), each sector 0.787 mm2 in its 1.175 mm2
 (67.0%), and the top 0.833 mm2 in the 1.638 mm2 that the sectors and the
 keep-out leave (50.9%).
 
+12.6 Global-route congestion
+----------------------------
+
+The map below gives the global-route congestion of the top in the layout
+of release 1.0, as ``make corr_top-groute-picture`` draws it from the
+saved global route.
+
+.. image:: images/corr_top_congestion.png
+   :width: 700
+   :alt: top global-route congestion, overflow at the north ends of the channels between sectors 1 and 2 and between sectors 2 and 3
+
 13. Power grid
 ==============
 
