@@ -4,7 +4,7 @@
 
 FIGURES_DIR  := $(BUILD)/figures
 FLAT_DIR     := $(FIGURES_DIR)/flat
-FLAT_MODES   := func scan_shift mbist sectors_off
+FLAT_MODES   := func scan_shift scan_capture mbist sectors_off
 FLAT_CORNERS := slow fast
 
 # Final netlist, parasitics and figures of each level, as its whole

@@ -15,7 +15,7 @@ from pathlib import Path
 # ============================================================================
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-MODES = ["func", "scan_shift", "mbist", "sectors_off"]
+MODES = ["func", "scan_shift", "scan_capture", "mbist", "sectors_off"]
 
 SECTORS = 4
 ASPECT = 4.0 / 3.0

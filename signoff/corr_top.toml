@@ -43,6 +43,15 @@ output_ns = [0.0, 3.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
+# In stuck-at capture the tester drives the reset pins as data, on the scan
+# pins' budget, so their release is timed by recovery and removal checks
+[[timing.port]]
+name      = ["rst_n", "rst_reg_n"]
+modes     = ["scan_capture"]
+input_ns  = [0.0, 16.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
 # Outside scan shift the scan pins carry no data; they keep the event
 # ports' share of the core period
 [[timing.port]]

@@ -6,8 +6,8 @@ set design_top     corr_top
 set main_mode      func
 # Every mode that sign-off times. Hold repair loads them all, so that paths
 # that only one mode clocks (the register port through the clock mux in
-# scan_shift) are repaired too.
-set timing_modes   {func scan_shift mbist sectors_off}
+# the scan modes, and the reset pins in scan_capture) are repaired too.
+set timing_modes   {func scan_shift scan_capture mbist sectors_off}
 
 # Sector abstract and timing views, written when the sector is placed. A run
 # can take a frozen copy through TOP_SECTOR_VIEWS while the sector is rebuilt.

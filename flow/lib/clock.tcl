@@ -50,3 +50,72 @@ proc clocks_at {pin} {
 proc mean_of {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
+
+# The net that drives a buffer's input
+proc buffer_input_net {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      lappend nets [$term getNet]
+    }
+  }
+  if {[llength $nets] != 1} {
+    return ""
+  }
+  return [lindex $nets 0]
+}
+
+# Moves an instance's clock input up its chain of clock buffers to the
+# net whose arrival is nearest to target, and removes the buffers that
+# are left without load. The walk stops at an inverter, whose input carries
+# the other edge.
+proc move_clock_pin {inst_name pin_name target} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set old_net [$iterm getNet]
+  set net $old_net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match *buf* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set arrival [clock_arrival [get_pins [$buffer getName]/[[$driver getMTerm] getName]]]
+    set upstream [buffer_input_net $buffer]
+    puts [format "  %-36s %.3f ns" [$net getName] $arrival]
+    if {$arrival <= $target} {
+      if {$net ne $old_net && $target - $arrival > $later - $target} {
+        set net $later_net
+      }
+      break
+    }
+    if {$upstream eq ""} {
+      break
+    }
+    set later     $arrival
+    set later_net $net
+    set net $upstream
+  }
+  puts [format "%s/%s moved from %s to %s (target %.3f ns)" $inst_name $pin_name \
+          [$old_net getName] [$net getName] $target]
+  if {$net eq $old_net} {
+    return
+  }
+  $iterm disconnect
+  $iterm connect $net
+
+  # Buffers of the old chain left without load
+  set chosen $net
+  set net $old_net
+  while {$net ne $chosen && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set buffer [[$net getFirstOutput] getInst]
+    set upstream [buffer_input_net $buffer]
+    puts "removed [$buffer getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}

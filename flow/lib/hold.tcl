@@ -18,9 +18,10 @@ estimate_parasitics -placement
 # The repair behind the tree runs at the slow corner in the main mode. It
 # misses a few short paths between far branches, whose early and late
 # derates part most at the fast corner, every path that only another mode
-# clocks (at the top, in scan_shift, the register port's flops take
+# clocks (at the top, in the scan modes, the register port's flops take
 # clk_core through the clock mux, and their inputs missed hold by up to
-# 0.048 ns at the slow corner in sign-off, run r23), and the sector's
+# 0.048 ns at the slow corner in sign-off, run r23; in scan_capture the
+# reset pins are timed too), and the sector's
 # inputs under the fast corner's hold budgets (up to -0.038 ns, run r24).
 # All are padded here, in all modes at once.
 # A level may ask for more margin at the fast corner, where routing moves
