@@ -410,32 +410,36 @@ block's flops, not from the clock pin. They assume that the SoC's flops on
 these ports are clocked in step with the block's flops, which means that
 the SoC's clock tree must be balanced against the insertion delays of
 Section 6.1. The modes ``func``, ``mbist`` and ``sectors_off`` share one
-set of maximum delays, and ``scan_shift`` has a second. The constraints
+set of maximum delays, and the scan modes ``scan_shift`` and
+``scan_capture`` have a second. The constraints
 drive each input with ``sg13g2_buf_2`` in all modes, and the hold budget
 of an input on ``clk_core`` depends on the corner.
 
 .. table:: Table 6. Port budgets of corr_top by mode
 
    ============================================== ================== ============ ============ ======================== =========
-   Ports                                          Clock              Max (ns)     Max in       Min (ns)                 Load (fF)
-                                                                                  scan_shift
-                                                                                  (ns)
+   Ports                                          Clock              Max (ns)     Max in scan  Min (ns)                 Load (fF)
+                                                                                  modes (ns)
    ============================================== ================== ============ ============ ======================== =========
    ``ph<s>_data``, ``ph<s>_valid``,               ``clk_core``       3.0          16.0         -0.10, -0.15 at fast     --
    ``frame_start`` (in)
    ``ph<s>_ready``, ``frame_ready`` (out)         ``clk_core``       3.0          16.0         0.0                      20
    ``echo_ready`` (in)                            ``clk_core``       3.3          16.0         -0.10, -0.15 at fast     --
    ``echo_data``, ``echo_valid`` (out)            ``clk_core``       3.3          16.0         0.0                      50
-   ``reg_req``, ``reg_we``, ``reg_addr``,         ``clk_reg``,       16.0         16.0         0.0, in scan_shift -0.10 --
+   ``reg_req``, ``reg_we``, ``reg_addr``,         ``clk_reg``,       16.0         16.0         0.0, in scan modes -0.10 --
    ``reg_wdata`` (in)                             ``clk_core`` in                              and -0.15 at fast
-                                                  scan_shift
+                                                  scan modes
    ``reg_ack``, ``reg_rdata`` (out)               as above           16.0         16.0         0.0                      20
    ``tms``, ``tdi`` (in)                          ``tck``            16.0         16.0         0.0                      --
    ``tdo`` (out)                                  ``tck``            16.0         16.0         0.0                      20
    ``scan_en``, ``test_mode``, ``scan_in`` (in)   ``clk_core``       3.0          16.0         -0.10, -0.15 at fast     --
    ``scan_out`` (out)                             ``clk_core``       3.0          16.0         0.0                      20
-   ``rst_n``, ``rst_reg_n``, ``trst_n``,          none               6.666 max    6.666 max    not checked              --
-   ``cor_pwr_ack`` (in)                                              delay        delay
+   ``rst_n``, ``rst_reg_n`` (in)                  none, ``clk_core`` 6.666 max    6.666 max    not checked, 0.0 in      --
+                                                  in capture         delay        delay in     capture
+                                                                                  shift, 16.0
+                                                                                  in capture
+   ``trst_n``, ``cor_pwr_ack`` (in)               none               6.666 max    6.666 max    not checked              --
+                                                                     delay        delay
    ``cor_pwr_req`` (out)                          none               6.666 max    6.666 max    not checked              20
                                                                      delay        delay
    ============================================== ================== ============ ============ ======================== =========
@@ -447,7 +451,8 @@ the top's flops. That mean stood 0.055 ns after the whole block's at the
 fast corner and 0.024 ns after it at the slow one (run r28). ``tdo``
 changes on the falling edge of ``tck`` and is taken on the next rising
 edge. ``scan_en`` and ``test_mode`` are held constant in each
-mode, 0 outside ``scan_shift`` and 1 in it.
+mode, 0 outside the scan modes, ``test_mode`` 1 in both scan modes, and
+``scan_en`` 1 in ``scan_shift`` and 0 in ``scan_capture``.
 
 The sector views carry separate budgets at the partition edge, which
 matter only where a sector is timed apart from the block. Setup takes
@@ -496,8 +501,24 @@ at each port (Table 6). In ``test_mode`` the block holds the following:
 Outside ``test_mode`` each ``scan_out`` bit is held at 0. The scan shift
 simulation of the routed netlists passed in run r32 with all-zero, all-one
 and random loads, and ``cor_pwr_req`` stayed high at each of the 6,345
-clock edges checked. Only the shift is timed (``scan_shift``), and no mode
-times the capture cycle with ``scan_en`` at 0.
+clock edges checked.
+
+Capture is timed in ``scan_capture``, at the shift rate. A tester may use
+the following capture timing, which the block meets at every corner:
+
+* ``clk_core`` at 40 ns (25 MHz), with ``test_mode`` at 1 and ``scan_en``
+  at 0 for the capture edge,
+* every input of Table 6, ``rst_n`` and ``rst_reg_n`` included, changes
+  from 0 to 16 ns after a ``clk_core`` edge and is stable until the next,
+* every output is valid from 24 ns after the edge until the next edge,
+* ``trst_n`` and ``cor_pwr_ack`` are held constant, and ``tck`` may run
+  at 40 ns or stand still.
+
+A capture may pulse ``rst_n`` or ``rst_reg_n`` low, which clears the
+flops of that domain at once. The times count from the mean clock arrival
+at the block's flops, as in Table 6. Both scan modes hold ``scan_en``
+constant, so its change between shift and capture is timed by neither,
+and the tester should leave it a whole period before the next edge.
 
 12. MBIST
 =========

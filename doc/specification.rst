@@ -712,24 +712,43 @@ A reset of one domain alone has these effects:
 9. Modes
 ========
 
-Timing is signed off in the four modes of Table 13 for the top and in
+Timing is signed off in the five modes of Table 13 for the top and in
 ``func``, ``scan_shift`` and ``mbist`` for the sector. A powered-down
 sector has no timing.
 
 .. table:: Table 13. Sign-off modes
 
-   =============== ============================================= ==============================================
-   Mode            Clocks                                        Case analysis
-   =============== ============================================= ==============================================
-   ``func``        ``clk_core`` 6.666 ns, ``clk_reg`` and        ``scan_en`` 0, ``test_mode`` 0, each
-                   ``tck`` 40 ns                                 ``BIST_EN`` 0
-   ``scan_shift``  ``clk_core`` 40 ns, ``clk_reg`` flops on      ``scan_en`` 1, ``test_mode`` 1
-                   ``clk_core`` through the test clock
-                   multiplexer, ``tck`` 40 ns
-   ``mbist``       as ``func``                                   ``scan_en`` 0, ``test_mode`` 0, each
-                                                                 ``BIST_EN`` 1
-   ``sectors_off`` as ``func``, top only                         isolation enable 1, sector clock gates off
-   =============== ============================================= ==============================================
+   ================ ============================================= ==============================================
+   Mode             Clocks                                        Case analysis
+   ================ ============================================= ==============================================
+   ``func``         ``clk_core`` 6.666 ns, ``clk_reg`` and        ``scan_en`` 0, ``test_mode`` 0, each
+                    ``tck`` 40 ns                                 ``BIST_EN`` 0
+   ``scan_shift``   ``clk_core`` 40 ns, ``clk_reg`` flops on      ``scan_en`` 1, ``test_mode`` 1
+                    ``clk_core`` through the test clock
+                    multiplexer, ``tck`` 40 ns
+   ``scan_capture`` as ``scan_shift``                             ``scan_en`` 0, ``test_mode`` 1
+   ``mbist``        as ``func``                                   ``scan_en`` 0, ``test_mode`` 0, each
+                                                                  ``BIST_EN`` 1
+   ``sectors_off``  as ``func``, top only                         isolation enable 1, sector clock gates off
+   ================ ============================================= ==============================================
+
+In ``scan_capture`` the register port's handshake and held words, which
+cross between unrelated clocks in ``func``, are paths of one clock between
+the ``clk_core`` tree and the ``clk_reg`` tree behind the test clock
+multiplexer, and are checked for setup and hold like any other path. The
+reset pins act straight on the flops in ``test_mode``, so ``rst_n`` and
+``rst_reg_n`` are timed as data inputs in capture, with recovery and
+removal checks (Section 11.1).
+
+The sector needs no capture mode of its own. ``test_mode`` reaches none of
+its logic (the port has no load in the routed netlist), ``scan_en`` is 0 in
+capture as in ``func``, and its one clock runs at 40 ns in capture against
+6.666 ns in ``func``. Its ``func`` mode therefore checks every path inside
+the sector with 33.3 ns less time for setup and with the same hold checks,
+which do not depend on the period. Only the sector reset differs at the
+partition edge, because in ``test_mode`` it comes from the ``rst_n`` pin.
+The top's flat timing in ``scan_capture`` times that path with the
+sectors' own netlists.
 
 10. Power sequencing
 ====================
@@ -839,6 +858,19 @@ cross the partition edge unregistered. A register on ``scan_en`` would
 itself be a scan flop and turn shift edges into captures, and a register on
 a chain would put an always-on flop into a sector chain. These ports are
 timed in ``scan_shift`` at 40 ns.
+
+Stuck-at capture runs at the tester's shift rate of 25 MHz (40 ns) and is
+timed in ``scan_capture``. Stuck-at faults need no at-speed edge, so one
+period serves shift and capture and the tester keeps one timing set. The
+pins keep the shift budget of 16 ns, 40% of the period, and so do
+``rst_n`` and ``rst_reg_n``, which the tester may pulse between captures.
+The tree builder ends the ``clk_core`` tree at the test clock
+multiplexer's ``clk_core`` input as if it were a flop, and the
+multiplexer and the ``clk_reg`` tree below it then clocked the register
+port's flops 0.31 ns after the top's mean arrival at the slow corner
+(run r34). After the tree is built, that input is therefore moved up its
+chain of clock buffers by 0.31 ns of placement estimate, so that both
+branches meet in capture without delay cells.
 
 In ``test_mode`` each asynchronous reset is taken straight from its pin
 through a test multiplexer (inside ``corr_reset_sync``), because a 0
