@@ -131,7 +131,15 @@ from   = ["u_mbist.fail"]
 to     = ["u_tap.fail_held"]
 reason = "MBIST results latched in clk_core when the run ends, taken in tck after the synchronized done"
 
-# Resets
+# Resets. In stuck-at capture the resets bypass their synchronizers and the
+# tester drives them as data on the scan pins' budget, so they are timed
+# there by recovery and removal checks instead.
+[[crossing]]
+scheme = "other"
+modes  = ["scan_capture"]
+from   = ["rst_n", "rst_reg_n"]
+reason = "in test mode each reset acts straight from its pin; in capture the tester changes it 0 to 16 ns after a clk_core edge, and scan_capture times its recovery and removal"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
