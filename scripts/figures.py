@@ -324,11 +324,12 @@ def layout(arguments, verdicts, out):
                 if not found:
                     raise Missing(f"no register clock arrival in {mode}/{corner}")
                 for (clock, part), row in sorted(found.items()):
-                    if part == "flat":
-                        rows.append(["flat", clock, mode, corner, row["flops"], number(row["mean"]), number(row["skew"])])
+                    if part in ("flat", "test_mux"):
+                        scope = "flat" if part == "flat" else "test clock mux"
+                        rows.append([scope, clock, mode, corner, row["flops"], number(row["mean"]), number(row["skew"])])
         out.extend(table("Clock insertion delay and skew at the flops (ns), for which no target is set",
                          ["Scope", "Clock", "Mode", "Corner", "Flops", "Insertion", "Skew"], rows))
-        verdicts.check("clock_figures", True, f"{len(rows) - 2} flat rows beside both levels' own figures")
+        verdicts.check("clock_figures", True, f"{len(rows) - 2} flat and test clock mux rows beside both levels' own figures")
 
     verdicts.attempt("clock_figures", clocks)
 

@@ -112,12 +112,33 @@ proc crossing_slack {side} {
 # Clock arrivals
 # ============================================================================
 
+# Clock pins behind the test clock mux, traced through the buffers and
+# inverters of the clk_reg tree
+proc pins_behind {driver} {
+  set found {}
+  set pending [list $driver]
+  while {[llength $pending]} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      if {[regexp {_(buf|inv)_} [get_property $inst ref_name]]} {
+        lappend pending {*}[get_pins -of_objects $inst -filter "direction == output"]
+      } else {
+        lappend found [get_full_name $load]
+      }
+    }
+  }
+  return $found
+}
+set test_mux_pins [pins_behind [get_pins u_reg_clock_mux.u_cell/X]]
+
 # Rising-edge flops of each clock, SRAMs and clock gates aside, split into
-# the top's own and the sectors'.
+# the top's own and the sectors', and those behind the test clock mux.
 set file [open $out_dir/clocks.txt w]
 puts $file [format "%-10s %-8s %8s %9s %9s %9s %9s" clock part flops min_ns mean_ns max_ns skew_ns]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-  set arrivals [dict create top {} sectors {}]
+  set arrivals [dict create top {} sectors {} test_mux {}]
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set master [get_property [get_property $pin instance] ref_name]
     if {$master in $macros || [string match *lgcp* $master] || $clock ni [clocks_at $pin]} {
@@ -125,9 +146,12 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     }
     set part [expr {[string match u_sector* [get_full_name $pin]] ? "sectors" : "top"}]
     dict lappend arrivals $part [clock_arrival $pin]
+    if {[get_full_name $pin] in $test_mux_pins} {
+      dict lappend arrivals test_mux [clock_arrival $pin]
+    }
   }
   dict set arrivals flat [concat [dict get $arrivals top] [dict get $arrivals sectors]]
-  foreach part {top sectors flat} {
+  foreach part {top sectors flat test_mux} {
     set values [dict get $arrivals $part]
     if {[llength $values] == 0} {
       puts $file [format "%-10s %-8s %8d %9s %9s %9s %9s" $clock $part 0 - - - -]

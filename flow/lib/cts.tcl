@@ -58,23 +58,6 @@ proc log_lead {when} {
 log_lead tree
 
 # ============================================================================
-# Test clock branches
-# ============================================================================
-
-# A clock mux that takes the main clock for a second domain in test mode
-# ends the main tree at its test input as if that were a flop, so the
-# second domain's flops are clocked later by the mux and their own tree.
-# The test input is moved up its chain of clock buffers by the level's
-# lead, and the buffers left without load are removed.
-if {[info exists test_clock_leads]} {
-  foreach {pin lead} $test_clock_leads {
-    set pin_arrival [clock_arrival [get_pins $pin]]
-    move_clock_pin {*}[split $pin /] [expr {$pin_arrival - $lead}]
-  }
-  estimate_parasitics -placement
-}
-
-# ============================================================================
 # Timing repair and legalisation
 # ============================================================================
 
