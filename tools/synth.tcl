@@ -78,6 +78,12 @@ read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Nets that a view names (the isolation enable of the netlist UPF) stay as
+# one net from one driver.
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
+
 # Instantiated clock gates stay even where an enable turns out constant.
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $gates]} {

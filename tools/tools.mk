@@ -9,10 +9,10 @@ SYNTH_EFFORT ?= medium
 # Synthesis
 # ============================================================================
 
-# $(call synthesize,TOP,OUT_DIR,SDC,FILES,BLACK_BOXES,RESETS,LOG)
+# $(call synthesize,TOP,OUT_DIR,SDC,FILES,BLACK_BOXES,RESETS,LOG,KEPT_NETS)
 define synthesize
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_FILES='$(4)' \
-	SYNTH_BLACKBOX='$(5)' SYNTH_RESETS='$(6)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_BLACKBOX='$(5)' SYNTH_RESETS='$(6)' SYNTH_KEEP_NETS='$(8)' SYNTH_THREADS=$(THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR='$(PLATFORM_DIR)' \
 	SRAM_DIR='$(SRAM_DIR)' SRAM_MACROS='$(SRAM_MACROS)' \
 	gatesyn --run-record $(2)/run.json tools/synth.tcl > $(7) 2>&1
