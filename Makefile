@@ -75,12 +75,15 @@ $(SECTOR_SYNTH)/corr_sector.v: $(SECTOR_SYNTH)/inputs.sum
 	$(call synthesize,corr_sector,$(SECTOR_SYNTH),constraints/corr_sector/func.sdc,$(SECTOR_FILES),,rst_n,$(SECTOR_SYNTH)/synth.log)
 
 # The top takes the sector as a black box. Its timing comes from the
-# sector's views once the sector is placed.
+# sector's views once the sector is placed. The isolation enable stays one
+# net, because the netlist UPF names it as the clamps' isolation signal.
+TOP_KEPT_NETS := isolate
+
 $(TOP_SYNTH)/inputs.sum: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(SYNTH_VERSION) $(SYNTH_EFFORT))
+	$(call stamp,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(TOP_KEPT_NETS))
 
 $(TOP_SYNTH)/corr_top.v: $(TOP_SYNTH)/inputs.sum
-	$(call synthesize,corr_top,$(TOP_SYNTH),constraints/corr_top/func.sdc,$(TOP_FILES),corr_sector,rst_n rst_reg_n trst_n,$(TOP_SYNTH)/synth.log)
+	$(call synthesize,corr_top,$(TOP_SYNTH),constraints/corr_top/func.sdc,$(TOP_FILES),corr_sector,rst_n rst_reg_n trst_n,$(TOP_SYNTH)/synth.log,$(TOP_KEPT_NETS))
 
 # ============================================================================
 # Sector layout
