@@ -865,12 +865,15 @@ period serves shift and capture and the tester keeps one timing set. The
 pins keep the shift budget of 16 ns, 40% of the period, and so do
 ``rst_n`` and ``rst_reg_n``, which the tester may pulse between captures.
 The tree builder ends the ``clk_core`` tree at the test clock
-multiplexer's ``clk_core`` input as if it were a flop, and the
-multiplexer and the ``clk_reg`` tree below it then clocked the register
-port's flops 0.31 ns after the top's mean arrival at the slow corner
-(run r34). After the tree is built, that input is therefore moved up its
-chain of clock buffers by 0.31 ns of placement estimate, so that both
-branches meet in capture without delay cells.
+multiplexer's ``clk_core`` input as if it were a flop, and balances that
+input against the flops. The multiplexer and the ``clk_reg`` tree below
+it then put the register port's flops 0.045 ns after the top's mean
+arrival at the slow corner on the layout of release 1.0, measured with
+mid arrivals as sign-off's clock check measures them, so the two
+branches already meet in capture. The flow's hold repair times
+``scan_capture`` at both corners and pads the paths that the early and
+late derates leave short, which are the reset pins' removal checks
+behind their input buffers.
 
 In ``test_mode`` each asynchronous reset is taken straight from its pin
 through a test multiplexer (inside ``corr_reset_sync``), because a 0
