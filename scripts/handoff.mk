@@ -8,7 +8,7 @@ SECTOR_HANDOFF  := $(HANDOFF)/corr_sector
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS ?= 4
 
-TOP_MODES    := func scan_shift mbist sectors_off
+TOP_MODES    := func scan_shift scan_capture mbist sectors_off
 SECTOR_MODES := func scan_shift mbist
 
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/, corr_top.gds corr_top.lef corr_top.v corr_top.upf corr_top_rtl.upf \

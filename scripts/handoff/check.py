@@ -12,7 +12,7 @@ from pathlib import Path
 
 CORNERS = ("slow", "typ", "fast")
 MODES = {
-    "corr_top": ("func", "scan_shift", "mbist", "sectors_off"),
+    "corr_top": ("func", "scan_shift", "scan_capture", "mbist", "sectors_off"),
     "corr_sector": ("func", "scan_shift", "mbist"),
 }
 MESSAGE = re.compile(r"\[(WARNING|ERROR) |^(Warning|Error)\b")
