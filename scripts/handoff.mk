@@ -38,11 +38,12 @@ $(TOP_HANDOFF)/corr_top_rtl.upf: upf/corr_top.upf
 	cp $< $@
 
 # The RTL UPF names the isolation signal by an RTL net that the netlist does
-# not keep. The session finds the isolation register's output net and writes
-# it into a copy of the RTL power intent.
+# not keep. The session finds the cell that gates the isolation register's
+# output with test_mode and writes its output net, with the sense that
+# test_mode holds off, into a copy of the RTL power intent.
 $(TOP_HANDOFF)/corr_top.upf: private THREADS := $(HANDOFF_THREADS)
 $(TOP_HANDOFF)/corr_top.upf: upf/corr_top.upf $(TOP_HANDOFF)/corr_top.v $(SECTOR_HANDOFF)/corr_sector.lef \
-                             scripts/handoff/netlist_upf.tcl scripts/handoff/session.tcl
+                             scripts/handoff/netlist_upf.tcl scripts/handoff/isolation.tcl scripts/handoff/session.tcl
 	@mkdir -p $(HANDOFF)/logs
 	HANDOFF_DIR=$(HANDOFF) NETLIST=$(TOP_HANDOFF)/corr_top.v UPF_IN=$< UPF_OUT=$@ \
 	  $(call layout,scripts/handoff/netlist_upf.tcl,$(HANDOFF)/logs/corr_top_upf.log)

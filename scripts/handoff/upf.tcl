@@ -3,6 +3,7 @@
 # ============================================================================
 
 source scripts/handoff/session.tcl
+source scripts/handoff/isolation.tcl
 
 set views $handoff/corr_top
 
@@ -138,8 +139,6 @@ item [expr {[llength $pins] > 0 && $pins eq $ports}] upf/lef_supplies \
 # Isolation
 # ============================================================================
 
-set prefix u_power_seq.isolate
-
 proc command_lines {path} {
   set handle [open $path]
   set lines {}
@@ -153,26 +152,17 @@ proc command_lines {path} {
   return $lines
 }
 
-proc isolation_word {line} {
-  if {[regexp {\-isolation_signal\s+(\S+)} $line - word]} {
+proc option_word {line option} {
+  if {[regexp "\\-$option\\s+(\\S+)" $line - word]} {
     return $word
   }
   return ""
 }
 
-# The netlist UPF is the RTL UPF with only the isolation signal renamed
-set rtl_lines     [command_lines $views/corr_top_rtl.upf]
-set netlist_lines [command_lines $views/corr_top.upf]
-set differ {}
-foreach rtl_line $rtl_lines netlist_line $netlist_lines {
-  if {$rtl_line ne $netlist_line && ([isolation_word $rtl_line] eq "" || [isolation_word $netlist_line] eq "")} {
-    lappend differ $netlist_line
-  }
-}
-proc isolation_words {lines} {
+proc option_words {lines option} {
   set words {}
   foreach line $lines {
-    set word [isolation_word $line]
+    set word [option_word $line $option]
     if {$word ne ""} {
       lappend words $word
     }
@@ -180,48 +170,79 @@ proc isolation_words {lines} {
   return $words
 }
 
-set rtl_signal     [isolation_words $rtl_lines]
-set netlist_signal [isolation_words $netlist_lines]
-set figures "[llength $netlist_lines] command lines, [llength $differ] differ beyond the isolation signal"
-append figures ", [join $rtl_signal { }] in the RTL UPF, [join $netlist_signal { }] in the netlist UPF"
-item [expr {[llength $rtl_lines] > 0 && [llength $rtl_signal] == 1 && [llength $differ] == 0}] upf/rtl $figures
-
-# The signal that the reader took must be the net that the isolation
-# register drives
-set isolations [$block getIsolations]
-set signal [expr {[llength $isolations] == 1 ? [[lindex $isolations 0] getIsolationSignal] : ""}]
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
-    lappend flops [$inst getName]
+# The netlist UPF is the RTL UPF with only the isolation signal and its
+# sense changed
+set rtl_lines     [command_lines $views/corr_top_rtl.upf]
+set netlist_lines [command_lines $views/corr_top.upf]
+set differ {}
+foreach rtl_line $rtl_lines netlist_line $netlist_lines {
+  set plain_rtl     [regsub -all {\-isolation_(signal|sense)\s+\S+} $rtl_line {}]
+  set plain_netlist [regsub -all {\-isolation_(signal|sense)\s+\S+} $netlist_line {}]
+  if {$plain_rtl ne $plain_netlist} {
+    lappend differ $netlist_line
   }
 }
-set iso_net [expr {$signal eq "" ? "NULL" : [$block findNet [string trim $signal "{}"]]}]
-set drivers {}
+set rtl_signal     [option_words $rtl_lines isolation_signal]
+set netlist_signal [option_words $netlist_lines isolation_signal]
+set netlist_sense  [option_words $netlist_lines isolation_sense]
+set figures "[llength $netlist_lines] command lines, [llength $differ] differ beyond the isolation signal and sense"
+append figures ", [join $rtl_signal { }] in the RTL UPF, [join $netlist_signal { }] (active $netlist_sense) in the netlist UPF"
+item [expr {[llength $rtl_lines] > 0 && [llength $rtl_signal] == 1 && [llength $differ] == 0}] upf/rtl $figures
+
+# The signal that the reader took must be the output of the one cell that
+# gates the isolation register with test_mode, and test_mode must hold it
+# at the level that the sense calls off
+set isolations [$block getIsolations]
+set signal ""
+set sense ""
+if {[llength $isolations] == 1} {
+  set signal [string trim [[lindex $isolations 0] getIsolationSignal] "{}"]
+  set sense [string tolower [[lindex $isolations 0] getIsolationSense]]
+}
+set flops [isolation_register $block]
+set gates {}
+if {[llength $flops] == 1} {
+  set gates [isolation_gates $block [lindex $flops 0]]
+}
+set iso_net [expr {$signal eq "" ? "NULL" : [$block findNet $signal]}]
+set driver ""
 if {$iso_net ne "NULL"} {
   foreach iterm [$iso_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set driver $iterm
     }
   }
 }
-set driven [expr {[llength $flops] == 1 && [llength $drivers] == 1 && [string first "[lindex $flops 0]/" [lindex $drivers 0]] == 0}]
+set described {}
+set matched 0
+foreach gate $gates {
+  lassign $gate inst output truth off
+  set name "[[$output getNet] getName] on [[$output getMTerm] getName] of [$inst getName] ([[$inst getMaster] getName],\
+Q and test_mode 00 01 10 11 give [join $truth {}])"
+  lappend described $name
+  if {$output eq $driver && $sense eq [expr {$off ? "low" : "high"}]} {
+    set matched 1
+  }
+}
+set registers [join [lmap flop $flops {$flop getName}] { }]
 if {[llength $isolations] != 1} {
   item 0 upf/isolation_signal "[llength $isolations] isolation strategies read, one expected"
 } elseif {$iso_net eq "NULL"} {
-  item 0 upf/isolation_signal "$signal is not a net of the netlist; registers $prefix*: [join $flops { }]"
+  item 0 upf/isolation_signal "$signal is not a net of the netlist; registers $isolation_prefix*: $registers"
 } else {
-  item $driven upf/isolation_signal \
-    "net $signal driven by [join $drivers { }]; registers $prefix*: [join $flops { }]"
+  set from [expr {$driver eq "" ? "no cell" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+  item [expr {$matched && [llength $gates] == 1}] upf/isolation_signal \
+    "net $signal (active $sense) driven by $from; cells gating $registers with test_mode: [expr {[llength $described] ? [join $described {; }] : {none}}]"
 }
 
 # Clamps. Synthesis has merged the clamp AND gates into the logic that the
-# sector outputs feed, so no gate keeps the name u_clamp. Every path from a
-# sector output bit must instead meet a gate of the isolation net's
-# combinational fan-out before it reaches a register, a macro or a port.
-# The scan outputs are the exception: their clamp, isolation off and
-# test_mode on, reduces to test_mode alone, so they are held to the fan-out
-# of the test_mode port.
+# sector outputs feed, so no gate keeps the name u_clamp. With the named
+# signal at its active level and test_mode at 0, every path from a sector
+# output bit must instead meet a cell of the signal's combinational fan-out
+# whose arcs from that input the timer's logic values disable, before it
+# reaches a register, a macro or a port. The scan outputs are the exception: their
+# clamp, isolation off and test_mode on, reduces to test_mode alone, so
+# they are held to the fan-out of the test_mode port.
 proc stops {inst} {
   set master [$inst getMaster]
   return [expr {[$master isSequential] || [string match BLOCK* [$master getType]]}]
@@ -274,7 +295,7 @@ proc escapes {net kind} {
       continue
     }
     set inst [$iterm getInst]
-    if {[info exists cone([$inst getId])]} {
+    if {[info exists cone([$inst getId])] && [held $iterm]} {
       set meets([$inst getId]) 1
     } elseif {[stops $inst]} {
       lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -286,6 +307,24 @@ proc escapes {net kind} {
   }
   set memo($id) [lsort -unique $found]
   return $memo($id)
+}
+
+# An input is clamped when the timer's logic values disable every arc from
+# it through its cell
+proc held {iterm} {
+  set vertex [lindex [[timer_pin $iterm] vertices] 0]
+  set arcs 0
+  set disabled 0
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    incr arcs
+    if {[$edge is_disabled_constant]} {
+      incr disabled
+    }
+  }
+  $edges finish
+  return [expr {$arcs > 0 && $arcs == $disabled}]
 }
 
 # A bit has a load when a cell with an output, a register, a macro or a
@@ -303,11 +342,14 @@ proc loaded {net} {
 }
 
 set test_port [$block findBTerm test_mode]
-if {!$driven} {
-  item 0 upf/isolation_clamps "not traced, since the isolation signal is not the register's net"
+if {$driver eq ""} {
+  item 0 upf/isolation_clamps "not traced, since no cell of the netlist drives the isolation signal"
 } elseif {$test_port eq "NULL" || [$test_port getNet] eq "NULL"} {
   item 0 upf/isolation_clamps "not traced, since the netlist has no port test_mode"
 } else {
+  set active [expr {$sense eq "low" ? 0 : 1}]
+  set_case_analysis $active [timer_pin $driver]
+  set_case_analysis 0 [get_ports test_mode]
   fanout $iso_net cone_isolate
   fanout [$test_port getNet] cone_test
   array set memo_isolate {}
@@ -344,9 +386,9 @@ if {!$driven} {
     lappend counts $bits
   }
   set total [expr {[tcl::mathop::+ 0 {*}$counts] + $scan}]
-  set figures "[expr {$total - [llength $open]}] of $total loaded sector output bits clamped:"
-  append figures " [join $counts {, }] meet the isolation fan-out ([array size cone_isolate] cells) at [array size meets_isolate] gates,"
-  append figures " $scan scan outputs meet the test_mode fan-out at [array size meets_test] gates; $unloaded bits without load"
+  set figures "[expr {$total - [llength $open]}] of $total loaded sector output bits clamped with $signal at $active:"
+  append figures " [join $counts {, }] meet the isolation fan-out ([array size cone_isolate] cells) at [array size meets_isolate] clamping gates,"
+  append figures " $scan scan outputs meet the test_mode fan-out at [array size meets_test] held gates; $unloaded bits without load"
   if {[llength $open] > 0} {
     append figures "; open: [join [lrange $open 0 2] {, }]"
   }
