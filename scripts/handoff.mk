@@ -126,7 +126,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(corner))))
 # ============================================================================
 
 HANDOFF_CHECK   := python3 scripts/handoff/check.py --sector-def $(SECTOR_DIR)/7_route.def --threads $(HANDOFF_THREADS)
-HANDOFF_SCRIPTS := $(wildcard scripts/handoff/*.tcl) scripts/handoff/check.py scripts/handoff/chip.v
+HANDOFF_SCRIPTS := $(wildcard scripts/handoff/*.tcl) $(wildcard scripts/handoff/*.py) scripts/handoff/chip.v
 
 # The views read back with the open tools, each item on a line of its own.
 # The check's status is kept by hand, since a pipe into tee would drop it.
@@ -136,19 +136,33 @@ handoff-check: handoff $(HANDOFF_SCRIPTS)
 
 # The same check on a copy whose top abstract has echo_ready moved and Via3
 # closed over the keep-out, whose routed DEF has a cell, a wire and a stripe
-# in the keep-out, and whose netlist UPF is the RTL one. It must fail on
-# these faults and nothing else: the pin and the pin count, the layer, the
-# three kinds of layout shape, and the isolation signal with its clamps.
-HANDOFF_CASE := $(HANDOFF)/case
+# in the keep-out, and whose netlist UPF is the one that release 1.0's
+# generator writes, naming the isolation register's output, active high. It
+# must fail on these faults and nothing else: the pin and the pin count,
+# the layer, the three kinds of layout shape, and the isolation signal with
+# its clamps. The release generator is taken from the release commit, so
+# that it names this layout's nets.
+HANDOFF_CASE    := $(HANDOFF)/case
+RELEASE_COMMIT  := 5f4f7cf
 
-case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed tests/cases/handoff_bad_layout.sed
-	rm -rf $(HANDOFF_CASE)
+# A second copy holds the top's models against the layout and the chip:
+# its slow model has echo_ready's setup 5 ns late and no arc at ph0_valid,
+# and its typical model is missing.
+HANDOFF_CASE_MODEL := $(HANDOFF)/case_model
+
+case-handoff: private THREADS := $(HANDOFF_THREADS)
+case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed tests/cases/handoff_bad_layout.sed \
+              tests/cases/handoff_bad_model.py
+	rm -rf $(HANDOFF_CASE) $(HANDOFF_CASE_MODEL)
 	mkdir -p $(HANDOFF_CASE)/corr_top $(HANDOFF_CASE)/corr_sector
 	ln -s $(abspath $(filter-out %.lef %/corr_top.upf,$(TOP_HANDOFF_FILES))) $(HANDOFF_CASE)/corr_top/
 	ln -s $(abspath $(SECTOR_HANDOFF_FILES)) $(HANDOFF_CASE)/corr_sector/
 	sed -f tests/cases/handoff_bad_abstract.sed $(TOP_HANDOFF)/corr_top.lef > $(HANDOFF_CASE)/corr_top/corr_top.lef
 	sed -f tests/cases/handoff_bad_layout.sed $(TOP_DIR)/7_route.def > $(HANDOFF_CASE)/7_route.def
-	cp upf/corr_top.upf $(HANDOFF_CASE)/corr_top/corr_top.upf
+	git show $(RELEASE_COMMIT):scripts/handoff/netlist_upf.tcl > $(HANDOFF_CASE)/release_upf.tcl
+	HANDOFF_DIR=$(HANDOFF) NETLIST=$(TOP_HANDOFF)/corr_top.v UPF_IN=upf/corr_top.upf \
+	  UPF_OUT=$(HANDOFF_CASE)/corr_top/corr_top.upf \
+	  $(call layout,$(HANDOFF_CASE)/release_upf.tcl,$(HANDOFF_CASE)/release_upf.log)
 	! cmp -s $(TOP_HANDOFF)/corr_top.lef $(HANDOFF_CASE)/corr_top/corr_top.lef
 	! cmp -s $(TOP_DIR)/7_route.def $(HANDOFF_CASE)/7_route.def
 	! $(HANDOFF_CHECK) --top-def $(HANDOFF_CASE)/7_route.def --handoff $(HANDOFF_CASE) --out $(HANDOFF_CASE)/check \
@@ -160,7 +174,21 @@ case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed te
 	grep -q '^FAIL  keepout_def/corr_top/components .*1 of [0-9]* components in the keep-out: u_power_seq.isolate' $(HANDOFF_CASE)/check.txt
 	grep -q '^FAIL  keepout_def/corr_top/wires .*1 nets in the keep-out: echo_ready$$' $(HANDOFF_CASE)/check.txt
 	grep -q '^FAIL  keepout_def/corr_top/special .*1 special nets in the keep-out: VDD$$' $(HANDOFF_CASE)/check.txt
-	grep -q '^FAIL  upf/isolation_signal  *isolate is not a net of the netlist' $(HANDOFF_CASE)/check.txt
-	grep -q '^FAIL  upf/isolation_clamps  *not traced' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  upf/isolation_signal .*(active high) driven by u_power_seq.isolate[^ ]*/Q;' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  upf/isolation_clamps .* clamped with [^ ]* at 1:' $(HANDOFF_CASE)/check.txt
 	test "$$(grep -c '^FAIL' $(HANDOFF_CASE)/check.txt)" -eq 8
 	grep -qx 'handoff check: [0-9]* passed, 8 failed' $(HANDOFF_CASE)/check.txt
+	mkdir -p $(HANDOFF_CASE_MODEL)/corr_top
+	ln -s $(abspath $(SECTOR_HANDOFF)) $(HANDOFF_CASE_MODEL)/corr_sector
+	ln -s $(abspath $(filter-out %/corr_top_slow.lib %/corr_top_typ.lib,$(TOP_HANDOFF_FILES))) $(HANDOFF_CASE_MODEL)/corr_top/
+	python3 tests/cases/handoff_bad_model.py --shift echo_ready setup_rising rise_constraint 5.0 --bare ph0_valid \
+	  $(TOP_HANDOFF)/corr_top_slow.lib $(HANDOFF_CASE_MODEL)/corr_top/corr_top_slow.lib
+	! $(HANDOFF_CHECK) --top-def $(TOP_DIR)/7_route.def --handoff $(HANDOFF_CASE_MODEL) --out $(HANDOFF_CASE_MODEL)/check \
+	  --only files model chip --levels corr_top --corners slow typ > $(HANDOFF_CASE_MODEL)/check.txt
+	cat $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  files/corr_top .*missing corr_top_typ.lib$$' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arc/corr_top/slow/echo_ready/setup_rising/rise_constraint .*difference +\(4\.99\|5\.00\)' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arcs/corr_top/typ  *model not read' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  chip/func/slow/echo_ready  *setup slack -[0-9.]* ns, over its budget' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  chip/func/slow/unconstrained .* ph0_valid' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  session/chip_func_typ ' $(HANDOFF_CASE_MODEL)/check.txt

@@ -10,6 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import liberty
+
 CORNERS = ("slow", "typ", "fast")
 MODES = {
     "corr_top": ("func", "scan_shift", "scan_capture", "mbist", "sectors_off"),
@@ -43,7 +45,8 @@ def expected_files(level):
 
 def run_session(results, args, name, script, settings):
     """One OpenROAD session. Its result lines are passed on, its quiet
-    sections are searched for messages, and its ARC lines are returned."""
+    sections are searched for messages, and its record lines (a word in
+    capitals, then fields) are returned."""
     log = Path(args.out) / f"{name}.log"
     env = dict(os.environ, HANDOFF_DIR=args.handoff, **settings)
     command = ["openroad", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit", script]
@@ -51,7 +54,7 @@ def run_session(results, args, name, script, settings):
         status = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
     lines = log.read_text(errors="replace").splitlines()
 
-    arcs = []
+    records = []
     section = None
     messages = []
     done = False
@@ -59,8 +62,8 @@ def run_session(results, args, name, script, settings):
         if line.startswith(("PASS  ", "FAIL  ")):
             parts = line[6:].split(None, 1) + [""]
             results.item(line.startswith("PASS"), parts[0], parts[1])
-        elif line.startswith("ARC "):
-            arcs.append(line.split()[1:])
+        elif re.match(r"(ARC|CONDITION|PATH|PORT) ", line):
+            records.append(line.split())
         elif line.startswith("-- quiet "):
             section = line.split()[2]
             messages = []
@@ -79,7 +82,7 @@ def run_session(results, args, name, script, settings):
     if status != 0 or not done:
         last = lines[-1].strip() if lines else "no output"
         results.item(False, f"session/{name}", f"exit {status}, not finished, last line: {last} ({log})")
-    return arcs
+    return records
 
 
 def check_files(results, args):
@@ -99,35 +102,289 @@ def check_abstracts(results, args):
                     {"LEVEL": level, "LEF": f"{args.handoff}/{level}/{level}.lef", "DEF": layout})
 
 
+def link_level(results, args, level, corner):
+    """Link session of one level and corner. It keeps the port slews of the
+    main mode for the arc comparison and each mode's constant ports for the
+    chip-level run."""
+    records = run_session(results, args, f"link_{level}_{corner}", "scripts/handoff/link.tcl",
+                          {"LEVEL": level, "CORNER": corner, "MODES": " ".join(MODES[level])})
+    found = {"slews": {}, "constants": {}}
+    for record in records:
+        if record[:2] == ["CONDITION", "slew"]:
+            found["slews"].setdefault(record[2], {})[record[3]] = float(record[4])
+        elif record[:2] == ["PORT", "constant"]:
+            found["constants"].setdefault(record[2], set()).add(record[3])
+    args.linked[(level, corner)] = found
+
+
 def check_links(results, args):
-    for level, modes in MODES.items():
-        for corner in CORNERS:
-            run_session(results, args, f"link_{level}_{corner}", "scripts/handoff/link.tcl",
-                        {"LEVEL": level, "CORNER": corner, "MODES": " ".join(modes)})
+    for level in args.levels:
+        for corner in args.corners:
+            link_level(results, args, level, corner)
+
+
+def model_point(arc, table, slews, loads, capacitance):
+    """The values of a table's variables at which the layout was read"""
+    edge = table.name.split("_")[-1] if table.name.endswith(("rise", "fall")) else table.name.split("_")[0]
+    inverse = {"rise": "fall", "fall": "rise"}
+    related = arc.related[0] if arc.related else arc.pin
+    if arc.kind.endswith("clock_tree_path"):
+        source = inverse[edge] if arc.sense == "negative_unate" else edge
+        related_slew = slews[arc.pin][source]
+    elif arc.kind == "combinational":
+        starts = {"positive_unate": [edge], "negative_unate": [inverse[edge]]}.get(arc.sense, ["rise", "fall"])
+        related_slew = max(slews[related][start] for start in starts)
+    elif arc.kind.startswith(("setup", "hold", "recovery", "removal")):
+        related_slew = slews[related]["fall" if arc.kind.endswith("falling") else "rise"]
+    elif arc.kind in ("rising_edge", "falling_edge"):
+        related_slew = slews[related]["fall" if arc.kind == "falling_edge" else "rise"]
+    else:
+        related_slew = slews[related][edge]
+    point = {"related_pin_transition": related_slew, "input_net_transition": related_slew}
+    if arc.pin in slews:
+        point["constrained_pin_transition"] = slews[arc.pin][edge]
+    if arc.pin in loads:
+        point["total_output_net_capacitance"] = loads[arc.pin] + capacitance[arc.pin]
+    return point
+
+
+def arc_name(arc, table):
+    early = "/early" if arc.early else ""
+    return f"{arc.pin}/{arc.kind}{early}/{table}"
+
+
+def compare_arcs(results, args, level, corner):
+    """Every table of the level's model at this corner against the routed
+    netlist with its SPEF, read at the same port slews and loads"""
+    tag = f"{level}/{corner}"
+    if (level, corner) not in args.linked:
+        link_level(results, args, level, corner)
+    args.linked[(level, corner)]["references"] = {}
+    model = Path(args.handoff) / level / f"{level}_{corner}.lib"
+    try:
+        arcs, capacitance, _ = liberty.read(model, level)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        results.item(False, f"arcs/{tag}", f"model not read: {error}")
+        return None
+
+    slews = args.linked[(level, corner)]["slews"]
+    conditions = Path(args.out) / f"conditions_{level}_{corner}.tcl"
+    with open(conditions, "w") as handle:
+        for port, edges in sorted(slews.items()):
+            for edge, slew in sorted(edges.items()):
+                handle.write(f"set_input_transition -{edge} {slew} [get_ports {{{port}}}]\n")
+
+    requests = Path(args.out) / f"arcs_{level}_{corner}.txt"
+    with open(requests, "w") as handle:
+        for index, arc in enumerate(arcs):
+            related = arc.related[0] if arc.related else "-"
+            handle.write(f"{index} {arc.kind} {arc.pin} {related} {arc.sense or '-'} {int(arc.early)}\n")
+    references = Path(args.out) / f"references_{level}_{corner}.txt"
+    pins = set()
+    for mode in MODES[level]:
+        sdc = Path(args.handoff) / level / f"{level}_{mode}_{corner}.sdc"
+        if sdc.is_file():
+            pins.update(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", sdc.read_text()))
+    references.write_text("".join(f"{pin}\n" for pin in sorted(pins)))
+
+    records = run_session(results, args, f"arcs_{level}_{corner}", "scripts/handoff/arcs.tcl",
+                          {"LEVEL": level, "CORNER": corner, "REQUESTS": str(requests),
+                           "CONDITIONS": str(conditions), "REFERENCES": str(references)})
+
+    loads, measured, sinks = {}, {}, []
+    for record in records:
+        if record[:2] == ["PATH", "reference"] and "none" not in record:
+            args.linked[(level, corner)]["references"][record[2]] = (float(record[3]), float(record[4]))
+        elif record[:2] == ["PATH", "sink"]:
+            sinks.append(record[2:])
+        elif record[:2] == ["CONDITION", "load"]:
+            loads[record[2]] = float(record[3])
+        elif record[0] == "ARC":
+            measured[(int(record[1]), record[2])] = " ".join(record[3:])
+
+    try:
+        blocks = block_trees(args, corner, sinks)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        results.item(False, f"arcs/{tag}", f"hardened block's model not read: {error}")
+        return None
+
+    compared = []
+    missing = []
+    for index, arc in enumerate(arcs):
+        if arc.kind.endswith("clock_tree_path"):
+            for name in arc.tables:
+                key = (index, name)
+                side = arc.kind[:3]
+                edge = name.split("_")[1]
+                source = {"rise": "fall", "fall": "rise"}[edge] if arc.sense == "negative_unate" else edge
+                values = blocks.get((arc.pin, edge, source, side), [])
+                if measured.get(key) not in (None, "none"):
+                    values.append(float(measured[key]))
+                if values:
+                    measured[key] = f"{min(values) if side == 'min' else max(values):.6f}"
+        if (index, "all") in measured:
+            missing.append(f"{arc.pin}/{arc.kind}: {measured[(index, 'all')]}")
+            continue
+        for name, table in arc.tables.items():
+            text = measured.get((index, name))
+            try:
+                layout = float(text)
+                block = table.lookup(model_point(arc, table, slews, loads, capacitance))
+                bend = table.bend(model_point(arc, table, slews, loads, capacitance))
+            except (TypeError, ValueError, KeyError) as error:
+                missing.append(f"{arc_name(arc, name)}: {text or error}")
+                continue
+            compared.append((block - layout, arc_name(arc, name), block, layout, bend))
+
+    with open(Path(args.out) / f"arcs_{level}_{corner}.csv", "w") as handle:
+        handle.write("arc,model,layout,difference,interpolation\n")
+        for difference, name, block, layout, bend in compared:
+            handle.write(f"{name},{block:.5f},{layout:.5f},{difference:+.5f},{bend:.5f}\n")
+
+    # Each value may differ by the timers' allowance and by the error of
+    # the model's interpolation at the point read
+    outside = [entry for entry in compared if abs(entry[0]) > args.tolerance + entry[4]]
+    for difference, name, block, layout, bend in outside[:args.listed]:
+        results.item(False, f"arc/{tag}/{name}",
+                     f"model {block:.4f} ns, layout {layout:.4f} ns, difference {difference:+.4f} ns,"
+                     f" allowed {args.tolerance + bend:.4f}")
+    for text in missing[:args.listed]:
+        results.item(False, f"arc/{tag}/unmeasured", text)
+
+    figures = f"{len(compared)} values of {len(arcs)} arcs"
+    if compared:
+        worst = max(compared, key=lambda entry: abs(entry[0]))
+        figures += (f", largest difference {worst[0]:+.4f} ns at {worst[1]} (model {worst[2]:.4f},"
+                    f" layout {worst[3]:.4f}, allowed {args.tolerance + worst[4]:.4f}),"
+                    f" interpolation at most {max(entry[4] for entry in compared):.4f} ns")
+    figures += f"; {len(outside)} beyond the tolerance, {len(missing)} not measured"
+    results.item(bool(compared) and not outside and not missing, f"arcs/{tag}", figures)
+    return compared
+
+
+def block_trees(args, corner, sinks):
+    """Clock latencies to the flops inside hardened blocks: the latency to
+    the block's clock pin plus the insertion delay of the block's model at
+    the pin's slew, by {(clock, flop edge, port edge, side): [latencies]}"""
+    models = {}
+    found = {}
+    inverse = {"rise": "fall", "fall": "rise"}
+    for clock, edge, source, side, latency, slew, cell, pin in sinks:
+        if cell not in models:
+            models[cell] = liberty.read(Path(args.handoff) / cell / f"{cell}_{corner}.lib", cell)[0]
+        for arc in models[cell]:
+            if arc.pin != pin or arc.kind != f"{side}_clock_tree_path":
+                continue
+            for name, table in arc.tables.items():
+                flop_edge = name.split("_")[1]
+                pin_edge = inverse[flop_edge] if arc.sense == "negative_unate" else flop_edge
+                if pin_edge != edge:
+                    continue
+                inside = table.lookup({"input_net_transition": float(slew)})
+                found.setdefault((clock, flop_edge, source, side), []).append(float(latency) + inside)
+    return found
 
 
 def check_models(results, args):
-    for corner in CORNERS:
-        conditions = f"{args.out}/conditions_{corner}.tcl"
-        settings = {"CORNER": corner, "DEF": args.top_def, "CONDITIONS": conditions}
-        routed = run_session(results, args, f"routed_{corner}", "scripts/handoff/routed.tcl", settings)
-        model = run_session(results, args, f"model_{corner}", "scripts/handoff/model.tcl", settings)
-        values = {}
-        for source, _, name, value in routed + model:
-            values[(source, name)] = value
-        names = sorted({name for _, _, name, _ in routed + model})
-        if not names:
-            results.item(False, f"arcs/{corner}", "no arc was timed")
-        for name in names:
-            layout = values.get(("routed", name), "none")
-            block = values.get(("model", name), "none")
-            if "none" in (layout, block):
-                results.item(False, f"arc/{name}/{corner}", f"model {block}, layout {layout}: no path")
+    for level in args.levels:
+        for corner in args.corners:
+            compare_arcs(results, args, level, corner)
+
+
+def chip_constraints(text, references):
+    """A delivered SDC for the chip wrapper. A port budget counts from the
+    clock arrival at a register inside the block, which the wrapper does
+    not hold: the arrival is added to an input delay and taken from an
+    output delay instead, with the clock's edge at the block's pin. Other
+    commands on the block's inner pins are left out and counted."""
+    commands = text.replace("\\\n", " ").splitlines()
+    kept, dropped = [], []
+    for command in commands:
+        match = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", command)
+        if match:
+            early, late = references[match.group(1)]
+            words = command[:match.start()].split() + command[match.end():].split()
+            latency = early if "-min" in words else late
+            sign = 1 if words[0] == "set_input_delay" else -1
+            words[1] = f"{float(words[1]) + sign * latency:.4f}"
+            kept.append(" ".join(words))
+        elif "get_pins" in command or command.startswith("current_design"):
+            dropped.append(command.split()[0])
+        else:
+            kept.append(command)
+    return "\n".join(kept) + "\n", dropped
+
+
+def check_chip(results, args):
+    modes = MODES["corr_top"]
+    folder = Path(args.out) / "chip"
+    folder.mkdir(parents=True, exist_ok=True)
+    if "corr_top" not in args.levels:
+        return
+    for corner in args.corners:
+        if "references" not in args.linked.get(("corr_top", corner), {}):
+            compare_arcs(results, args, "corr_top", corner)
+        linked = args.linked[("corr_top", corner)]
+        dropped = {}
+        for mode in modes:
+            source = Path(args.handoff) / "corr_top" / f"corr_top_{mode}_{corner}.sdc"
+            try:
+                text, dropped[mode] = chip_constraints(source.read_text(), linked["references"])
+            except (OSError, KeyError, ValueError, IndexError) as error:
+                text, dropped[mode] = "", []
+                results.item(False, f"chip_sdc/{mode}/{corner}", f"{source.name} not translated: {error!r}")
+            (folder / f"chip_{mode}_{corner}.sdc").write_text(text)
+        clocks, timed = set(), {}
+        for mode in modes:
+            records = run_session(results, args, f"chip_{mode}_{corner}", "scripts/handoff/chip.tcl",
+                                  {"CORNER": corner, "MODE": mode, "BINDING": str(int(mode == modes[0])),
+                                   "CHIP_SDC": str(folder / f"chip_{mode}_{corner}.sdc")})
+            for record in records:
+                if record[:2] == ["PORT", "clocks"]:
+                    clocks.update(record[2:])
+                elif record[:2] == ["PORT", "timed"]:
+                    timed.setdefault(mode, []).append(record[2:])
+        clock_ports = clocks
+
+        for mode in modes:
+            tag = f"{mode}/{corner}"
+            if mode not in timed:
+                results.item(False, f"chip/{tag}", "no port timed")
                 continue
-            difference = float(block) - float(layout)
-            results.item(abs(difference) <= args.tolerance, f"arc/{name}/{corner}",
-                         f"model {float(block):.4f} ns, layout {float(layout):.4f} ns, "
-                         f"difference {difference:+.4f} ns (at most {args.tolerance:.3f})")
+            constants = linked["constants"].get(mode, set())
+            worst = {"max": None, "min": None}
+            over, unconstrained, constant, count = [], [], 0, 0
+            for port, direction, setup, hold in timed[mode]:
+                if port in clock_ports:
+                    continue
+                if setup == "none" and hold == "none":
+                    if port in constants:
+                        constant += 1
+                    else:
+                        unconstrained.append(port)
+                    continue
+                count += 1
+                for side, text in (("max", setup), ("min", hold)):
+                    if text == "none":
+                        continue
+                    slack = float(text)
+                    if worst[side] is None or slack < worst[side][0]:
+                        worst[side] = (slack, port)
+                    if slack < 0:
+                        over.append((slack, port, "setup" if side == "max" else "hold"))
+            for slack, port, check in sorted(over)[:args.listed]:
+                results.item(False, f"chip/{tag}/{port}", f"{check} slack {slack:+.4f} ns, over its budget")
+            if unconstrained:
+                results.item(False, f"chip/{tag}/unconstrained",
+                             f"{len(unconstrained)} ports without a timed path: {' '.join(unconstrained[:args.listed])}"
+                             + (" ..." if len(unconstrained) > args.listed else ""))
+            figures = f"{count} ports timed"
+            for side, label in (("max", "setup"), ("min", "hold")):
+                if worst[side]:
+                    figures += f", worst {label} slack {worst[side][0]:+.4f} ns at {worst[side][1]}"
+            figures += (f"; {len(over)} over budget, {len(unconstrained)} unconstrained, {constant} constant,"
+                        f" {len(dropped.get(mode, []))} commands on inner pins left out")
+            results.item(count > 0 and not over and not unconstrained, f"chip/{tag}", figures)
 
 
 def check_upf(results, args):
@@ -139,6 +396,7 @@ GROUPS = {
     "abstract": check_abstracts,
     "link": check_links,
     "model": check_models,
+    "chip": check_chip,
     "upf": check_upf,
 }
 
@@ -150,9 +408,13 @@ def main():
     parser.add_argument("--sector-def", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--tolerance", type=float, default=0.020)
+    parser.add_argument("--tolerance", type=float, default=0.010)
+    parser.add_argument("--listed", type=int, default=10)
+    parser.add_argument("--levels", nargs="+", choices=sorted(MODES), default=list(MODES))
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--only", nargs="+", choices=sorted(GROUPS), default=list(GROUPS))
     args = parser.parse_args()
+    args.linked = {}
     Path(args.out).mkdir(parents=True, exist_ok=True)
 
     results = Results()

@@ -9,6 +9,10 @@ set corner $::env(CORNER)
 set modes  $::env(MODES)
 set views  $handoff/$level
 
+namespace eval flow {
+  source flow/$::level/settings.tcl
+}
+
 # ============================================================================
 # Views and netlist
 # ============================================================================
@@ -95,6 +99,31 @@ foreach mode $modes {
   set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
   item [expr {!$failed && $sourced == 0 && [llength $clocks] > 0}] sdc/$level/$mode/$corner \
     "[expr {$failed ? "read failed: $message" : "read"}], $sourced source lines, clocks [join $clocks { }]"
+
+  if {$failed} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_wns
+  sta::redirect_string_end
+
+  # The slews that the main mode's drivers give at the ports, at which the
+  # model arcs are read
+  if {$mode eq $flow::main_mode} {
+    foreach port [all_inputs] {
+      foreach edge {rise fall} {
+        puts "CONDITION slew [get_name $port] $edge [get_property $port slew_max_$edge]"
+      }
+    }
+  }
+
+  # Ports that the mode holds constant, for the chip-level run on the model
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      puts "PORT constant $mode [get_name $port] $value"
+    }
+  }
 }
 
 mark "session done"
