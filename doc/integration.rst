@@ -598,7 +598,8 @@ r33.
    SPEF, slow, typical, fast     ``corr_top_CORNER.spef``         ``corr_sector_CORNER.spef``
    SDC, each mode and corner     ``corr_top_MODE_CORNER.sdc``,    ``corr_sector_MODE_CORNER.sdc``,
                                  modes ``func``, ``scan_shift``,  modes ``func``, ``scan_shift``,
-                                 ``mbist``, ``sectors_off``       ``mbist``
+                                 ``scan_capture``, ``mbist``,     ``mbist``
+                                 ``sectors_off``
    UPF for the netlist           ``corr_top.upf``                 --
    UPF of the RTL                ``corr_top_rtl.upf``             --
    ============================= ================================ ================================
@@ -610,16 +611,96 @@ hold the same wires, since the kit's extraction rules have one process
 corner. Each SDC file is written by the timer on the routed layout for one
 mode and one corner and stands alone: it sources no other file, its hold
 budgets are those of its corner, and its port budgets take their reference
-pins from that corner's extracted clock arrivals. The netlist UPF is the
-RTL UPF with the isolation signal renamed to the net on the Q of the isolation register
-``u_power_seq.isolate$_DFFE_PN1P_`` (``_0511_`` in the netlist of release 1.0), since
-the netlist has no net ``isolate``. The RTL UPF is delivered beside it
+pins from that corner's extracted clock arrivals.
+
+The netlist UPF is the RTL UPF with the isolation signal and its sense
+replaced, since the netlist has no net ``isolate``. Its signal is the
+output of the one cell that gates the isolation register
+``u_power_seq.isolate$_DFFE_PN1P_`` with ``test_mode``, so that
+``test_mode`` holds isolation off. In the netlist of the release 1.0
+layout this is net ``_1055_`` on ``_1514_`` (``sg13g2_or2_1``), active
+low, because the register stores the complement of ``isolate_q``. Release
+1.0 delivered the register's own output as an active-high signal, which
+reads isolation on in ``test_mode``. The RTL UPF is delivered beside it
 unchanged, for tools that read the RTL. The Liberty models carry no input
 driver, so the chip's constraints must set one. Their setup and hold checks
 include the 5% derate of sign-off, and their delays do not, so the chip's
 timing run must apply the derate to the block's arcs itself.
-``make handoff-check`` reads every
-view back with the open tools and passed all 158 items in run r33.
+
+13.1 Read-back
+--------------
+
+``make handoff-check`` reads every view back with the open tools. Beside
+the files, abstracts, netlists, SPEF, SDC and UPF it makes three checks
+that bear on integration:
+
+* Every table of both levels' models at each corner is held to the routed
+  netlist with its SPEF, within the tolerance of the design specification
+  (Section 7.5, Timing model accuracy). The layout is read at the slews
+  that the delivered constraints' drivers give and at their loads.
+* The top's model is linked under a chip wrapper with its abstract and
+  timed with the delivered SDC of each mode and corner against the
+  budgets of Section 10 and Section 11. The budgets count from a register
+  inside the block, so that register's clock arrival in the routed block
+  is added to each input delay and taken from each output delay. A port
+  fails when a path misses its budget, and when it has no timed path
+  while the mode does not hold it constant.
+* The UPF's isolation signal must be the output of the cell that gates
+  the isolation register with ``test_mode``. With the signal at its
+  active level and ``test_mode`` at 0, the timer's logic values must cut
+  every path from each loaded sector output at a cell of the signal's
+  fan-out.
+
+``make case-handoff`` runs the same checks on damaged copies of the views
+and passes only when each check fails on its fault.
+
+The chip-level run on the release 1.0 layout gave the worst port slacks
+of Table 11. The ``mbist`` and ``sectors_off`` modes give the slacks of
+``func``, and all three time every one of the 305 ports that the mode
+does not hold constant.
+
+.. table:: Table 11. Worst port slack of the top's model at chip level (ns)
+
+   ================ ======== ======== ======== ==============
+   Mode             Corner   Setup    Hold     Untimed ports
+   ================ ======== ======== ======== ==============
+   ``func``         slow     +0.336   +0.459   0
+   ``func``         typ      +1.396   +0.222   0
+   ``func``         fast     +2.010   +0.037   0
+   ``scan_shift``   slow     +2.971   +0.459   105
+   ``scan_shift``   typ      +3.350   +0.223   105
+   ``scan_shift``   fast     +3.503   +0.037   105
+   ``scan_capture`` slow     +2.971   +0.459   106
+   ``scan_capture`` typ      +3.350   +0.223   106
+   ``scan_capture`` fast     +3.503   +0.037   106
+   ================ ======== ======== ======== ==============
+
+The scan modes fail, because the top's single model is written in
+``func`` with ``test_mode`` at 0. Its register port arcs are related to
+``clk_reg``, which the scan modes leave without a clock, and its
+``scan_out`` bits have no arc. The 83 register port bits and the 22 scan
+outputs therefore have no timed path, and in ``scan_capture`` neither has
+``rst_reg_n``.
+
+The models agreed with the layout within the tolerance except in these
+values:
+
+* the hold of ``tms`` at the top, 0.011 to 0.031 ns above the layout's,
+  and of ``cfg_req`` at the sector, 0.013 to 0.034 ns above it. Each of
+  these inputs drives an input buffer (``sg13g2_buf_1``) loaded with 45 to
+  60 fF, whose slew of 0.24 to 0.39 ns the two timers treat differently.
+  The model is the more cautious of the two.
+* the minimum period of ``tck``, 0.061, 0.106 and 0.217 ns above the open
+  timer's at the slow, typical and fast corners, which comes from the
+  half-cycle path to ``tdo``.
+* the minimum pulse width of each clock pin, which is not compared,
+  because the open timer finds no pulse width check in the netlist.
+
+The isolation signal ``_1055_`` clamps 337 of the 388 loaded sector
+outputs. Synthesis built the clamps of sector 1's ``rec_valid`` and of its
+50 loaded ``rec_data`` bits from a second gate of the register's output
+with ``test_mode`` inside ``u_echo.g_rx[1].u_rx``, so that no single net
+enables every clamp of this netlist.
 
 14. Open items
 ==============
