@@ -667,23 +667,24 @@ constraints (``sg13g2_buf_2``) gives at each input, 0.03 to 0.10 ns at the
 slow corner, and at the loads of those constraints plus the model pin's
 own capacitance. These points fall between the index points of the
 tables, which step from 0 through 0.0186, 0.039 and 0.0966 ns of slew and
-from the pin capacitance through 0.039, 0.18 and 0.3 pF of load. The
-timer interpolates linearly, which errs by at most
+from the pin capacitance through 0.0234 or 0.039, then 0.18 and 0.3 pF of
+load. The timer interpolates linearly, which errs by at most
 
     E = f'' s (1 - s) h^2 / 2
 
 at the fraction s of an interval of width h, where f'' is the largest
 second divided difference of any row or column of the table beside that
-interval. On the release 1.0 layouts E reached 0.0125 ns on a clock-to-output
-delay of the top (between the load points 0.039 and 0.18 pF) and
-0.002 ns on every setup and hold value.
+interval. On the release 1.0 layouts E reached 0.0125 ns on the
+clock-to-output delays of the echo port, whose 50 fF load lies between the
+load points 0.0234 and 0.18 pF, and at most 0.002 ns on every setup and
+hold value.
 
 A covers the delay calculation of the two timers, the one that wrote the
-model and the open one, on the same SPEF. At zero slew, where a model
-value is a table entry and E is 0, nine arcs of the top agreed within
-0.0091 ns at the slow corner in the release read-back (run r33). A is
-therefore 0.010 ns, and the tolerance of a value lies between 0.010 and
-0.023 ns.
+model and the open one, on the same SPEF. In the release read-back (run
+r33) the six setup and hold values of the top read at zero slew, where a
+model value is a table entry and E is 0, agreed within 0.0091 ns at the
+slow corner. A is therefore 0.010 ns, and the tolerance of a value lies
+between 0.010 and 0.023 ns.
 
 The arcs are timed as the model states them: the main mode's
 constraints without drivers or clock uncertainty, the 5% derates on
