@@ -132,3 +132,163 @@ proc isolation_gates {block flop} {
   }
   return $gates
 }
+
+# ============================================================================
+# Clamps
+# ============================================================================
+
+# Synthesis has merged the clamp AND gates into the logic that the sector
+# outputs feed, so no gate keeps the name u_clamp. With an enable at its
+# active level and test_mode at 0, every path from a sector output bit must
+# instead meet a cell of the enable's combinational fan-out whose arcs from
+# that input the timer's logic values disable, before it reaches a
+# register, a macro or a port. The scan outputs are the exception: their
+# clamp, isolation off and test_mode on, reduces to test_mode alone, so
+# they are held to the fan-out of the test_mode port, which every enable
+# holds at 0 when active.
+proc stops {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [string match BLOCK* [$master getType]]}]
+}
+
+proc driven_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Cells in the combinational fan-out of a net, as keys of an array
+proc fanout {net name} {
+  upvar #0 $name cone
+  array set cone {}
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [info exists cone([$inst getId])] || [stops $inst]} {
+        continue
+      }
+      set cone([$inst getId]) 1
+      lappend stack {*}[driven_nets $inst]
+    }
+  }
+}
+
+# Endpoints that a net reaches without passing a cell of the fan-out; the
+# cells where it meets the fan-out are kept in the array meets_KIND.
+proc escapes {net kind} {
+  upvar #0 cone_$kind cone memo_$kind memo meets_$kind meets
+  set id [$net getId]
+  if {[info exists memo($id)]} {
+    return $memo($id)
+  }
+  set memo($id) {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    lappend found "port [$bterm getName]"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[info exists cone([$inst getId])] && [held $iterm]} {
+      set meets([$inst getId]) 1
+    } elseif {[stops $inst]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      foreach out [driven_nets $inst] {
+        lappend found {*}[escapes $out $kind]
+      }
+    }
+  }
+  set memo($id) [lsort -unique $found]
+  return $memo($id)
+}
+
+# An input is clamped when the timer's logic values disable every arc from
+# it through its cell
+proc held {iterm} {
+  set vertex [lindex [[timer_pin $iterm] vertices] 0]
+  set arcs 0
+  set disabled 0
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    incr arcs
+    if {[$edge is_disabled_constant]} {
+      incr disabled
+    }
+  }
+  $edges finish
+  return [expr {$arcs > 0 && $arcs == $disabled}]
+}
+
+# A bit has a load when a cell with an output, a register, a macro or a
+# port takes it; antenna diodes do not count.
+proc loaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([stops [$iterm getInst]] || [llength [driven_nets [$iterm getInst]]] > 0)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc sector_instances {block} {
+  set sectors {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "corr_sector"} {
+      lappend sectors [$inst getName]
+    }
+  }
+  return [lsort $sectors]
+}
+
+# Sector output bits with a load, as {sector/pin iterm}
+proc sector_bits {block} {
+  set bits {}
+  foreach sector [sector_instances $block] {
+    foreach iterm [[$block findInst $sector] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loaded [$iterm getNet]]} {
+        lappend bits [list "$sector/[[$iterm getMTerm] getName]" $iterm]
+      }
+    }
+  }
+  return $bits
+}
+
+# The bits that one enable clamps, with its driver pin at the active level
+# and test_mode at 0, as a dict of bit to the first endpoint that the bit
+# reaches unclamped ({} where it is clamped). The cone and memo arrays are
+# cleared, so that enables can be traced one after another.
+proc clamped_by {block driver active} {
+  global cone_isolate cone_test memo_isolate memo_test meets_isolate meets_test
+  foreach name {cone_isolate cone_test memo_isolate memo_test meets_isolate meets_test} {
+    array unset $name
+    array set $name {}
+  }
+  set_case_analysis $active [timer_pin $driver]
+  set_case_analysis 0 [get_ports test_mode]
+  fanout [$driver getNet] cone_isolate
+  fanout [[[ord::get_db_block] findBTerm test_mode] getNet] cone_test
+
+  set result [dict create]
+  foreach bit [sector_bits $block] {
+    lassign $bit name iterm
+    set kind [expr {[string match {*/scan_out*} $name] ? "test" : "isolate"}]
+    dict set result $name [lindex [escapes [$iterm getNet] $kind] 0]
+  }
+  unset_case_analysis [timer_pin $driver]
+  unset_case_analysis [get_ports test_mode]
+  return $result
+}

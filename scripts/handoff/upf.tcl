@@ -45,6 +45,11 @@ proc set_isolation {args} {
     lappend ::recorded [list isolation_supply_set [lindex $args 0] [lindex $args $at+1]]
     set args [lreplace $args $at $at+1]
   }
+  set at [lsearch -exact $args -elements]
+  if {$at >= 0} {
+    lappend ::recorded [list isolation_elements [lindex $args 0] [lindex $args $at+1]]
+    set args [lreplace $args $at $at+1]
+  }
   ::handoff_set_isolation {*}$args
 }
 
@@ -139,17 +144,19 @@ item [expr {[llength $pins] > 0 && $pins eq $ports}] upf/lef_supplies \
 # Isolation
 # ============================================================================
 
-proc command_lines {path} {
+# Commands with their continued lines joined, comments left out
+proc commands {path} {
   set handle [open $path]
-  set lines {}
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
+  set text [regsub -all {\\\n} [read $handle] " "]
+  close $handle
+  set found {}
+  foreach line [split $text "\n"] {
+    set line [regsub -all {\s+} [string trim $line] " "]
     if {$line ne "" && ![string match "#*" $line]} {
-      lappend lines $line
+      lappend found $line
     }
   }
-  close $handle
-  return $lines
+  return $found
 }
 
 proc option_word {line option} {
@@ -159,240 +166,194 @@ proc option_word {line option} {
   return ""
 }
 
-proc option_words {lines option} {
-  set words {}
-  foreach line $lines {
-    set word [option_word $line $option]
-    if {$word ne ""} {
-      lappend words $word
-    }
-  }
-  return $words
+# A strategy without its name, elements, signal and sense
+proc plain_strategy {line} {
+  regsub {^set_isolation \S+} $line {set_isolation} line
+  regsub {\-elements \{[^\}]*\} ?} $line {} line
+  return [string trim [regsub -all {\-isolation_(signal|sense) \S+ ?} $line {}]]
 }
 
-# The netlist UPF is the RTL UPF with only the isolation signal and its
-# sense changed
-set rtl_lines     [command_lines $views/corr_top_rtl.upf]
-set netlist_lines [command_lines $views/corr_top.upf]
-set differ {}
-foreach rtl_line $rtl_lines netlist_line $netlist_lines {
-  set plain_rtl     [regsub -all {\-isolation_(signal|sense)\s+\S+} $rtl_line {}]
-  set plain_netlist [regsub -all {\-isolation_(signal|sense)\s+\S+} $netlist_line {}]
-  if {$plain_rtl ne $plain_netlist} {
-    lappend differ $netlist_line
+# The netlist UPF is the RTL UPF with the strategy repeated for each
+# enable, each with its own name, elements, signal and sense
+set rtl_commands     [commands $views/corr_top_rtl.upf]
+set netlist_commands [commands $views/corr_top.upf]
+set rtl_strategies     [lsearch -all -inline -regexp $rtl_commands {^set_isolation }]
+set netlist_strategies [lsearch -all -inline -regexp $netlist_commands {^set_isolation }]
+set rtl_rest     [lsearch -all -inline -not -regexp $rtl_commands {^set_isolation }]
+set netlist_rest [lsearch -all -inline -not -regexp $netlist_commands {^set_isolation }]
+set differ [expr {$rtl_rest ne $netlist_rest}]
+foreach line $netlist_strategies {
+  if {[llength $rtl_strategies] != 1 || [plain_strategy $line] ne [plain_strategy [lindex $rtl_strategies 0]]} {
+    incr differ
   }
 }
-set rtl_signal     [option_words $rtl_lines isolation_signal]
-set netlist_signal [option_words $netlist_lines isolation_signal]
-set netlist_sense  [option_words $netlist_lines isolation_sense]
-set figures "[llength $netlist_lines] command lines, [llength $differ] differ beyond the isolation signal and sense"
-append figures ", [join $rtl_signal { }] in the RTL UPF, [join $netlist_signal { }] (active $netlist_sense) in the netlist UPF"
-item [expr {[llength $rtl_lines] > 0 && [llength $rtl_signal] == 1 && [llength $differ] == 0}] upf/rtl $figures
+set rtl_signal [lmap line $rtl_strategies {option_word $line isolation_signal}]
+set described [lmap line $netlist_strategies {
+  format "%s (active %s)" [option_word $line isolation_signal] [option_word $line isolation_sense]
+}]
+set figures "[llength $netlist_commands] commands, [llength $netlist_strategies] strategies, $differ differ beyond"
+append figures " the strategy's name, elements, signal and sense; [join $rtl_signal { }] in the RTL UPF,"
+append figures " [join $described {, }] in the netlist UPF"
+item [expr {[llength $rtl_commands] > 0 && [llength $rtl_strategies] == 1 && [llength $netlist_strategies] > 0
+            && $differ == 0}] upf/rtl $figures
 
-# The signal that the reader took must be the output of the one cell that
-# gates the isolation register with test_mode, and test_mode must hold it
-# at the level that the sense calls off
-set isolations [$block getIsolations]
-set signal ""
-set sense ""
-if {[llength $isolations] == 1} {
-  set signal [string trim [[lindex $isolations 0] getIsolationSignal] "{}"]
-  set sense [string tolower [[lindex $isolations 0] getIsolationSense]]
-}
+# Every signal that the reader took must be the output of a cell that
+# gates the isolation register with test_mode, at the sense that test_mode
+# holds off
 set flops [isolation_register $block]
 set gates {}
 if {[llength $flops] == 1} {
   set gates [isolation_gates $block [lindex $flops 0]]
 }
-set iso_net [expr {$signal eq "" ? "NULL" : [$block findNet $signal]}]
-set driver ""
-if {$iso_net ne "NULL"} {
-  foreach iterm [$iso_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-}
-set described {}
-set matched 0
-foreach gate $gates {
-  lassign $gate inst output truth off
-  set name "[[$output getNet] getName] on [[$output getMTerm] getName] of [$inst getName] ([[$inst getMaster] getName],\
-Q and test_mode 00 01 10 11 give [join $truth {}])"
-  lappend described $name
-  if {$output eq $driver && $sense eq [expr {$off ? "low" : "high"}]} {
-    set matched 1
-  }
-}
 set registers [join [lmap flop $flops {$flop getName}] { }]
-if {[llength $isolations] != 1} {
-  item 0 upf/isolation_signal "[llength $isolations] isolation strategies read, one expected"
-} elseif {$iso_net eq "NULL"} {
-  item 0 upf/isolation_signal "$signal is not a net of the netlist; registers $isolation_prefix*: $registers"
-} else {
-  set from [expr {$driver eq "" ? "no cell" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
-  item [expr {$matched && [llength $gates] == 1}] upf/isolation_signal \
-    "net $signal (active $sense) driven by $from; cells gating $registers with test_mode: [expr {[llength $described] ? [join $described {; }] : {none}}]"
-}
+set gating [lmap gate $gates {
+  lassign $gate inst output truth off
+  format "%s on %s of %s (%s, Q and test_mode 00 01 10 11 give %s)" [[$output getNet] getName] \
+    [[$output getMTerm] getName] [$inst getName] [[$inst getMaster] getName] [join $truth {}]
+}]
 
-# Clamps. Synthesis has merged the clamp AND gates into the logic that the
-# sector outputs feed, so no gate keeps the name u_clamp. With the named
-# signal at its active level and test_mode at 0, every path from a sector
-# output bit must instead meet a cell of the signal's combinational fan-out
-# whose arcs from that input the timer's logic values disable, before it
-# reaches a register, a macro or a port. The scan outputs are the exception: their
-# clamp, isolation off and test_mode on, reduces to test_mode alone, so
-# they are held to the fan-out of the test_mode port.
-proc stops {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isSequential] || [string match BLOCK* [$master getType]]}]
-}
-
-proc driven_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
-# Cells in the combinational fan-out of a net, as keys of an array
-proc fanout {net name} {
-  upvar #0 $name cone
-  array set cone {}
-  set stack [list $net]
-  while {[llength $stack] > 0} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
+set strategies {}
+set wrong {}
+foreach isolation [$block getIsolations] {
+  set name   [$isolation getName]
+  set signal [string trim [$isolation getIsolationSignal] "{}"]
+  set sense  [string tolower [$isolation getIsolationSense]]
+  set net    [expr {$signal eq "" ? "NULL" : [$block findNet $signal]}]
+  set driver ""
+  if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [info exists cone([$inst getId])] || [stops $inst]} {
-        continue
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
-      set cone([$inst getId]) 1
-      lappend stack {*}[driven_nets $inst]
     }
+  }
+  set matched 0
+  foreach gate $gates {
+    lassign $gate inst output truth off
+    if {$output eq $driver && $sense eq [expr {$off ? "low" : "high"}]} {
+      set matched 1
+    }
+  }
+  set from [expr {$driver eq "" ? "no cell" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+  if {!$matched} {
+    lappend wrong "$name: net $signal (active $sense) driven by $from"
+  }
+  set elements [lindex [lsearch -inline -index 1 [recorded isolation_elements] $name] 2]
+  lappend strategies [list $name $signal $sense $driver $matched $elements]
+}
+set figures "[llength $strategies] strategies, [expr {[llength $strategies] - [llength $wrong]}] on a gating cell's output"
+if {[llength $wrong] > 0} {
+  append figures ", wrong: [join $wrong {; }]"
+}
+append figures "; cells gating $registers with test_mode: [expr {[llength $gating] ? [join $gating {; }] : {none}}]"
+item [expr {[llength $strategies] > 0 && [llength $wrong] == 0}] upf/isolation_signal $figures
+
+# Each loaded sector output bit must be listed in exactly one strategy,
+# and that strategy's signal at its active level must clamp it
+set bits [lmap bit [sector_bits $block] {lindex $bit 0}]
+set listed [dict create]
+foreach strategy $strategies {
+  foreach element [lindex $strategy 5] {
+    dict lappend listed $element [lindex $strategy 0]
+  }
+}
+set missing [lmap bit $bits {expr {[dict exists $listed $bit] ? [continue] : $bit}}]
+set twice {}
+set foreign {}
+dict for {element names} $listed {
+  if {[llength $names] > 1} {
+    lappend twice $element
+  }
+  if {$element ni $bits} {
+    lappend foreign $element
   }
 }
 
-# Endpoints that a net reaches without passing a cell of the fan-out; the
-# cells where it meets the fan-out are kept in the array meets_KIND.
-proc escapes {net kind} {
-  upvar #0 cone_$kind cone memo_$kind memo meets_$kind meets
-  set id [$net getId]
-  if {[info exists memo($id)]} {
-    return $memo($id)
+set open {}
+set held 0
+set summary {}
+foreach strategy $strategies {
+  lassign $strategy name signal sense driver matched elements
+  if {$driver eq ""} {
+    foreach element $elements {
+      lappend open "$element under $name, whose signal no cell drives"
+    }
+    lappend summary "$name none"
+    continue
   }
-  set memo($id) {}
-  set found {}
-  foreach bterm [$net getBTerms] {
-    lappend found "port [$bterm getName]"
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+  set clamped [clamped_by $block $driver [expr {$sense eq "low" ? 0 : 1}]]
+  set count 0
+  foreach element $elements {
+    if {![dict exists $clamped $element]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[info exists cone([$inst getId])] && [held $iterm]} {
-      set meets([$inst getId]) 1
-    } elseif {[stops $inst]} {
-      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    set reached [dict get $clamped $element]
+    if {$reached eq ""} {
+      incr count
     } else {
-      foreach out [driven_nets $inst] {
-        lappend found {*}[escapes $out $kind]
-      }
+      lappend open "$element to $reached"
     }
   }
-  set memo($id) [lsort -unique $found]
-  return $memo($id)
+  incr held $count
+  lappend summary "$name $count of [llength $elements] with $signal at [expr {$sense eq "low" ? 0 : 1}]"
 }
 
-# An input is clamped when the timer's logic values disable every arc from
-# it through its cell
-proc held {iterm} {
-  set vertex [lindex [[timer_pin $iterm] vertices] 0]
-  set arcs 0
-  set disabled 0
-  set edges [$vertex out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    incr arcs
-    if {[$edge is_disabled_constant]} {
-      incr disabled
+# Where a bit is open, the register itself at its isolating value, with
+# test_mode at 0, tells whether a cell that gates the register with
+# test_mode on its own clamps it
+set merged ""
+if {[llength $open] > 0 && [llength $flops] == 1 && [llength $gates] > 0} {
+  lassign [lindex $gates 0 2] q0t0 q0t1 q1t0 q1t1
+  set q_value [expr {$q0t0 ne $q0t1 ? 0 : 1}]
+  set by_register [dict create]
+  set q_nets {}
+  foreach iterm [[lindex $flops 0] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set by_register [clamped_by $block $iterm $q_value]
+      set q_nets [copies [$iterm getNet]]
     }
   }
-  $edges finish
-  return [expr {$arcs > 0 && $arcs == $disabled}]
+  set test_nets [copies [[$block findBTerm test_mode] getNet]]
+  set count 0
+  foreach entry $open {
+    set element [lindex $entry 0]
+    if {[dict exists $by_register $element] && [dict get $by_register $element] eq ""} {
+      incr count
+    }
+  }
+  set gated {}
+  foreach id [array names meets_isolate] {
+    set inst [odb::dbInst_getInst $block $id]
+    set in_q 0
+    set in_test 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        if {[$iterm getNet] in $q_nets} {
+          set in_q 1
+        }
+        if {[$iterm getNet] in $test_nets} {
+          set in_test 1
+        }
+      }
+    }
+    if {$in_q && $in_test} {
+      lappend gated "[$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  set merged "; $count of the open bits are clamped with the register $registers at $q_value itself,\
+through cells that gate it with test_mode on their own: [join [lsort $gated] {, }]"
 }
 
-# A bit has a load when a cell with an output, a register, a macro or a
-# port takes it; antenna diodes do not count.
-proc loaded {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ([stops [$iterm getInst]] || [llength [driven_nets [$iterm getInst]]] > 0)} {
-      return 1
-    }
-  }
-  return 0
+set total [llength $bits]
+set figures "$held of $total loaded sector output bits clamped by the strategy that lists them ([join $summary {, }]);"
+append figures " [llength $missing] listed in none, [llength $twice] in more than one, [llength $foreign] listed but not loaded outputs"
+if {[llength $missing] > 0} {
+  append figures ", unlisted: [join [lrange $missing 0 2] {, }]"
 }
-
-set test_port [$block findBTerm test_mode]
-if {$driver eq ""} {
-  item 0 upf/isolation_clamps "not traced, since no cell of the netlist drives the isolation signal"
-} elseif {$test_port eq "NULL" || [$test_port getNet] eq "NULL"} {
-  item 0 upf/isolation_clamps "not traced, since the netlist has no port test_mode"
-} else {
-  set active [expr {$sense eq "low" ? 0 : 1}]
-  set_case_analysis $active [timer_pin $driver]
-  set_case_analysis 0 [get_ports test_mode]
-  fanout $iso_net cone_isolate
-  fanout [$test_port getNet] cone_test
-  array set memo_isolate {}
-  array set memo_test {}
-  array set meets_isolate {}
-  array set meets_test {}
-  set counts {}
-  set scan 0
-  set unloaded 0
-  set open {}
-  foreach sector $sectors {
-    set bits 0
-    foreach iterm [[$block findInst $sector] getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {![loaded [$iterm getNet]]} {
-        incr unloaded
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {[string match {scan_out*} $pin]} {
-        set kind test
-        incr scan
-      } else {
-        set kind isolate
-        incr bits
-      }
-      set reached [escapes [$iterm getNet] $kind]
-      if {[llength $reached] > 0} {
-        lappend open "$sector/$pin to [lindex $reached 0]"
-      }
-    }
-    lappend counts $bits
-  }
-  set total [expr {[tcl::mathop::+ 0 {*}$counts] + $scan}]
-  set figures "[expr {$total - [llength $open]}] of $total loaded sector output bits clamped with $signal at $active:"
-  append figures " [join $counts {, }] meet the isolation fan-out ([array size cone_isolate] cells) at [array size meets_isolate] clamping gates,"
-  append figures " $scan scan outputs meet the test_mode fan-out at [array size meets_test] held gates; $unloaded bits without load"
-  if {[llength $open] > 0} {
-    append figures "; open: [join [lrange $open 0 2] {, }]"
-  }
-  item [expr {[llength $sectors] == 4 && 0 ni $counts && [llength $open] == 0}] upf/isolation_clamps $figures
+if {[llength $open] > 0} {
+  append figures "; [llength $open] open: [join [lrange $open 0 2] {, }]$merged"
 }
+item [expr {$total > 0 && $held == $total && [llength $missing] == 0 && [llength $twice] == 0
+            && [llength $foreign] == 0}] upf/isolation_clamps $figures
 
 mark "session done"
