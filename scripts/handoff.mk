@@ -38,9 +38,10 @@ $(TOP_HANDOFF)/corr_top_rtl.upf: upf/corr_top.upf
 	cp $< $@
 
 # The RTL UPF names the isolation signal by an RTL net that the netlist does
-# not keep. The session finds the cell that gates the isolation register's
-# output with test_mode and writes its output net, with the sense that
-# test_mode holds off, into a copy of the RTL power intent.
+# not keep. The session finds each cell that gates the isolation register's
+# output with test_mode and writes a copy of the RTL strategy for each, with
+# the cell's output net, the sense that test_mode holds off and the sector
+# output bits that the net clamps as its elements.
 $(TOP_HANDOFF)/corr_top.upf: private THREADS := $(HANDOFF_THREADS)
 $(TOP_HANDOFF)/corr_top.upf: upf/corr_top.upf $(TOP_HANDOFF)/corr_top.v $(SECTOR_HANDOFF)/corr_sector.lef \
                              scripts/handoff/netlist_upf.tcl scripts/handoff/isolation.tcl scripts/handoff/session.tcl
@@ -136,14 +137,11 @@ handoff-check: handoff $(HANDOFF_SCRIPTS)
 
 # The same check on a copy whose top abstract has echo_ready moved and Via3
 # closed over the keep-out, whose routed DEF has a cell, a wire and a stripe
-# in the keep-out, and whose netlist UPF is the one that release 1.0's
-# generator writes, naming the isolation register's output, active high. It
-# must fail on these faults and nothing else: the pin and the pin count,
-# the layer, the three kinds of layout shape, and the isolation signal with
-# its clamps. The release generator is taken from the release commit, so
-# that it names this layout's nets.
+# in the keep-out, and whose netlist UPF names the isolation register's
+# output, active high, as release 1.0 had it. It must fail on these faults
+# and nothing else: the pin and the pin count, the layer, the three kinds
+# of layout shape, and the isolation signal with its clamps.
 HANDOFF_CASE    := $(HANDOFF)/case
-RELEASE_COMMIT  := 5f4f7cf
 
 # A second copy holds the top's models against the layout and the chip:
 # its slow model has echo_ready's setup 5 ns late and no arc at ph0_valid,
@@ -152,17 +150,15 @@ HANDOFF_CASE_MODEL := $(HANDOFF)/case_model
 
 case-handoff: private THREADS := $(HANDOFF_THREADS)
 case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed tests/cases/handoff_bad_layout.sed \
-              tests/cases/handoff_bad_model.py
+              tests/cases/handoff_bad_model.py tests/cases/handoff_bad_upf.py
 	rm -rf $(HANDOFF_CASE) $(HANDOFF_CASE_MODEL)
 	mkdir -p $(HANDOFF_CASE)/corr_top $(HANDOFF_CASE)/corr_sector
 	ln -s $(abspath $(filter-out %.lef %/corr_top.upf,$(TOP_HANDOFF_FILES))) $(HANDOFF_CASE)/corr_top/
 	ln -s $(abspath $(SECTOR_HANDOFF_FILES)) $(HANDOFF_CASE)/corr_sector/
 	sed -f tests/cases/handoff_bad_abstract.sed $(TOP_HANDOFF)/corr_top.lef > $(HANDOFF_CASE)/corr_top/corr_top.lef
 	sed -f tests/cases/handoff_bad_layout.sed $(TOP_DIR)/7_route.def > $(HANDOFF_CASE)/7_route.def
-	git show $(RELEASE_COMMIT):scripts/handoff/netlist_upf.tcl > $(HANDOFF_CASE)/release_upf.tcl
-	HANDOFF_DIR=$(HANDOFF) NETLIST=$(TOP_HANDOFF)/corr_top.v UPF_IN=upf/corr_top.upf \
-	  UPF_OUT=$(HANDOFF_CASE)/corr_top/corr_top.upf \
-	  $(call layout,$(HANDOFF_CASE)/release_upf.tcl,$(HANDOFF_CASE)/release_upf.log)
+	python3 tests/cases/handoff_bad_upf.py --netlist $(TOP_HANDOFF)/corr_top.v \
+	  $(TOP_HANDOFF)/corr_top.upf $(HANDOFF_CASE)/corr_top/corr_top.upf
 	! cmp -s $(TOP_HANDOFF)/corr_top.lef $(HANDOFF_CASE)/corr_top/corr_top.lef
 	! cmp -s $(TOP_DIR)/7_route.def $(HANDOFF_CASE)/7_route.def
 	! $(HANDOFF_CHECK) --top-def $(HANDOFF_CASE)/7_route.def --handoff $(HANDOFF_CASE) --out $(HANDOFF_CASE)/check \
@@ -175,7 +171,7 @@ case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed te
 	grep -q '^FAIL  keepout_def/corr_top/wires .*1 nets in the keep-out: echo_ready$$' $(HANDOFF_CASE)/check.txt
 	grep -q '^FAIL  keepout_def/corr_top/special .*1 special nets in the keep-out: VDD$$' $(HANDOFF_CASE)/check.txt
 	grep -q '^FAIL  upf/isolation_signal .*(active high) driven by u_power_seq.isolate[^ ]*/Q;' $(HANDOFF_CASE)/check.txt
-	grep -q '^FAIL  upf/isolation_clamps .* clamped with [^ ]* at 1:' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  upf/isolation_clamps .* with [^ ]* at 1);' $(HANDOFF_CASE)/check.txt
 	test "$$(grep -c '^FAIL' $(HANDOFF_CASE)/check.txt)" -eq 8
 	grep -qx 'handoff check: [0-9]* passed, 8 failed' $(HANDOFF_CASE)/check.txt
 	mkdir -p $(HANDOFF_CASE_MODEL)/corr_top
