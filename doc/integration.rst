@@ -613,12 +613,15 @@ mode and one corner and stands alone: it sources no other file, its hold
 budgets are those of its corner, and its port budgets take their reference
 pins from that corner's extracted clock arrivals.
 
-The netlist UPF is the RTL UPF with the isolation signal and its sense
-replaced, since the netlist has no net ``isolate``. Its signal is the
-output of the one cell that gates the isolation register
-``u_power_seq.isolate$_DFFE_PN1P_`` with ``test_mode``, so that
-``test_mode`` holds isolation off. In the netlist of the release 1.0
-layout this is net ``_1055_`` on ``_1514_`` (``sg13g2_or2_1``), active
+The netlist UPF is the RTL UPF with the isolation strategy written once
+for each net that enables clamps, since the netlist has no net
+``isolate``. Each strategy names the output of a cell that gates the
+isolation register ``u_power_seq.isolate$_DFFE_PN1P_`` with ``test_mode``,
+with the sense at which ``test_mode`` holds isolation off, and lists as its
+elements the loaded sector output bits whose clamps that net enables. The
+nets and their bits are found by query on the routed netlist, so that the
+file follows the next layout. In the netlist of the release 1.0 layout
+there is one such net, ``_1055_`` on ``_1514_`` (``sg13g2_or2_1``), active
 low, because the register stores the complement of ``isolate_q``. Release
 1.0 delivered the register's own output as an active-high signal, which
 reads isolation on in ``test_mode``. The RTL UPF is delivered beside it
@@ -645,10 +648,11 @@ that bear on integration:
   is added to each input delay and taken from each output delay. A port
   fails when a path misses its budget, and when it has no timed path
   while the mode does not hold it constant.
-* The UPF's isolation signal must be the output of the cell that gates
-  the isolation register with ``test_mode``. With the signal at its
-  active level and ``test_mode`` at 0, the timer's logic values must cut
-  every path from each loaded sector output at a cell of the signal's
+* Each strategy's isolation signal must be the output of a cell that
+  gates the isolation register with ``test_mode``. Every loaded sector
+  output must be listed in exactly one strategy, and with that strategy's
+  signal at its active level and ``test_mode`` at 0 the timer's logic
+  values must cut every path from the output at a cell of the signal's
   fan-out.
 
 ``make case-handoff`` runs the same checks on damaged copies of the views
@@ -697,10 +701,17 @@ values:
   because the open timer finds no pulse width check in the netlist.
 
 The isolation signal ``_1055_`` clamps 337 of the 388 loaded sector
-outputs. Synthesis built the clamps of sector 1's ``rec_valid`` and of its
-50 loaded ``rec_data`` bits from a second gate of the register's output
-with ``test_mode`` inside ``u_echo.g_rx[1].u_rx``, so that no single net
-enables every clamp of this netlist.
+outputs, and the UPF check fails on the other 51, sector 1's
+``rec_valid`` and its 50 loaded ``rec_data`` bits. Synthesis merged a
+second copy of the gating into the clamp of ``rec_valid`` itself: the cell
+``u_echo.g_rx[1].u_rx._0973_`` (``sg13g2_o21ai_1``) takes the register's
+output and ``test_mode`` and gives the inverted, clamped ``rec_valid``,
+whose value then blocks the writes of ``rec_data`` into the receive
+buffer. With the register at its isolating value and ``test_mode`` at 0
+all 51 bits are clamped, but no net of this netlist carries their enable,
+so no strategy can name it. The 51 bits are listed with the strategy of
+``_1055_``, whose function is the same, and the check reports them as
+open. A layout whose synthesis keeps the gating as one cell will pass.
 
 14. Open items
 ==============
