@@ -12,7 +12,7 @@ TOP_MODES    := func scan_shift scan_capture mbist sectors_off
 SECTOR_MODES := func scan_shift mbist
 
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/, corr_top.gds corr_top.lef corr_top.v corr_top.upf corr_top_rtl.upf \
-                       $(foreach corner,$(HANDOFF_CORNERS),corr_top_$(corner).lib corr_top_$(corner).spef) \
+                       $(foreach corner,$(HANDOFF_CORNERS),corr_top_$(corner).lib corr_top_test_$(corner).lib corr_top_$(corner).spef) \
                        $(foreach mode,$(TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),corr_top_$(mode)_$(corner).sdc)))
 SECTOR_HANDOFF_FILES := $(addprefix $(SECTOR_HANDOFF)/, corr_sector.gds corr_sector.lef corr_sector.v \
                           $(foreach corner,$(HANDOFF_CORNERS),corr_sector_$(corner).lib corr_sector_$(corner).spef) \
@@ -52,6 +52,19 @@ $(TOP_HANDOFF)/corr_top.upf: upf/corr_top.upf $(TOP_HANDOFF)/corr_top.v $(SECTOR
 $(TOP_HANDOFF)/corr_top_%.lib: $(TOP_OWN_VIEWS)/corr_top_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The scan modes' model, one session for each corner on the main model's
+# wires, at HANDOFF_THREADS like the constraints below
+TOP_TEST_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/corr_top_test_$(corner).lib)
+
+$(TOP_TEST_MODELS): private THREADS := $(HANDOFF_THREADS)
+$(TOP_TEST_MODELS): $(TOP_HANDOFF)/corr_top_test_%.lib: $(TOP_DIR)/7_route.odb $(TOP_HANDOFF)/corr_top_%.spef \
+                                                        scripts/handoff/test_model.tcl $(TOP_FLOW)
+	@mkdir -p $(HANDOFF)/logs
+	LEVEL=corr_top RUN_DIR=$(TOP_DIR) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) CORNER=$* \
+	  SPEF=$(TOP_HANDOFF)/corr_top_$*.spef MODEL_OUT=$@ \
+	  $(call layout,scripts/handoff/test_model.tcl,$(HANDOFF)/logs/corr_top_test_$*.log)
+	test -s $@
 
 # The views session writes the wires that its model was timed with
 $(TOP_HANDOFF)/corr_top_%.spef: $(TOP_OWN_VIEWS)/corr_top_%.lib
