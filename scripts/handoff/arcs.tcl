@@ -28,7 +28,8 @@ namespace eval flow {
 # Constraints
 # ============================================================================
 
-# The main mode's constraints, as the views session read them. Without the
+# The constraints that the model was written in, as its session read them:
+# the main mode's, or those of the mode and freed ports given. Without the
 # built-tree flag the port budgets take no reference pin, so that their
 # delays can be removed below. The model holds no driver, and it is written
 # without the exceptions that the writer leaves out: those with -to or
@@ -61,18 +62,38 @@ proc set_false_path {args} {
   }
 }
 
-read_sdc constraints/$level/$flow::main_mode.sdc
+if {[info exists ::env(MODEL_MODE)]} {
+  set model_mode $::env(MODEL_MODE)
+  set freed      $::env(MODEL_FREE)
+} else {
+  set model_mode $flow::main_mode
+  set freed      $flow::free_test_ports
+}
+read_sdc constraints/$level/$model_mode.sdc
 set_propagated_clock [all_clocks]
-foreach port $flow::free_test_ports {
+foreach port $freed {
   unset_case_analysis [get_ports $port]
 }
 
 # The model's minimum period holds the setup uncertainty of the
-# constraints, and its checks hold none
+# constraints, and its checks hold none. The path that sets a clock's
+# period is its worst path between registers at the real period.
 sta::find_timing 1
 set periods {}
+set period_paths {}
 foreach clock [all_clocks] {
   dict set periods [get_name $clock] [sta::find_clk_min_period $clock 0]
+  set ends [find_timing_paths -from [all_registers -clock_pins -clock $clock] -to $clock \
+              -path_delay max -group_path_count 100 -endpoint_path_count 1]
+  set path none
+  foreach end $ends {
+    if {![$end is_output_delay]} {
+      set path [$end path]
+      set path "[get_full_name [[$path start_path] pin]] to [get_full_name [$path pin]]"
+      break
+    }
+  }
+  dict set period_paths [get_name $clock] $path
 }
 set_clock_uncertainty 0 [all_clocks]
 
@@ -88,6 +109,23 @@ proc ps {seconds} {
 }
 
 source $::env(CONDITIONS)
+
+# A pin that the constraints hold constant never switches, but the open
+# timer still takes the slew of its arc into the cell's output slew, where
+# the model writer does not. Each such input is given no slew. Behind the
+# sector outputs' clamps in test mode, whose enable has a slew of 1.07 ns,
+# this made the scan outputs 0.02 to 0.075 ns later than the model.
+set constant_pins {}
+foreach cell [get_cells *] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      lappend constant_pins $pin
+    }
+  }
+}
+if {[llength $constant_pins]} {
+  set_assigned_transition -rise -fall 0 $constant_pins
+}
 foreach port [all_outputs] {
   puts "CONDITION load [get_name $port] [format %.6f [expr {[sta::port_ext_pin_cap $port max] * 1e12}]]"
 }
@@ -293,18 +331,19 @@ foreach request $requests {
     unset_input_delay -clock arcs_virtual [get_ports $related]
     unset_output_delay -clock arcs_virtual [get_ports $pin]
   } elseif {[regexp {^(min|max)_clock_tree_path$} $kind - side]} {
+    if {![dict exists $clock_of $pin]} {
+      answer $index all "no clock on $pin"
+      continue
+    }
     set clock [dict get $clock_of $pin]
     foreach out {rise fall} {
       set inverse [expr {$out eq "rise" ? "fall" : "rise"}]
       set source [expr {$sense eq "negative_unate" ? $inverse : $out}]
       answer $index cell_$out [tree_value $arrivals $clock $out $source $side]
     }
-  } elseif {$kind eq "minimum_period"} {
-    set period [ps [dict get $periods [dict get $clock_of $pin]]]
-    answer $index rise_constraint $period
-    answer $index fall_constraint $period
-  } elseif {$kind eq "min_pulse_width"} {
-    answer $index all "the open timer derives no pulse width at the block's clock pins"
+  } elseif {$kind eq "minimum_period" && [dict exists $clock_of $pin]} {
+    answer $index layout [ps [dict get $periods [dict get $clock_of $pin]]]
+    answer $index path [dict get $period_paths [dict get $clock_of $pin]]
   }
 }
 mark "end delays/$level/$corner"

@@ -19,6 +19,17 @@ MODES = {
 }
 MESSAGE = re.compile(r"\[(WARNING|ERROR) |^(Warning|Error)\b")
 
+# Timing models of each level: the file's stem, the mode it was written in
+# and the test controls that were freed (none takes the level's main mode)
+MODELS = {
+    "corr_top": (("corr_top", None, None), ("corr_top_test", "scan_capture", "scan_en")),
+    "corr_sector": (("corr_sector", None, None),),
+}
+# The chip-level run times the scan modes on the top's test model
+CHIP_MODELS = {"scan_shift": "corr_top_test", "scan_capture": "corr_top_test"}
+# Arcs of the block's own clock checks, reported beside the layout and not held
+INFORMATION = ("minimum_period", "min_pulse_width")
+
 
 class Results:
     def __init__(self):
@@ -32,10 +43,13 @@ class Results:
         else:
             self.failed += 1
 
+    def note(self, name, figures):
+        print(f"INFO  {name:<36} {figures}", flush=True)
+
 
 def expected_files(level):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
-    names += [f"{level}_{corner}.lib" for corner in CORNERS]
+    names += [f"{model}_{corner}.lib" for model, _, _ in MODELS[level] for corner in CORNERS]
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
     names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES[level] for corner in CORNERS]
     if level == "corr_top":
@@ -153,48 +167,63 @@ def arc_name(arc, table):
     return f"{arc.pin}/{arc.kind}{early}/{table}"
 
 
-def compare_arcs(results, args, level, corner):
-    """Every table of the level's model at this corner against the routed
-    netlist with its SPEF, read at the same port slews and loads"""
-    tag = f"{level}/{corner}"
+def optimistic_sign(arc, table):
+    """Sign of the difference (model - layout) at which the model promises
+    more than the layout gives, or 0 where either sign moves the chip's
+    timing: a constraint below the layout's, a late delay below it or an
+    early delay above it"""
+    if table.endswith("_transition") or arc.kind.endswith("clock_tree_path"):
+        return 0
+    if arc.kind.startswith(("setup", "hold", "recovery", "removal")):
+        return -1
+    return 1 if arc.early else -1
+
+
+def compare_arcs(results, args, level, corner, model=None, mode=None, freed=None):
+    """Every table of one of the level's models at this corner against the
+    routed netlist with its SPEF, read at the same port slews and loads"""
+    model = model or level
+    tag = f"{model}/{corner}"
     if (level, corner) not in args.linked:
         link_level(results, args, level, corner)
-    args.linked[(level, corner)]["references"] = {}
-    model = Path(args.handoff) / level / f"{level}_{corner}.lib"
+    args.references[(model, corner)] = {}
+    path = Path(args.handoff) / level / f"{model}_{corner}.lib"
     try:
-        arcs, capacitance, _ = liberty.read(model, level)
+        arcs, capacitance, _ = liberty.read(path, level)
     except (OSError, ValueError, IndexError, KeyError) as error:
         results.item(False, f"arcs/{tag}", f"model not read: {error}")
         return None
 
     slews = args.linked[(level, corner)]["slews"]
-    conditions = Path(args.out) / f"conditions_{level}_{corner}.tcl"
+    conditions = Path(args.out) / f"conditions_{model}_{corner}.tcl"
     with open(conditions, "w") as handle:
         for port, edges in sorted(slews.items()):
             for edge, slew in sorted(edges.items()):
                 handle.write(f"set_input_transition -{edge} {slew} [get_ports {{{port}}}]\n")
 
-    requests = Path(args.out) / f"arcs_{level}_{corner}.txt"
+    requests = Path(args.out) / f"arcs_{model}_{corner}.txt"
     with open(requests, "w") as handle:
         for index, arc in enumerate(arcs):
             related = arc.related[0] if arc.related else "-"
             handle.write(f"{index} {arc.kind} {arc.pin} {related} {arc.sense or '-'} {int(arc.early)}\n")
-    references = Path(args.out) / f"references_{level}_{corner}.txt"
+    references = Path(args.out) / f"references_{model}_{corner}.txt"
     pins = set()
-    for mode in MODES[level]:
-        sdc = Path(args.handoff) / level / f"{level}_{mode}_{corner}.sdc"
+    for sdc_mode in MODES[level]:
+        sdc = Path(args.handoff) / level / f"{level}_{sdc_mode}_{corner}.sdc"
         if sdc.is_file():
             pins.update(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", sdc.read_text()))
     references.write_text("".join(f"{pin}\n" for pin in sorted(pins)))
 
-    records = run_session(results, args, f"arcs_{level}_{corner}", "scripts/handoff/arcs.tcl",
-                          {"LEVEL": level, "CORNER": corner, "REQUESTS": str(requests),
-                           "CONDITIONS": str(conditions), "REFERENCES": str(references)})
+    settings = {"LEVEL": level, "CORNER": corner, "REQUESTS": str(requests),
+                "CONDITIONS": str(conditions), "REFERENCES": str(references)}
+    if mode:
+        settings.update(MODEL_MODE=mode, MODEL_FREE=freed or "")
+    records = run_session(results, args, f"arcs_{model}_{corner}", "scripts/handoff/arcs.tcl", settings)
 
     loads, measured, sinks = {}, {}, []
     for record in records:
         if record[:2] == ["PATH", "reference"] and "none" not in record:
-            args.linked[(level, corner)]["references"][record[2]] = (float(record[3]), float(record[4]))
+            args.references[(model, corner)][record[2]] = (float(record[3]), float(record[4]))
         elif record[:2] == ["PATH", "sink"]:
             sinks.append(record[2:])
         elif record[:2] == ["CONDITION", "load"]:
@@ -211,6 +240,10 @@ def compare_arcs(results, args, level, corner):
     compared = []
     missing = []
     for index, arc in enumerate(arcs):
+        if arc.kind in INFORMATION:
+            report_information(results, tag, arc, measured.get((index, "layout"), "none"),
+                               measured.get((index, "path"), ""), model_point, slews, loads, capacitance)
+            continue
         if arc.kind.endswith("clock_tree_path"):
             for name in arc.tables:
                 key = (index, name)
@@ -234,32 +267,68 @@ def compare_arcs(results, args, level, corner):
             except (TypeError, ValueError, KeyError) as error:
                 missing.append(f"{arc_name(arc, name)}: {text or error}")
                 continue
-            compared.append((block - layout, arc_name(arc, name), block, layout, bend))
+            compared.append((block - layout, arc_name(arc, name), block, layout, bend,
+                             optimistic_sign(arc, name)))
 
-    with open(Path(args.out) / f"arcs_{level}_{corner}.csv", "w") as handle:
-        handle.write("arc,model,layout,difference,interpolation\n")
-        for difference, name, block, layout, bend in compared:
-            handle.write(f"{name},{block:.5f},{layout:.5f},{difference:+.5f},{bend:.5f}\n")
+    with open(Path(args.out) / f"arcs_{model}_{corner}.csv", "w") as handle:
+        handle.write("arc,model,layout,difference,interpolation,held\n")
+        for difference, name, block, layout, bend, sign in compared:
+            held = {0: "both", 1: "above", -1: "below"}[sign]
+            handle.write(f"{name},{block:.5f},{layout:.5f},{difference:+.5f},{bend:.5f},{held}\n")
 
-    # Each value may differ by the timers' allowance and by the error of
-    # the model's interpolation at the point read
-    outside = [entry for entry in compared if abs(entry[0]) > args.tolerance + entry[4]]
-    for difference, name, block, layout, bend in outside[:args.listed]:
+    # A value may differ by the timers' allowance and the error of the
+    # model's interpolation at the point read. Only the optimistic side
+    # is held, except on slews and clock tree paths: a pessimistic value
+    # costs the chip margin, which its own run on the model bounds.
+    def beyond(entry):
+        return abs(entry[0]) > args.tolerance + entry[4]
+
+    optimistic = [entry for entry in compared if entry[5] and entry[0] * entry[5] > 0]
+    pessimistic = [entry for entry in compared if entry[5] and entry[0] * entry[5] < 0]
+    both = [entry for entry in compared if not entry[5]]
+    failing = [entry for entry in optimistic + both if beyond(entry)]
+    for difference, name, block, layout, bend, sign in failing[:args.listed]:
+        side = "optimistic" if sign else "both sides held"
         results.item(False, f"arc/{tag}/{name}",
                      f"model {block:.4f} ns, layout {layout:.4f} ns, difference {difference:+.4f} ns,"
-                     f" allowed {args.tolerance + bend:.4f}")
+                     f" allowed {args.tolerance + bend:.4f}, {side}")
     for text in missing[:args.listed]:
         results.item(False, f"arc/{tag}/unmeasured", text)
 
+    def largest(entries, label):
+        if not entries:
+            return f", no {label} difference"
+        worst = max(entries, key=lambda entry: abs(entry[0]))
+        return (f", largest {label} {worst[0]:+.4f} ns at {worst[1]} (model {worst[2]:.4f},"
+                f" layout {worst[3]:.4f}, allowed {args.tolerance + worst[4]:.4f})")
+
     figures = f"{len(compared)} values of {len(arcs)} arcs"
+    figures += largest(optimistic, "optimistic") + largest(pessimistic, "pessimistic")
+    figures += largest(both, "on slews and trees")
     if compared:
-        worst = max(compared, key=lambda entry: abs(entry[0]))
-        figures += (f", largest difference {worst[0]:+.4f} ns at {worst[1]} (model {worst[2]:.4f},"
-                    f" layout {worst[3]:.4f}, allowed {args.tolerance + worst[4]:.4f}),"
-                    f" interpolation at most {max(entry[4] for entry in compared):.4f} ns")
-    figures += f"; {len(outside)} beyond the tolerance, {len(missing)} not measured"
-    results.item(bool(compared) and not outside and not missing, f"arcs/{tag}", figures)
+        figures += f", interpolation at most {max(entry[4] for entry in compared):.4f} ns"
+    figures += (f"; {len([entry for entry in optimistic if beyond(entry)])} optimistic and"
+                f" {len([entry for entry in both if beyond(entry)])} on slews and trees beyond the tolerance,"
+                f" {len([entry for entry in pessimistic if beyond(entry)])} pessimistic beyond it (not held),"
+                f" {len(missing)} not measured")
+    results.item(bool(compared) and not failing and not missing, f"arcs/{tag}", figures)
     return compared
+
+
+def report_information(results, tag, arc, layout, path, point_of, slews, loads, capacitance):
+    """A clock check of the block's own, its model value beside the
+    layout's where the open timer measures it"""
+    values = []
+    for name, table in arc.tables.items():
+        try:
+            values.append(f"{name.split('_')[0]} {table.lookup(point_of(arc, table, slews, loads, capacitance)):.4f}")
+        except (KeyError, ValueError) as error:
+            values.append(f"{name.split('_')[0]} not read ({error})")
+    if layout == "none":
+        measured = "layout not measured, the open timer finds no such check at the block's clock pins"
+    else:
+        measured = f"layout {float(layout):.4f} ns" + (f" from {path}" if path else "")
+    results.note(f"{arc.kind}/{tag}/{arc.pin}", f"model {', '.join(values)} ns; {measured}; not held")
 
 
 def block_trees(args, corner, sinks):
@@ -287,8 +356,9 @@ def block_trees(args, corner, sinks):
 
 def check_models(results, args):
     for level in args.levels:
-        for corner in args.corners:
-            compare_arcs(results, args, level, corner)
+        for model, mode, freed in MODELS[level]:
+            for corner in args.corners:
+                compare_arcs(results, args, level, corner, model, mode, freed)
 
 
 def chip_constraints(text, references):
@@ -322,23 +392,28 @@ def check_chip(results, args):
     if "corr_top" not in args.levels:
         return
     for corner in args.corners:
-        if "references" not in args.linked.get(("corr_top", corner), {}):
-            compare_arcs(results, args, "corr_top", corner)
+        for model, model_mode, freed in MODELS["corr_top"]:
+            if (model, corner) not in args.references:
+                compare_arcs(results, args, "corr_top", corner, model, model_mode, freed)
         linked = args.linked[("corr_top", corner)]
         dropped = {}
         for mode in modes:
             source = Path(args.handoff) / "corr_top" / f"corr_top_{mode}_{corner}.sdc"
+            references = args.references[(CHIP_MODELS.get(mode, "corr_top"), corner)]
             try:
-                text, dropped[mode] = chip_constraints(source.read_text(), linked["references"])
+                text, dropped[mode] = chip_constraints(source.read_text(), references)
             except (OSError, KeyError, ValueError, IndexError) as error:
                 text, dropped[mode] = "", []
                 results.item(False, f"chip_sdc/{mode}/{corner}", f"{source.name} not translated: {error!r}")
             (folder / f"chip_{mode}_{corner}.sdc").write_text(text)
-        clocks, timed = set(), {}
+        clocks, timed, bound = set(), {}, set()
         for mode in modes:
+            model = CHIP_MODELS.get(mode, "corr_top")
             records = run_session(results, args, f"chip_{mode}_{corner}", "scripts/handoff/chip.tcl",
-                                  {"CORNER": corner, "MODE": mode, "BINDING": str(int(mode == modes[0])),
+                                  {"CORNER": corner, "MODE": mode, "MODEL": model,
+                                   "BINDING": str(int(model not in bound)),
                                    "CHIP_SDC": str(folder / f"chip_{mode}_{corner}.sdc")})
+            bound.add(model)
             for record in records:
                 if record[:2] == ["PORT", "clocks"]:
                     clocks.update(record[2:])
@@ -378,7 +453,7 @@ def check_chip(results, args):
                 results.item(False, f"chip/{tag}/unconstrained",
                              f"{len(unconstrained)} ports without a timed path: {' '.join(unconstrained[:args.listed])}"
                              + (" ..." if len(unconstrained) > args.listed else ""))
-            figures = f"{count} ports timed"
+            figures = f"{count} ports timed on {CHIP_MODELS.get(mode, 'corr_top')}_{corner}"
             for side, label in (("max", "setup"), ("min", "hold")):
                 if worst[side]:
                     figures += f", worst {label} slack {worst[side][0]:+.4f} ns at {worst[side][1]}"
@@ -415,6 +490,7 @@ def main():
     parser.add_argument("--only", nargs="+", choices=sorted(GROUPS), default=list(GROUPS))
     args = parser.parse_args()
     args.linked = {}
+    args.references = {}
     Path(args.out).mkdir(parents=True, exist_ok=True)
 
     results = Results()

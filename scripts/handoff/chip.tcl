@@ -6,13 +6,14 @@ source scripts/handoff/session.tcl
 
 set corner $::env(CORNER)
 set mode   $::env(MODE)
+set model  $::env(MODEL)
 set views  $handoff/corr_top
 
 read_kit_lefs
 read_kit_libs $corner
 mark "quiet views/corr_top/$mode/$corner"
 read_lef $views/corr_top.lef
-read_liberty $views/corr_top_$corner.lib
+read_liberty $views/${model}_$corner.lib
 read_verilog scripts/handoff/chip.v
 link_design chip
 mark "end views/corr_top/$mode/$corner"
@@ -21,10 +22,10 @@ mark "end views/corr_top/$mode/$corner"
 # Block in the wrapper
 # ============================================================================
 
-set cell [get_lib_cells -quiet corr_top_$corner/corr_top]
+set cell [get_lib_cells -quiet ${model}_$corner/corr_top]
 set lib_ports {}
 if {$cell ne ""} {
-  set names [lmap port [get_lib_pins -quiet corr_top_$corner/corr_top/*] {get_name $port}]
+  set names [lmap port [get_lib_pins -quiet ${model}_$corner/corr_top/*] {get_name $port}]
   foreach name $names {
     if {[lsearch -glob $names "$name\\\[*"] < 0} {
       lappend lib_ports $name
@@ -32,10 +33,11 @@ if {$cell ne ""} {
   }
   set lib_ports [lsort $lib_ports]
 }
-# The binding is the same in every mode, so the first mode's session tells it
+# The binding is the same in every mode, so the first mode on each model
+# tells it
 set told [expr {$::env(BINDING) eq "1"}]
 if {$told} {
-  item [expr {[llength $lib_ports] > 0}] lib/corr_top/$corner "cell corr_top with [llength $lib_ports] pins"
+  item [expr {[llength $lib_ports] > 0}] lib/$model/$corner "cell corr_top with [llength $lib_ports] pins"
 }
 
 set inst   [[ord::get_db_block] findInst u_block]
@@ -57,7 +59,7 @@ foreach pin [get_pins -quiet u_block/*] {
 }
 if {$told} {
   item [expr {$master eq "corr_top" && $signal_pins eq $lib_ports && $connected == [llength $lib_ports]}] \
-    chip_link/$corner \
+    chip_link/$model/$corner \
     "u_block is $master, [llength $signal_pins] LEF signal pins, [llength $lib_ports] Liberty pins, $connected connected"
 }
 
