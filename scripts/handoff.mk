@@ -156,9 +156,12 @@ handoff-check: handoff $(HANDOFF_SCRIPTS)
 # of layout shape, and the isolation signal with its clamps.
 HANDOFF_CASE    := $(HANDOFF)/case
 
-# A second copy holds the top's models against the layout and the chip:
-# its slow model has echo_ready's setup 5 ns late and no arc at ph0_valid,
-# and its typical model is missing.
+# A second copy holds the top's models against the layout and the chip.
+# Its slow model has echo_ready's setup 5 ns late, which only the chip's
+# budget catches, echo_valid's clock-to-output 1 ns early and no arc at
+# ph0_valid. Its slow test model has the hold of tms 1 ns low and no arc
+# at tdo, which the scan modes must then leave untimed. Its typical model
+# is missing.
 HANDOFF_CASE_MODEL := $(HANDOFF)/case_model
 
 case-handoff: private THREADS := $(HANDOFF_THREADS)
@@ -189,15 +192,27 @@ case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed te
 	grep -qx 'handoff check: [0-9]* passed, 8 failed' $(HANDOFF_CASE)/check.txt
 	mkdir -p $(HANDOFF_CASE_MODEL)/corr_top
 	ln -s $(abspath $(SECTOR_HANDOFF)) $(HANDOFF_CASE_MODEL)/corr_sector
-	ln -s $(abspath $(filter-out %/corr_top_slow.lib %/corr_top_typ.lib,$(TOP_HANDOFF_FILES))) $(HANDOFF_CASE_MODEL)/corr_top/
-	python3 tests/cases/handoff_bad_model.py --shift echo_ready setup_rising rise_constraint 5.0 --bare ph0_valid \
+	ln -s $(abspath $(filter-out %/corr_top_slow.lib %/corr_top_typ.lib %/corr_top_test_slow.lib,$(TOP_HANDOFF_FILES))) \
+	  $(HANDOFF_CASE_MODEL)/corr_top/
+	python3 tests/cases/handoff_bad_model.py --shift echo_ready setup_rising rise_constraint 5.0 \
+	  --shift echo_valid rising_edge cell_rise -1.0 --bare ph0_valid \
 	  $(TOP_HANDOFF)/corr_top_slow.lib $(HANDOFF_CASE_MODEL)/corr_top/corr_top_slow.lib
+	python3 tests/cases/handoff_bad_model.py --shift tms hold_rising rise_constraint -1.0 --bare tdo \
+	  $(TOP_HANDOFF)/corr_top_test_slow.lib $(HANDOFF_CASE_MODEL)/corr_top/corr_top_test_slow.lib
 	! $(HANDOFF_CHECK) --top-def $(TOP_DIR)/7_route.def --handoff $(HANDOFF_CASE_MODEL) --out $(HANDOFF_CASE_MODEL)/check \
 	  --only files model chip --levels corr_top --corners slow typ > $(HANDOFF_CASE_MODEL)/check.txt
 	cat $(HANDOFF_CASE_MODEL)/check.txt
 	grep -q '^FAIL  files/corr_top .*missing corr_top_typ.lib$$' $(HANDOFF_CASE_MODEL)/check.txt
-	grep -q '^FAIL  arc/corr_top/slow/echo_ready/setup_rising/rise_constraint .*difference +\(4\.99\|5\.00\)' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arcs/corr_top/slow .*largest pessimistic +\(4\.99\|5\.00\)[0-9]* ns at echo_ready/setup_rising/rise_constraint' \
+	  $(HANDOFF_CASE_MODEL)/check.txt
+	! grep -q '^FAIL  arc/corr_top/slow/echo_ready/' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arc/corr_top/slow/echo_valid/rising_edge/cell_rise .*difference -\(0\.99\|1\.00\).*optimistic$$' \
+	  $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arc/corr_top_test/slow/tms/hold_rising/rise_constraint .*difference -\(0\.99\|1\.00\).*optimistic$$' \
+	  $(HANDOFF_CASE_MODEL)/check.txt
 	grep -q '^FAIL  arcs/corr_top/typ  *model not read' $(HANDOFF_CASE_MODEL)/check.txt
 	grep -q '^FAIL  chip/func/slow/echo_ready  *setup slack -[0-9.]* ns, over its budget' $(HANDOFF_CASE_MODEL)/check.txt
 	grep -q '^FAIL  chip/func/slow/unconstrained .* ph0_valid' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  chip/scan_shift/slow/unconstrained .* tdo' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  chip/scan_capture/slow/unconstrained .* tdo' $(HANDOFF_CASE_MODEL)/check.txt
 	grep -q '^FAIL  session/chip_func_typ ' $(HANDOFF_CASE_MODEL)/check.txt

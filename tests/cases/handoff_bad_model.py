@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_bad_model.py : a block model with one arc shifted, one pin bare
+# handoff_bad_model.py : a block model with arcs shifted and a pin bare
 # ============================================================================
 
 import argparse
@@ -36,15 +36,14 @@ def timing_groups(block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--shift", nargs=4, metavar=("PIN", "TYPE", "TABLE", "NS"))
+    parser.add_argument("--shift", nargs=4, action="append", default=[], metavar=("PIN", "TYPE", "TABLE", "NS"))
     parser.add_argument("--bare", metavar="PIN")
     parser.add_argument("model")
     parser.add_argument("out")
     args = parser.parse_args()
     text = open(args.model).read()
 
-    if args.shift:
-        pin, kind, table, delta = args.shift
+    for pin, kind, table, delta in args.shift:
         start, end = pin_block(text, pin)
         block = text[start:end]
         shifted = 0
