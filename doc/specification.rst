@@ -686,12 +686,52 @@ model value is a table entry and E is 0, agreed within 0.0091 ns at the
 slow corner. A is therefore 0.010 ns, and the tolerance of a value lies
 between 0.010 and 0.023 ns.
 
-The arcs are timed as the model states them: the main mode's
-constraints without drivers or clock uncertainty, the 5% derates on
-checks and none on delays, and without the exceptions that the model
-writer leaves out (those with ``-to`` or ``-through`` and every maximum
-delay on ports). A hardened block's clock tree path is its pin's latency
-plus the insertion delay of its own model.
+The tolerance is held on the side on which a model value promises the
+integrator more than the routed block delivers. Such a value is
+optimistic, and the following are optimistic:
+
+* a setup, hold, recovery or removal constraint below the layout's,
+* a late (maximum) delay of a clock-to-output or combinational arc below
+  the layout's,
+* an early (minimum) delay of such an arc above the layout's.
+
+An optimistic error can hide a violation at the chip, so it must lie
+within the tolerance. A pessimistic error only costs the chip margin, and
+that margin is bounded by the timing of the model under a chip wrapper
+against the port budgets, which the read-back runs for every mode and
+corner. A pessimistic difference beyond the tolerance therefore does not
+fail its arc. It is counted, and the largest is reported. Output slews
+(``rise_transition``, ``fall_transition``) and clock tree paths are held
+on both sides, because an error in either direction moves the chip's own
+timing. A slew sets the delay of the chip's next stage, and a clock tree
+path sets the skew between the chip's registers and the block's.
+
+The models also state a minimum period and a minimum pulse width at each
+clock pin. Both are checks of the block's own registers, which sign-off's
+slack check holds on the routed layout at every corner, so the read-back
+does not hold them. It reports each model value beside the open timer's
+where that timer measures one. The open timer finds no pulse width check
+at the block's clock pins. Both timers take the minimum period of ``tck``
+from the half-cycle path between the TAP's state register
+(``u_tap.state[1]``) and the falling-edge register that drives ``tdo``.
+The model's period is the longer one, 3.079 against 2.917 ns at the slow
+corner, 2.081 against 1.900 ns at the typical and 1.555 against 1.321 ns
+at the fast. The other clock pins agree within 0.002 ns.
+
+The read-back gives every input pin that the model's constraints hold
+constant a slew of zero. Such a pin never switches, but the open timer
+still takes the slew of its arc into the cell's output slew, where the
+model writer does not. In the test model the sector outputs' clamps have
+the isolation enable (slew 1.07 ns at the slow corner) on one input, and
+without this the scan outputs were read 0.02 to 0.075 ns later than the
+model gives.
+
+The arcs are timed as the model states them: the constraints of the mode
+the model was written in, without drivers or clock uncertainty, the 5%
+derates on checks and none on delays, and without the exceptions that the
+model writer leaves out (those with ``-to`` or ``-through`` and every
+maximum delay on ports). A hardened block's clock tree path is its pin's
+latency plus the insertion delay of its own model.
 
 8. Resets
 =========
