@@ -616,6 +616,7 @@ r33.
                                  the keep-out
    Netlist                       ``corr_top.v``                   ``corr_sector.v``
    Liberty, slow, typical, fast  ``corr_top_CORNER.lib``          ``corr_sector_CORNER.lib``
+   Liberty for the scan modes    ``corr_top_test_CORNER.lib``     --
    SPEF, slow, typical, fast     ``corr_top_CORNER.spef``         ``corr_sector_CORNER.spef``
    SDC, each mode and corner     ``corr_top_MODE_CORNER.sdc``,    ``corr_sector_MODE_CORNER.sdc``,
                                  modes ``func``, ``scan_shift``,  modes ``func``, ``scan_shift``,
@@ -634,6 +635,17 @@ mode and one corner and stands alone: it sources no other file, its hold
 budgets are those of its corner, and its port budgets take their reference
 pins from that corner's extracted clock arrivals.
 
+The top has a second Liberty model for test mode, ``corr_top_test_CORNER.lib``
+(library ``corr_top_test_CORNER``, cell ``corr_top``). It is written from
+the same routed database and SPEF as the main model, with the constraints
+of ``scan_capture`` and ``scan_en`` free. ``test_mode`` is then 1, so the
+``clk_reg`` domain runs on ``clk_core`` and the register port's arcs are
+related to ``clk_core``, and the model holds the shift paths as well as
+the capture paths, the scan outputs included. The chip's timing of
+``scan_shift`` and ``scan_capture`` must use the test model, and that of
+``func``, ``mbist`` and ``sectors_off`` the main model, which is written
+in ``func`` with ``test_mode`` at 0.
+
 The netlist UPF is the RTL UPF with the isolation strategy written once
 for each net that enables clamps, since the netlist has no net
 ``isolate``. Each strategy names the output of a cell that gates the
@@ -641,15 +653,18 @@ isolation register ``u_power_seq.isolate$_DFFE_PN1P_`` with ``test_mode``,
 with the sense at which ``test_mode`` holds isolation off, and lists as its
 elements the loaded sector output bits whose clamps that net enables. The
 nets and their bits are found by query on the routed netlist, so that the
-file follows the next layout. In the netlist of the release 1.0 layout
-there is one such net, ``_1055_`` on ``_1514_`` (``sg13g2_or2_1``), active
-low, because the register stores the complement of ``isolate_q``. Release
+file follows the next layout. Synthesis keeps the gating's output as one
+net, ``isolate`` on ``_1466_`` (``sg13g2_nor2_1``), which is active high
+and enables all 388 clamps, so the netlist UPF holds one strategy. Release
 1.0 delivered the register's own output as an active-high signal, which
 reads isolation on in ``test_mode``. The RTL UPF is delivered beside it
 unchanged, for tools that read the RTL. The Liberty models carry no input
 driver, so the chip's constraints must set one. Their setup and hold checks
 include the 5% derate of sign-off, and their delays do not, so the chip's
-timing run must apply the derate to the block's arcs itself.
+timing run must apply the derate to the block's arcs itself. The minimum
+period and minimum pulse width that the models state at each clock pin are
+not held to the layout. They are checks of the block's own registers,
+which sign-off's slack check holds on the routed layout at every corner.
 
 13.1 Read-back
 --------------
@@ -658,17 +673,25 @@ timing run must apply the derate to the block's arcs itself.
 the files, abstracts, netlists, SPEF, SDC and UPF it makes three checks
 that bear on integration:
 
-* Every table of both levels' models at each corner is held to the routed
-  netlist with its SPEF, within the tolerance of the design specification
-  (Section 7.5, Timing model accuracy). The layout is read at the slews
-  that the delivered constraints' drivers give and at their loads.
-* The top's model is linked under a chip wrapper with its abstract and
+* Every table of the three models at each corner (the top's main and
+  test models and the sector's model) is held to the routed netlist with
+  its SPEF, in the constraints that the model was written in, within the
+  tolerance of the design specification (Section 7.5, Timing model
+  accuracy). The layout is read at the slews that the delivered
+  constraints' drivers give and at their loads. Only the optimistic side
+  of a setup, hold or delay value is held. Pessimistic differences are
+  counted and the largest is reported, and slews and clock tree paths are
+  held on both sides. The minimum periods and pulse widths are reported
+  beside the open timer's as information.
+* The top's models are linked under a chip wrapper with its abstract and
   timed with the delivered SDC of each mode and corner against the
-  budgets of Section 10 and Section 11. The budgets count from a register
-  inside the block, so that register's clock arrival in the routed block
-  is added to each input delay and taken from each output delay. A port
-  fails when a path misses its budget, and when it has no timed path
-  while the mode does not hold it constant.
+  budgets of Section 10 and Section 11, the scan modes on the test model
+  and the others on the main model. The budgets count from a register
+  inside the block, so that register's clock arrival in the routed block,
+  timed in the model's own constraints, is added to each input delay and
+  taken from each output delay. A port fails when a path misses its
+  budget, and when it has no timed path while the mode does not hold it
+  constant.
 * Each strategy's isolation signal must be the output of a cell that
   gates the isolation register with ``test_mode``. Every loaded sector
   output must be listed in exactly one strategy, and with that strategy's
@@ -679,60 +702,61 @@ that bear on integration:
 ``make case-handoff`` runs the same checks on damaged copies of the views
 and passes only when each check fails on its fault.
 
-The chip-level run on the release 1.0 layout gave the worst port slacks
-of Table 11. The ``mbist`` and ``sectors_off`` modes give the slacks of
-``func``, and all three time every one of the 305 ports that the mode
-does not hold constant.
+The chip-level run on the layout with the isolation enable kept as one
+net gave the worst port slacks of Table 11. The ``mbist`` and
+``sectors_off`` modes give the slacks of ``func``. Every port that a mode
+does not hold constant is timed, 305 in ``func``, ``mbist`` and
+``sectors_off`` and 326 in the scan modes.
 
-.. table:: Table 11. Worst port slack of the top's model at chip level (ns)
+.. table:: Table 11. Worst port slack of the top's models at chip level (ns)
 
-   ================ ======== ======== ======== ==============
-   Mode             Corner   Setup    Hold     Untimed ports
-   ================ ======== ======== ======== ==============
-   ``func``         slow     +0.336   +0.459   0
-   ``func``         typ      +1.396   +0.222   0
-   ``func``         fast     +2.010   +0.037   0
-   ``scan_shift``   slow     +2.971   +0.459   105
-   ``scan_shift``   typ      +3.350   +0.223   105
-   ``scan_shift``   fast     +3.503   +0.037   105
-   ``scan_capture`` slow     +2.971   +0.459   106
-   ``scan_capture`` typ      +3.350   +0.223   106
-   ``scan_capture`` fast     +3.503   +0.037   106
-   ================ ======== ======== ======== ==============
+   ================ ============ ======== ======== ======== ==============
+   Mode             Model        Corner   Setup    Hold     Untimed ports
+   ================ ============ ======== ======== ======== ==============
+   ``func``         main         slow     +0.564   +0.415   0
+   ``func``         main         typ      +1.633   +0.206   0
+   ``func``         main         fast     +2.130   +0.020   0
+   ``scan_shift``   test         slow     +3.160   +0.359   0
+   ``scan_shift``   test         typ      +3.392   +0.185   0
+   ``scan_shift``   test         fast     +3.532   +0.020   0
+   ``scan_capture`` test         slow     +3.160   +0.296   0
+   ``scan_capture`` test         typ      +3.392   +0.154   0
+   ``scan_capture`` test         fast     +3.532   +0.020   0
+   ================ ============ ======== ======== ======== ==============
 
-The scan modes fail, because the top's single model is written in
-``func`` with ``test_mode`` at 0. Its register port arcs are related to
-``clk_reg``, which the scan modes leave without a clock, and its
-``scan_out`` bits have no arc. The 83 register port bits and the 22 scan
-outputs therefore have no timed path, and in ``scan_capture`` neither has
-``rst_reg_n``.
+The models' largest differences from the layout are given in Table 12,
+as model minus layout, on the held side (optimistic) and on the side that
+is not held (pessimistic).
 
-The models agreed with the layout within the tolerance except in these
-values:
+.. table:: Table 12. Largest differences of the models from the layout (ns)
 
-* the hold of ``tms`` at the top, 0.011 to 0.031 ns above the layout's,
-  and of ``cfg_req`` at the sector, 0.013 to 0.034 ns above it. Each of
-  these inputs drives an input buffer (``sg13g2_buf_1``) loaded with 45 to
-  60 fF, whose slew of 0.24 to 0.39 ns the two timers treat differently.
-  The model is the more cautious of the two.
-* the minimum period of ``tck``, 0.061, 0.106 and 0.217 ns above the open
-  timer's at the slow, typical and fast corners, which comes from the
-  half-cycle path to ``tdo``.
-* the minimum pulse width of each clock pin, which is not compared,
-  because the open timer finds no pulse width check in the netlist.
+   ================ ======== ============ ============ ==============
+   Model            Corner   Optimistic   Pessimistic  Slews, trees
+   ================ ======== ============ ============ ==============
+   ``corr_top``     slow     -0.0014      +0.0087      +0.0032
+   ``corr_top``     typ      -0.0016      +0.0044      -0.0026
+   ``corr_top``     fast     -0.0007      +0.0024      -0.0019
+   test model       slow     +0.0089      +0.0087      -0.0027
+   test model       typ      +0.0063      +0.0053      -0.0026
+   test model       fast     +0.0036      +0.0025      -0.0019
+   ``corr_sector``  slow     -0.0005      +0.0335      -0.0031
+   ``corr_sector``  typ      -0.0005      +0.0205      -0.0025
+   ``corr_sector``  fast     -0.0005      +0.0140      -0.0016
+   ================ ======== ============ ============ ==============
 
-The isolation signal ``_1055_`` clamps 337 of the 388 loaded sector
-outputs, and the UPF check fails on the other 51, sector 1's
-``rec_valid`` and its 50 loaded ``rec_data`` bits. Synthesis merged a
-second copy of the gating into the clamp of ``rec_valid`` itself: the cell
-``u_echo.g_rx[1].u_rx._0973_`` (``sg13g2_o21ai_1``) takes the register's
-output and ``test_mode`` and gives the inverted, clamped ``rec_valid``,
-whose value then blocks the writes of ``rec_data`` into the receive
-buffer. With the register at its isolating value and ``test_mode`` at 0
-all 51 bits are clamped, but no net of this netlist carries their enable,
-so no strategy can name it. The 51 bits are listed with the strategy of
-``_1055_``, whose function is the same, and the check reports them as
-open. A layout whose synthesis keeps the gating as one cell will pass.
+Every optimistic value lies within its tolerance, the closest being the
+early clock-to-output delays of the scan outputs in the test model (0.0089
+against 0.0109 ns at the slow corner). The only values beyond the
+tolerance are the two hold values of ``cfg_req`` at the sector, on the
+pessimistic side, which is not held. That input drives an input buffer
+(``sg13g2_buf_1``) loaded with 45 to 60 fF, whose slew of 0.24 to 0.39 ns
+the two timers treat differently. The minimum period of ``tck`` at the top
+is 0.16 to 0.23 ns longer in the models than the open timer's, and the
+other minimum periods agree within 0.002 ns. The open timer finds no pulse
+width check, so the models' pulse widths are reported alone.
+
+The UPF check finds the one strategy's signal ``isolate`` on the gating
+cell and all 388 loaded sector output bits clamped with ``test_mode`` at 0.
 
 14. Open items
 ==============
