@@ -649,6 +649,90 @@ at the others. Flat timing takes no offset.
 Hold at both levels is repaired in every mode at the slow and the fast
 corner.
 
+7.5 Timing model accuracy
+-------------------------
+
+Each level is handed off with a Liberty model at each corner, and the
+read-back holds every value of every table of these models to the routed
+netlist timed with its SPEF by the open timer. A value may differ from the
+layout's by
+
+    tolerance = A + E
+
+where E bounds the error of the model's interpolation at the point read,
+and A is the agreement that two timers reach on the same wires.
+
+The layout is read at the slews that the driver of the delivered
+constraints (``sg13g2_buf_2``) gives at each input, 0.03 to 0.10 ns at the
+slow corner, and at the loads of those constraints plus the model pin's
+own capacitance. These points fall between the index points of the
+tables, which step from 0 through 0.0186, 0.039 and 0.0966 ns of slew and
+from the pin capacitance through 0.0234 or 0.039, then 0.18 and 0.3 pF of
+load. The timer interpolates linearly, which errs by at most
+
+    E = f'' s (1 - s) h^2 / 2
+
+at the fraction s of an interval of width h, where f'' is the largest
+second divided difference of any row or column of the table beside that
+interval. On the release 1.0 layouts E reached 0.0125 ns on the
+clock-to-output delays of the echo port, whose 50 fF load lies between the
+load points 0.0234 and 0.18 pF, and at most 0.002 ns on every setup and
+hold value.
+
+A covers the delay calculation of the two timers, the one that wrote the
+model and the open one, on the same SPEF. In the release read-back (run
+r33) the six setup and hold values of the top read at zero slew, where a
+model value is a table entry and E is 0, agreed within 0.0091 ns at the
+slow corner. A is therefore 0.010 ns, and the tolerance of a value lies
+between 0.010 and 0.023 ns.
+
+The tolerance is held on the side on which a model value promises the
+integrator more than the routed block delivers. Such a value is
+optimistic, and the following are optimistic:
+
+* a setup, hold, recovery or removal constraint below the layout's,
+* a late (maximum) delay of a clock-to-output or combinational arc below
+  the layout's,
+* an early (minimum) delay of such an arc above the layout's.
+
+An optimistic error can hide a violation at the chip, so it must lie
+within the tolerance. A pessimistic error only costs the chip margin, and
+that margin is bounded by the timing of the model under a chip wrapper
+against the port budgets, which the read-back runs for every mode and
+corner. A pessimistic difference beyond the tolerance therefore does not
+fail its arc. It is counted, and the largest is reported. Output slews
+(``rise_transition``, ``fall_transition``) and clock tree paths are held
+on both sides, because an error in either direction moves the chip's own
+timing. A slew sets the delay of the chip's next stage, and a clock tree
+path sets the skew between the chip's registers and the block's.
+
+The models also state a minimum period and a minimum pulse width at each
+clock pin. Both are checks of the block's own registers, which sign-off's
+slack check holds on the routed layout at every corner, so the read-back
+does not hold them. It reports each model value beside the open timer's
+where that timer measures one. The open timer finds no pulse width check
+at the block's clock pins. Both timers take the minimum period of ``tck``
+from the half-cycle path between the TAP's state register
+(``u_tap.state[1]``) and the falling-edge register that drives ``tdo``.
+The model's period is the longer one, 3.079 against 2.917 ns at the slow
+corner, 2.081 against 1.900 ns at the typical and 1.555 against 1.321 ns
+at the fast. The other clock pins agree within 0.002 ns.
+
+The read-back gives every input pin that the model's constraints hold
+constant a slew of zero. Such a pin never switches, but the open timer
+still takes the slew of its arc into the cell's output slew, where the
+model writer does not. In the test model the sector outputs' clamps have
+the isolation enable (slew 1.07 ns at the slow corner) on one input, and
+without this the scan outputs were read 0.02 to 0.075 ns later than the
+model gives.
+
+The arcs are timed as the model states them: the constraints of the mode
+the model was written in, without drivers or clock uncertainty, the 5%
+derates on checks and none on delays, and without the exceptions that the
+model writer leaves out (those with ``-to`` or ``-through`` and every
+maximum delay on ports). A hardened block's clock tree path is its pin's
+latency plus the insertion delay of its own model.
+
 8. Resets
 =========
 
