@@ -45,7 +45,39 @@ close $file
 # Sector clock pins
 # ============================================================================
 
-source flow/corr_top/sectors.tcl
+# First quoted number list at or after a place in a Liberty text
+proc table_row {text start} {
+  set first [string first \" $text $start]
+  set last  [string first \" $text [expr {$first + 1}]]
+  split [string range $text [expr {$first + 1}] [expr {$last - 1}]] ,
+}
+
+# The sector's own insertion delay is the max_clock_tree_path table of its
+# clk_core pin in the view, read at the slew that the pin sees.
+proc view_insertion {slew} {
+  global corner
+  set stream [open [lindex [level_libs $corner] 0]]
+  set text [read $stream]
+  close $stream
+  set start [string first {pin("clk_core")} $text]
+  set start [string first {max_clock_tree_path} $text $start]
+  set start [string first {cell_rise(} $text $start]
+  regexp -start $start {cell_rise\((\w+)\)} $text - template
+  set values [table_row $text [string first {values(} $text $start]]
+  set index  [table_row $text [string first index_1 $text [string first "lu_table_template($template)" $text]]]
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x1 [lindex $index $i]
+    if {$slew <= $x1 || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
 
 set file [open ${prefix}_sectors.txt w]
 puts $file [format "%-20s %10s %10s %10s %10s %12s" pin latency_ns slew_ns view_ns flops_ns against_top_ns]
@@ -53,11 +85,11 @@ set offsets {}
 foreach inst [get_cells -filter "ref_name == $sector_master" *] {
   set pin     [get_pins [get_full_name $inst]/clk_core]
   set latency [clock_arrival $pin]
-  set inside  [view_insertion [get_property $pin slew_max]]
+  set slew    [get_property $pin slew_max]
+  set inside  [view_insertion $slew]
   set offset  [expr {$latency + $inside - $mean}]
   lappend offsets $offset
-  puts $file [format "%-20s %10.3f %10.3f %10.3f %10.3f %12.3f" [get_full_name $pin] $latency \
-    [get_property $pin slew_max] \
+  puts $file [format "%-20s %10.3f %10.3f %10.3f %10.3f %12.3f" [get_full_name $pin] $latency $slew \
     $inside [expr {$latency + $inside}] $offset]
 }
 close $file

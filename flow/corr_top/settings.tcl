@@ -142,12 +142,6 @@ set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 
 # of their own and are left out of the SRAM lead and the sector balance.
 set core_clock      clk_core
 
-# The sector clock pins are balanced against the top's flops at the fast
-# corner, within a third of the step of one delay buffer there.
-set partition_balance   flow/corr_top/sectors.tcl
-set sector_delay_cell   sg13g2_buf_4
-set sector_lead_allowed 0.03
-
 # ============================================================================
 # Scan
 # ============================================================================

@@ -15,7 +15,7 @@ TOP_VIEWS ?= $(TOP_SECTOR_VIEWS)/corr_sector.lef \
              $(TOP_SECTOR_VIEWS)/corr_sector_slow.lib \
              $(TOP_SECTOR_VIEWS)/corr_sector_typ.lib \
              $(TOP_SECTOR_VIEWS)/corr_sector_fast.lib
-TOP_FLOW  := flow/corr_top/settings.tcl flow/corr_top/geometry.tcl flow/corr_top/sectors.tcl $(FLOW_LIB) $(TOP_SDC) \
+TOP_FLOW  := flow/corr_top/settings.tcl flow/corr_top/geometry.tcl $(FLOW_LIB) $(TOP_SDC) \
              tools/tools.mk $(TOP_VIEWS)
 
 $(TOP_DIR)/%: export LEVEL   := corr_top

@@ -15,15 +15,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 estimate_parasitics -placement
 
-# A level with hardened partitions balances their clock pins against its
-# own flops at the fast corner before any path is padded.
-if {$corner eq "fast" && [info exists partition_balance]} {
-  source flow/lib/clock.tcl
-  source $partition_balance
-  balance_sectors
-  estimate_parasitics -placement
-}
-
 # The repair behind the tree runs at the slow corner in the main mode. It
 # misses a few short paths between far branches, whose early and late
 # derates part most at the fast corner, every path that only another mode
