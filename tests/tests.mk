@@ -4,10 +4,12 @@
 
 TEST_BUILD  := $(BUILD)/tb
 CELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAM_MODELS := $(addprefix $(SRAM_DIR)/verilog/, \
-                 RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-                 RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                 RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+SRAM_MODELS := $(addprefix model/sram/, \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+                 RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+                 RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
+                 corr_sram_port.sv) \
+               $(addprefix $(SRAM_DIR)/verilog/, \
                  RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_MODELS := $(CELL_DIR)/sg13g2_udp.v $(CELL_DIR)/sg13g2_stdcell.v
@@ -85,7 +87,7 @@ test-latency: $(TEST_BUILD)/latency.f
 
 VERILATOR_DIR := $(TEST_BUILD)/verilator
 
-$(VERILATOR_DIR)/Vcorr_tb: $(TEST_BUILD)/bench.f $(TOP_FILES) $(BENCH_FILES)
+$(VERILATOR_DIR)/Vcorr_tb: $(TEST_BUILD)/bench.f $(TOP_FILES) $(SRAM_MODELS) $(BENCH_FILES)
 	verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
 	  -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module corr_tb -f $< \
 	  -Mdir $(VERILATOR_DIR) > $(TEST_BUILD)/verilator_build.log 2>&1
