@@ -55,13 +55,19 @@ load_ff   = 20
 
 # The echo buffer SRAMs, and the sector's own SRAMs inside its abstract
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["model/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "model/sram/corr_sram_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["model/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "model/sram/corr_sram_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["model/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "model/sram/corr_sram_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # The sector partition, placed four times, from its routed views
 [[macro]]
