@@ -67,6 +67,7 @@
       "+test=resets",
       "+test=power",
       "+test=mbist",
+      "+test=mbistfault +mbist_fail=222200 +sram_fault=u_sector1.u_code:5,u_sector2.u_accumulator.u_sram3:30,u_sector3.u_accumulator.u_sram2:0,u_echo.g_sram[1]:63",
       "+test=stagger",
       "+test=darkgap",
       "+test=echorate"

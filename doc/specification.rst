@@ -876,6 +876,19 @@ Each engine raises ``BIST_EN`` one cycle before its first access and lowers
 it one cycle after its last, so MEN is low for one cycle on each side of
 each change of ``BIST_EN``, as the macro's datasheet requires. The
 functional MEN is low around the change because the units are drained.
+``rst_n`` stops a run at once, so ``BIST_EN`` then falls within a cycle of
+an access, which the datasheet does not allow. The contents are lost to
+the run in any case.
+
+Every simulation takes the project's own model of each macro, which wraps
+the kit's behavioral core with the macro's pins. The model stops a run
+with an error when MEN or BIST_MEN is high at the last clock edge before
+or the first edge after a change of ``BIST_EN``. A change between clock
+edges, which only a reset makes, is reported and judged only on request.
+The plusarg ``+sram_fault=SCOPE:BIT`` (a comma-separated list) makes the
+named SRAMs return that data bit inverted on every read. Write-through
+data is not changed, so that an engine comparing a write with itself
+passes the fault.
 
 A run destroys the contents of all 24 SRAMs. When all engines have
 finished, the controller latches the 24 results, asserts the sector resets
@@ -892,7 +905,8 @@ the next dump, and the code tables must be reloaded.
 Table 14 names the run that covers each test of the block. Runs at RTL
 take the testbench's runs (``+test=NAME``), which sign-off's bench check
 also runs, and the final-netlist runs take the routed netlists of both
-levels with the kit's cell and SRAM models and no timing. CI runs the
+levels with the kit's cell models, the project's SRAM models and no
+timing. CI runs the
 first group on every change, and ``make signoff`` runs the second on the
 netlists that it has just routed, after sign-off of both levels.
 
@@ -917,6 +931,9 @@ netlists that it has just routed, after sign-off of both levels.
    Power cycles, reload and a decoded first frame    bench run ``power``                      CI
    MBIST through the TAP, refused, under traffic,    bench run ``mbist``                      CI
    behind join stalls and with ``echo_ready`` low
+   MBIST with a read fault in four SRAMs, each       bench run ``mbistfault``                 CI
+   macro kind among them, reporting exactly their
+   FAIL bits (0x222200)
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
    Reference model                                   ``test-model``                           CI
    Coverage and mutants                              sign-off's coverage and mutants checks   CI

@@ -2281,6 +2281,9 @@ module corr_tb;
   // MBIST through the TAP
   // --------------------------------------------------------------------------
 
+  // FAIL bits that a run must report, set only by the mbistfault run
+  logic [23:0] mbist_expected_fail = '0;
+
   // March C- makes ten accesses to every word, one a cycle at most
   function automatic void check_march_time(logic [31:0] status, longint request_cycle);
     if (status[MBIST_DONE] && cycle - request_cycle < MARCH_CYCLES) begin
@@ -2362,8 +2365,9 @@ module corr_tb;
     if (!status[MBIST_DONE]) begin
       fail("MBIST never finished");
     end
-    if (status[23:0] !== 24'd0 || status[MBIST_REFUSED] || status[MBIST_RUNNING]) begin
-      fail($sformatf("MBIST status 0x%08h, expected a clean pass", status));
+    if (status[23:0] !== mbist_expected_fail || status[MBIST_REFUSED] || status[MBIST_RUNNING]) begin
+      fail($sformatf("MBIST status 0x%08h, expected %s", status, mbist_expected_fail == '0 ?
+                     "a clean pass" : $sformatf("FAIL 0x%06h", mbist_expected_fail)));
     end
     model.mbist_finished();
     model.mbist_phase = MBIST_MOVING;
@@ -2590,6 +2594,25 @@ module corr_tb;
     note($sformatf("MBIST held %0d cycles with %0d records owed; done captured %0d cycles after the last record",
                    hold_cycles, 2 * ALL_PIXELS, tap_capture_cycle - last_record_cycle));
     mbist_result(request_cycle);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MBIST with read faults in the SRAM models
+  // --------------------------------------------------------------------------
+
+  // The run's +sram_fault names the faulty SRAMs to their models, and its
+  // +mbist_fail gives their MBIST_STAT.FAIL bits, which must be exactly
+  // those reported.
+  task automatic test_mbistfault();
+    if (!$value$plusargs("mbist_fail=%h", mbist_expected_fail) || mbist_expected_fail == '0) begin
+      fail("the mbistfault run needs +mbist_fail with the faulty SRAMs' FAIL bits");
+      return;
+    end
+    note($sformatf("faulty SRAMs at FAIL bits 0x%06h", mbist_expected_fail));
+    tap_reset();
+    power_up();
+    enable_sectors(4'hF);
+    mbist_run(0, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2824,6 +2847,7 @@ module corr_tb;
       "resets":       test_resets();
       "power":        test_power();
       "mbist":        test_mbist();
+      "mbistfault":   test_mbistfault();
       "stagger":      test_stagger();
       "darkgap":      test_darkgap();
       "echorate":     test_echorate();

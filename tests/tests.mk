@@ -20,7 +20,8 @@ BENCH_FILES := $(MODEL_FILES) tb/corr_tb_pkg.sv tb/corr_tb.sv
 # Runs of the top-level testbench
 # ============================================================================
 
-BENCH_RUNS := workload random1 random2 frames backpressure resets power mbist stagger darkgap echorate
+BENCH_RUNS := workload random1 random2 frames backpressure resets power mbist mbistfault stagger darkgap \
+              echorate
 
 RUN_workload     := +test=workload
 RUN_random1      := +test=random +seed=1
@@ -30,6 +31,8 @@ RUN_backpressure := +test=backpressure
 RUN_resets       := +test=resets
 RUN_power        := +test=power
 RUN_mbist        := +test=mbist
+RUN_mbistfault   := +test=mbistfault +mbist_fail=222200 \
+                    +sram_fault=u_sector1.u_code:5,u_sector2.u_accumulator.u_sram3:30,u_sector3.u_accumulator.u_sram2:0,u_echo.g_sram[1]:63
 RUN_stagger      := +test=stagger
 RUN_darkgap      := +test=darkgap
 RUN_echorate     := +test=echorate
