@@ -317,6 +317,7 @@ include flow/gds.mk
 include tests/tests.mk
 include tests/netlist.mk
 include tests/resets.mk
+include tests/sram.mk
 
 # ============================================================================
 # README picture
@@ -346,7 +347,7 @@ readme-picture: $(TOP_DIR)/7_route.odb $(SECTOR_DIR)/7_route.odb flow/lib/pictur
 # the last line counts them.
 CI_STEPS := corr_top-function corr_sector-function corr_top-coverage \
             corr_top-mutants corr_sector-mutants \
-            test-model test-latency \
+            test-model test-latency sram-cases \
             corr_sector-early corr_sector-cts-report corr_sector-cts-early \
             corr_top-report corr_top-early-placed corr_top-check \
             corr_top-cts-report corr_top-cts-early \

@@ -934,6 +934,9 @@ netlists that it has just routed, after sign-off of both levels.
    MBIST with a read fault in four SRAMs, each       bench run ``mbistfault``                 CI
    macro kind among them, reporting exactly their
    FAIL bits (0x222200)
+   MEN check and fault run failing on a bad input    ``sram-cases``                           CI
+   MEN rule judged also under ``rst_n``              ``test-sram-men-resets``, fails on the   by hand
+                                                     frozen RTL
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
    Reference model                                   ``test-model``                           CI
    Coverage and mutants                              sign-off's coverage and mutants checks   CI
