@@ -173,6 +173,8 @@ module corr_sram_port #(
   bit      last_quiet   = 1'b0;
   bit      between      = 1'b0;
   realtime edge_time    = 0.0;
+  string   side;
+  string   when;
   wire     quiet        = (men === 1'b0) && (bist_men === 1'b0);
 
   initial begin
@@ -192,8 +194,10 @@ module corr_sram_port #(
         $display("sram note: %s port %s: BIST_EN went to %b between clock edges, not judged",
                  path, PORT, bist_en);
       end else if (!(last_quiet && quiet)) begin
+        side = last_quiet ? "after" : "before";
+        when = between ? " between clock edges" : "";
         $error("%s port %s: MEN or BIST_MEN high in the cycle %s BIST_EN went to %b%s",
-               path, PORT, last_quiet ? "after" : "before", bist_en, between ? " between clock edges" : "");
+               path, PORT, side, bist_en, when);
         $finish;
       end
     end
