@@ -162,7 +162,11 @@ module corr_sram_port #(
   // and BIST_MEN at 0. Both must be 0 at the functional clock's last edge
   // before the change and at its first edge after it. A change to or from
   // an unknown BIST_EN is not judged, since the sectors are unknown while
-  // their supply is off, and the first edge only records the state.
+  // their supply is off.
+  //
+  // From a random start state an engine can hold BIST_EN high until its
+  // reset acts at a clock edge, so a fall is judged only when BIST_EN has
+  // been seen low before.
   //
   // A change between clock edges comes from an asynchronous reset that
   // aborts a run. It is reported and not judged, because the model cannot
@@ -172,6 +176,7 @@ module corr_sram_port #(
   logic    last_en      = 1'b0;
   bit      last_quiet   = 1'b0;
   bit      between      = 1'b0;
+  bit      seen_low     = 1'b0;
   realtime edge_time    = 0.0;
   string   side;
   string   when;
@@ -179,6 +184,7 @@ module corr_sram_port #(
 
   initial begin
     judged       = 1'b0;
+    seen_low     = 1'b0;
     judge_resets = $test$plusargs("sram_men_resets");
   end
 
@@ -193,6 +199,8 @@ module corr_sram_port #(
       if (between && !judge_resets) begin
         $display("sram note: %s port %s: BIST_EN went to %b between clock edges, not judged",
                  path, PORT, bist_en);
+      end else if (!seen_low) begin
+        $display("sram note: %s port %s: BIST_EN fell from its start state, not judged", path, PORT);
       end else if (!(last_quiet && quiet)) begin
         side = last_quiet ? "after" : "before";
         when = between ? " between clock edges" : "";
@@ -203,6 +211,7 @@ module corr_sram_port #(
     end
     edge_time  = $realtime;
     between    = 1'b0;
+    seen_low   = seen_low || (bist_en === 1'b0);
     last_en    = bist_en;
     last_quiet = quiet;
     judged     = 1'b1;
