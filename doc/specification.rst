@@ -891,6 +891,13 @@ clamped output is 0. The clamped outputs are ``ph_ready``, ``cfg_ack``,
 output is registered in the top behind its clamp, and ``scan_out`` goes
 straight to the top's scan outputs.
 
+The isolation enable is the sequencer's isolation register gated with
+``test_mode``. Synthesis keeps it as one net from one gate, because the
+netlist UPF names that net as the isolation signal of every clamp. Left
+free, synthesis merged the gate into a cell of sector 1's receive buffer,
+and the 51 clamps of that sector's record outputs had no net of their own
+that the UPF could name.
+
 10.5 Test mode
 --------------
 
