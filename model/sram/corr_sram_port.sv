@@ -55,6 +55,16 @@ module corr_sram_port #(
     end
   endfunction
 
+  // A netlist that is flattened for simulation may put a prefix ending in
+  // an underscore before an instance name (u_code becomes u_u_code).
+  function automatic bit same_name(string name, string wanted);
+    int extra = name.len() - wanted.len();
+    if (name == wanted) begin
+      return 1'b1;
+    end
+    return extra > 0 && name[extra - 1] == "_" && name.substr(extra, name.len() - 1) == wanted;
+  endfunction
+
   function automatic bit in_scope(string scope);
     string names[$];
     string wanted[$];
@@ -65,7 +75,7 @@ module corr_sram_port #(
     split(path, ".", names);
     split(scope, ".", wanted);
     foreach (names[i]) begin
-      if (next < wanted.size() && names[i] == wanted[next]) begin
+      if (next < wanted.size() && same_name(names[i], wanted[next])) begin
         next++;
       end
     end
