@@ -166,7 +166,7 @@ $(NETLIST_BUILD)/scan/case_lengths.hex: tests/cases/scan_case_sector.tsv tests/c
 
 .PHONY: test-scan-shift
 test-scan-shift: $(NETLIST_BUILD)/scan.f $(NETLIST_BUILD)/scan/lengths.hex $(NETLIST_BUILD)/netlists.sum
-	$(call simulate,corr_scan_tb,$<,+lengths=$(NETLIST_BUILD)/scan/lengths.hex +seed=$(SCAN_SEED), \
+	$(call simulate,corr_scan_tb,$<,+lengths=$(NETLIST_BUILD)/scan/lengths.hex +seed=$(SCAN_SEED) +sram_men_off, \
 	  $(NETLIST_BUILD)/scan_shift.log)
 	grep -qx 'SCAN SHIFT PASSED' $(NETLIST_BUILD)/scan_shift.log
 

@@ -192,10 +192,15 @@ module corr_sram_port #(
   string   when;
   wire     quiet        = (men === 1'b0) && (bist_men === 1'b0);
 
+  // Scan shift drives the macro pins with chain data, for which the rule
+  // has no meaning, so the scan runs switch the check off.
+  bit judge_off;
+
   initial begin
     judged       = 1'b0;
     seen_low     = 1'b0;
     judge_resets = $test$plusargs("sram_men_resets");
+    judge_off    = $test$plusargs("sram_men_off");
   end
 
   always @(bist_en) begin
@@ -205,7 +210,7 @@ module corr_sram_port #(
   end
 
   always @(posedge clk) begin
-    if (judged && !$isunknown(bist_en) && !$isunknown(last_en) && bist_en != last_en) begin
+    if (judged && !judge_off && !$isunknown(bist_en) && !$isunknown(last_en) && bist_en != last_en) begin
       if (between && !judge_resets) begin
         $display("sram note: %s port %s: BIST_EN went to %b between clock edges, not judged",
                  path, PORT, bist_en);
