@@ -16,7 +16,7 @@ edited by hand. Table 1 gives the make target that draws each of them.
    ``corr_sector_congestion.png`` ``congestion-pictures``  the sector's saved global route
    ============================== ======================== ======================================
 
-The congestion maps show the layout of release 1.0. ``congestion-pictures``
+The pictures show the layout of release 1.1 (run r35). ``congestion-pictures``
 copies them from the reports of ``corr_top-groute-picture`` and
 ``corr_sector-groute-picture``, which draw a map only when its overflow
 agrees layer by layer with the final congestion report of the stage's log.
