@@ -67,6 +67,8 @@ r33    corr_sector release        +0.958   0.000    +0.039    0        0       3
 r33    corr_top    release        +0.260   0.000    +0.048    1,075    0       460,705         `r33 <r33_release.rst>`_
 r34    corr_sector sign-off, GDS  +0.958   0.000    +0.039    0        0       352,914         `r33 <r33_release.rst>`_
 r34    corr_top    sign-off, GDS  +0.260   0.000    +0.048    1,075    0       460,705         `r33 <r33_release.rst>`_
+r35    corr_sector release        +0.958   0.000    +0.039    0        0       352,914         `r35 <r35_release.rst>`_
+r35    corr_top    release        +0.240   0.000    +0.024    477      0       472,002         `r35 <r35_release.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record
