@@ -7,10 +7,10 @@ Dandenong-CORR is delivered to chip integration as one hard block,
 and the power grid. The behaviour behind the ports is given in the
 Dandenong-CORR interface specification and the physical plan in the
 Dandenong-CORR design specification. The block is delivered as release
-1.0, built in run r33 from a clean checkout of commit ``00c7a9d``. Its
-layouts equal those of run r32 (``make signoff`` from a clean checkout of
-commit ``51b9bcd``): both GDS files have the same checksums and sign-off
-gave the same figures. Figures that were read from r32's reports name r32.
+1.1, built in run r35 from a clean checkout of commit ``0c5d5d3``. Figures
+that name r35 come from that run. The pins, outline, keep-out, supply
+taps, scan chains and port budgets are those of release 1.0, and figures
+read from the reports of runs r32 and r33 name their run.
 
 1. Block
 ========
@@ -167,12 +167,12 @@ taps of each rail add up to the rail's total.
    VSS     all                            73.1
    ======= ========== ========= ========= ============
 
-The rail totals follow from the workload's power of 87.77 mW, of which each
-sector draws 13.31 mW on VDD_COR. Sign-off took each tap as an ideal source
-and measured a static drop of 0.535% on VDD, 0.230% on VDD_COR and 0.570%
-on VSS in the top, with 0.039% on VDD_COR and VSS inside a sector. Scaled
-by 1.25 and summed over the levels, this gives 0.669%, 0.336% and 0.761%
-against the limit of 2%. Any drop in the chip's grid up to the taps comes
+The rail totals follow from the workload's power of 87.77 mW in run r32,
+of which each sector draws 13.31 mW on VDD_COR. In run r35 (86.14 mW)
+sign-off took each tap as an ideal source and measured a static drop of
+0.420% on VDD, 0.230% on VDD_COR and 0.545% on VSS in the top, with
+0.039% on VDD_COR and VSS inside a sector. Scaled by 1.25 and summed over
+the levels, this gives 0.525%, 0.336% and 0.730% against the limit of 2%. Any drop in the chip's grid up to the taps comes
 on top of these figures.
 
 6. Clocks and resets
@@ -189,17 +189,20 @@ The block has the three mutually asynchronous clocks of Table 3.
    Clock        Frequency               Use
    ============ ======================= =========================================================
    ``clk_core`` 150 MHz (6.666 ns),     functional logic of both levels, MBIST, scan shift
-                25 MHz in scan shift
+                25 MHz in scan shift    and capture
+                and capture
    ``clk_reg``  25 MHz (40 ns)          register port, replaced by ``clk_core`` in ``test_mode``
    ``tck``      25 MHz (40 ns)          TAP and its status synchronizers
    ============ ======================= =========================================================
 
 The constraints apply 0.20 ns of setup and 0.05 ns of hold uncertainty and
-a derate of 5% early and late on cells and wires. Timed flat in run r32,
-``clk_core`` reaches the flops 2.636 ns after its pin at the slow corner
-with 0.224 ns of skew, and 1.187 ns after it at the fast corner with 0.160
-ns of skew. ``clk_reg`` arrives after 0.490 and 0.206 ns, ``tck`` after
-0.563 and 0.247 ns.
+a derate of 5% early and late on cells and wires. Timed flat in run r35,
+``clk_core`` reaches the flops 2.553 ns after its pin at the slow corner
+with 0.426 ns of skew, and 1.148 ns after it at the fast corner with 0.258
+ns of skew. ``clk_reg`` arrives after 0.556 and 0.250 ns, ``tck`` after
+0.705 and 0.297 ns. In the scan modes the ``clk_reg`` flops take
+``clk_core`` through the test clock multiplexer and arrive 2.553 and
+1.122 ns after its pin.
 
 6.2 Resets
 ----------
@@ -508,8 +511,9 @@ the following capture timing, which the block meets at every corner:
 
 * ``clk_core`` at 40 ns (25 MHz), with ``test_mode`` at 1 and ``scan_en``
   at 0 for the capture edge,
-* every input of Table 6, ``rst_n`` and ``rst_reg_n`` included, changes
-  from 0 to 16 ns after a ``clk_core`` edge and is stable until the next,
+* every input of Table 6 changes from 0 to 16 ns after a ``clk_core``
+  edge and is stable until the next, and ``rst_n`` and ``rst_reg_n`` from
+  0.05 to 16 ns (Section 14),
 * every output is valid from 24 ns after the edge until the next edge,
 * ``trst_n`` and ``cor_pwr_ack`` are held constant, and ``tck`` may run
   at 40 ns or stand still.
@@ -761,22 +765,51 @@ cell and all 388 loaded sector output bits clamped with ``test_mode`` at 0.
 14. Open items
 ==============
 
-These items are open at release 1.0 (run r33). The release note gives
+These items are open at release 1.1 (run r35). The release note gives
 each with its cause.
 
-* The top's control mutants are caught at 70.0%, exactly at the bar, and
-  the sector's at 75.0%. The survivors that need an SRAM with a fault
-  (top 105, sector 27 and 92) wait for an SRAM model of the project's own,
-  since sign-off refuses a testbench that forces faults inside the design.
-* The resets run does not sweep the resets over the tck cycles in which
-  MBIST's DONE reaches the TAP.
-* The netlist UPF names the isolation register's output, which does not
-  include the ``test_mode`` mask of the RTL's ``isolate``.
-* Nine arcs of the top's Liberty models were held to the routed layout,
-  within 0.010 ns at each corner, and the sector's models to none. No
-  mode times the scan capture cycle.
-* The top's global route keeps an overflow of 1,075 (0.2% of the die above
-  the router's capacity, worst at the north end of the channel between
-  sectors 2 and 3), and detailed routing leaves no marker.
-* The top's congestion heat map did not finish within 30 minutes, because
-  it runs a global route in the open tools' graphical interface.
+* Flat timing of run r35 misses hold in ``scan_capture`` at the fast
+  corner by 0.023 ns: the removal of ``rst_n`` at the core reset
+  synchronizer, with the pin's change counted from the whole block's mean
+  clock arrival. The top's own constraints count the reset pins from the
+  top's mean, 0.069 ns later at the fast corner in r35, without the offset
+  that the other inputs on ``clk_core`` take, so the top's run passed them
+  at +0.042 ns and the flow did not pad them. The fix (the reset pins'
+  hold budget in capture taken like the other inputs') changes the layout
+  and is not in this release. Until then a tester should change ``rst_n``
+  and ``rst_reg_n`` no earlier than 0.05 ns after the capture edge.
+* The whole block's placed area is 63.0% of the die outside the keep-out
+  (3.995 of 6.337 mm2), just over the 63% of the specification's outline
+  rule, which the figures script holds, because the top's hold cells
+  grew from 1,392 to 3,472.
+* ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
+  within one cycle of an access, against the rule of the macros'
+  datasheet (Operation Tables). The SRAM models report such a change in
+  the bench without judging it, and ``make test-sram-men-resets``, which
+  judges it, fails on the frozen RTL, first at echo SRAM 0 at 562,514 ns
+  of the resets run. A fix needs an RTL change.
+* Mutants: the top's survivors are 5, 19, 25, 99, 100, 102, 103 and 106,
+  with no port-level test found (reasons in the Release 1.0 part below),
+  and the sector's 93, 97 and 100.
+* A test-mode phase of the resets run (for the top's mutants 25, 5 and
+  100), exact checks of the counts that the documents fix, and a sweep of
+  the resets over the tck cycles of MBIST's DONE transfer were written on
+  a branch and are not in this release (run r35's record, Section 1.6).
+* The top carries 3,472 hold cells, against 1,371 before the isolation
+  enable was kept: the tree built on the new netlist clocks the sectors
+  0.10 to 0.14 ns ahead of the top's flops at the fast corner. Clock
+  buffers in front of the sector pins cut the hold cells to 2,293 but
+  moved the scan inputs' hold at chip level 0.044 ns over its budget.
+* The timing models' minimum periods and pulse widths are reported and
+  not held: the top model's tck period is 3.079 ns at the slow corner
+  against 2.917 ns from the open timer, which finds no pulse-width check.
+  The sector model's ``cfg_req`` hold is pessimistic by up to 0.034 ns.
+  The timers' allowance of 0.010 ns comes from six values of release 1.0.
+* The change of ``scan_en`` between shift and capture is timed in neither
+  scan mode.
+* The random-start runs are two-state, so their output check cannot see
+  an unknown, and both use the same traffic seed. The resets case and the
+  start-state probe name instances of the present netlists.
+* The top's global route keeps an overflow of 477 (against 1,075 in
+  release 1.0), and detailed routing leaves no marker. The router counts
+  17.4 Metal4 tracks a gcell where the layer's grid has 15.0.

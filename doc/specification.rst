@@ -961,10 +961,11 @@ input against the flops. The multiplexer and the ``clk_reg`` tree below
 it then put the register port's flops 0.045 ns after the top's mean
 arrival at the slow corner on the layout of release 1.0, measured with
 mid arrivals as sign-off's clock check measures them, so the two
-branches already meet in capture. The flow's hold repair times
+branches already meet in capture. On the layout of release 1.1 (run
+r35) they arrive with the block's mean at the slow corner and 0.026 ns
+ahead of it at the fast one. The flow's hold repair times
 ``scan_capture`` at both corners and pads the paths that the early and
-late derates leave short, which are the reset pins' removal checks
-behind their input buffers.
+late derates leave short.
 
 In ``test_mode`` each asynchronous reset is taken straight from its pin
 through a test multiplexer (inside ``corr_reset_sync``), because a 0
@@ -1199,8 +1200,8 @@ keep-out leave (50.9%).
 ----------------------------
 
 The map below gives the global-route congestion of the top in the layout
-of release 1.0, as ``make corr_top-groute-picture`` draws it from the
-saved global route.
+of release 1.1 (run r35), as ``make corr_top-groute-picture`` draws it
+from the saved global route.
 
 .. image:: images/corr_top_congestion.png
    :width: 700
