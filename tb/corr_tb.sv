@@ -353,9 +353,14 @@ module corr_tb;
       if (echo_valid !== 1'b0) begin
         fail("echo_valid high while rst_n is low");
       end
-      if (cor_pwr_req !== 1'b0) begin
+      if (cor_pwr_req !== 1'b0 && test_mode !== 1'b1) begin
         fail("cor_pwr_req high while rst_n is low");
       end
+    end
+
+    // An always-on gate holds the request high in test mode
+    if (test_mode === 1'b1 && cor_pwr_req !== 1'b1) begin
+      fail("cor_pwr_req low in test mode");
     end
     if (rst_n !== 1'b1) begin
       echo_held = 0;
@@ -875,7 +880,9 @@ module corr_tb;
     reg_transfer(0, address, 0, ignored);
   endtask
 
-  // Register protocol: acknowledge only to a request, none in its own reset
+  // Register protocol: acknowledge only to a request, none in its own reset.
+  // In test mode the port runs on clk_core, where the test mode phase
+  // checks it.
   logic reg_ack_before = 1'b0;
   int   reg_reset_edges  = 0;
   bit   reg_reset_passed = 1'b0;
@@ -886,7 +893,8 @@ module corr_tb;
       reg_reset_edges  = 0;
       reg_reset_passed = 1'b1;
     end
-    if (rst_reg_n !== 1'b1) begin
+    if (test_mode === 1'b1) begin
+    end else if (rst_reg_n !== 1'b1) begin
       if (reg_ack !== 1'b0 && (reg_reset_passed || reg_reset_edges > 1)) begin
         fail("reg_ack high while rst_reg_n is low");
       end
@@ -1932,6 +1940,123 @@ module corr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Resets in test mode
+  // --------------------------------------------------------------------------
+
+  // In test mode the register port runs on clk_core, so it is driven here on
+  // falling clk_core edges and sampled half a cycle after each rising one.
+  // Returns the rising edges from the request to reg_ack.
+  task automatic test_mode_read(input logic [15:0] address, input logic [31:0] expected, output int edges);
+    edges     = 0;
+    reg_we    = 1'b0;
+    reg_addr  = address;
+    reg_wdata = '0;
+    reg_req   = 1'b1;
+    do begin
+      @(negedge clk_core);
+      edges++;
+      if (edges > REG_TIMEOUT) begin
+        fail($sformatf("test mode read of 0x%04h never answered", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    if (reg_rdata !== expected) begin
+      fail($sformatf("test mode read of 0x%04h gave 0x%08h, expected 0x%08h", address, reg_rdata, expected));
+    end
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // reg_ack stays low while rst_reg_n is, from the first edge on
+  task automatic test_mode_port_reset(input int cycles);
+    rst_reg_n = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack high while rst_reg_n is low in test mode");
+      end
+    end
+    rst_reg_n = 1'b1;
+  endtask
+
+  // Each asynchronous reset acts straight from its pin in test mode. After
+  // rst_reg_n only the acknowledge synchronizer, which resets to 1, holds
+  // back a request raised in the first cycle: it is answered exactly two
+  // edges later than on an idle port. Through the reset synchronizer it
+  // would take two edges more. The sectors are off at entry and at exit.
+  task automatic test_mode_resets();
+    int idle_edges;
+    int edges;
+    int reset_cycles = int'($ceil(RST_REG_CYCLES * REG_PERIOD_NS / period_ns));
+    int core_cycles  = int'($ceil(RST_N_REG_CYCLES * REG_PERIOD_NS / period_ns));
+
+    // Enter under the register port reset, since its clock changes
+    @(negedge clk_core);
+    rst_reg_n = 1'b0;
+    wait_core(2);
+    test_mode = 1'b1;
+    wait_core(2);
+    rst_reg_n = 1'b1;
+    wait_core(8);
+
+    // Idle port
+    test_mode_read(ADDR_ID, ID_VALUE, idle_edges);
+    wait_core(4);
+    test_mode_read(ADDR_ID, ID_VALUE, edges);
+    if (edges != idle_edges) begin
+      fail($sformatf("test mode reads answered after %0d and %0d edges", idle_edges, edges));
+    end
+
+    // rst_reg_n at its minimum, alone and over a transfer
+    test_mode_port_reset(reset_cycles);
+    test_mode_read(ADDR_ID, ID_VALUE, edges);
+    if (edges != idle_edges + 2) begin
+      fail($sformatf("first read after rst_reg_n in test mode answered after %0d edges, expected %0d",
+                     edges, idle_edges + 2));
+    end
+    wait_core(4);
+    reg_addr = ADDR_WIN_STEP;
+    reg_req  = 1'b1;
+    wait_core(idle_edges / 2);
+    test_mode_port_reset(reset_cycles);
+    test_mode_read(ADDR_WIN_STEP, {16'd0, model.win_step}, edges);
+    if (edges != idle_edges + 2) begin
+      fail($sformatf("read after rst_reg_n over a transfer in test mode answered after %0d edges, expected %0d",
+                     edges, idle_edges + 2));
+    end
+
+    // rst_n at its minimum: the port answers 0 meanwhile, then normally
+    wait_core(4);
+    rst_n = 1'b0;
+    test_mode_read(ADDR_ID, 32'd0, edges);
+    wait_core(core_cycles - edges);
+    rst_n = 1'b1;
+    test_mode_read(ADDR_ID, ID_VALUE, edges);
+    wait_core(4);
+    test_mode_read(ADDR_ID, ID_VALUE, edges);
+    if (edges != idle_edges) begin
+      fail($sformatf("test mode read after rst_n answered after %0d edges, expected %0d", edges, idle_edges));
+    end
+
+    note($sformatf("test mode: a read on an idle port answered after %0d edges", idle_edges));
+
+    // Leave test mode under both resets
+    rst_n     = 1'b0;
+    rst_reg_n = 1'b0;
+    wait_core(2);
+    test_mode = 1'b0;
+    #(RST_N_REG_CYCLES * REG_PERIOD_NS);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    settle_after_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Resets over the MBIST start handshake
   // --------------------------------------------------------------------------
 
@@ -2072,6 +2197,7 @@ module corr_tb;
     reg_check(ADDR_ID);
 
     register_map_check();
+    test_mode_resets();
 
     // Each reset alone with the sectors off, over every cycle of a transfer
     register_reset_sweep(1, ADDR_WIN_STEP, 24);
