@@ -2842,6 +2842,22 @@ module corr_tb;
     drain(40000);
   endtask
 
+  // Echo port figures of the interface specification (Echo port rate)
+  localparam int  LONE_FIRST_CYCLES   = 276;
+  localparam int  LONE_LAST_CYCLES    = 1299;
+  localparam int  FRAME_CYCLES_STEADY = 1023;
+  localparam int  FRAME_CYCLES_BEHIND = 2043;
+  localparam int  RATE_TENTHS_STEADY  = 10000;
+  localparam int  RATE_TENTHS_BEHIND  = 5007;
+  localparam int  PERIOD_AT_READY     = 2044;
+  localparam int  PERIOD_SHORTEST     = 1254;
+
+  function automatic void check_figure(string name, longint seen, longint expected);
+    if (seen != expected) begin
+      fail($sformatf("%s: %0d, expected %0d", name, seen, expected));
+    end
+  endfunction
+
   // Frames carry no events, since only the records matter here: every
   // powered sector dumps 256 records at each frame start. No register read
   // touches the echo buffer while records are logged.
@@ -2886,6 +2902,10 @@ module corr_tb;
              record_cycle[ALL_PIXELS - 1] - start_two);
     $display("FIGURE echo_records_per_kcycle_behind_dump %0.1f", behind_rate);
     $display("FIGURE echo_frame_cycles_behind_dump %0d", record_cycle[ALL_PIXELS - 1] - record_cycle[0]);
+    check_figure("records a 1,000 cycles behind a dump, in tenths", longint'(behind_rate * 10.0),
+                 RATE_TENTHS_BEHIND);
+    check_figure("first to last record of a frame with a dump behind", record_cycle[ALL_PIXELS - 1] - record_cycle[0],
+                 FRAME_CYCLES_BEHIND);
     if (ALL_PIXELS - behind_first < PIXELS) begin
       fail("bench fault: too few records behind the dump");
     end else if (widest_gap(behind_first, ALL_PIXELS - 1) > 2) begin
@@ -2900,6 +2920,10 @@ module corr_tb;
              record_cycle[2 * ALL_PIXELS - 1] - start_two);
     $display("FIGURE echo_records_per_kcycle_steady %0.1f", steady_rate);
     $display("FIGURE echo_frame_cycles_steady %0d", record_cycle[2 * ALL_PIXELS - 1] - record_cycle[ALL_PIXELS]);
+    check_figure("records a 1,000 cycles with no dump behind, in tenths", longint'(steady_rate * 10.0),
+                 RATE_TENTHS_STEADY);
+    check_figure("first to last record of a frame with no dump behind",
+                 record_cycle[2 * ALL_PIXELS - 1] - record_cycle[ALL_PIXELS], FRAME_CYCLES_STEADY);
     if (2 * ALL_PIXELS - steady_first < 3 * PIXELS) begin
       fail("bench fault: too few records in the steady window");
     end else if (widest_gap(steady_first, 2 * ALL_PIXELS - 1) > 1) begin
@@ -2916,12 +2940,16 @@ module corr_tb;
       close_frame();
     end
     $display("FIGURE frame_period_at_frame_ready_cycles %0d", frame_start_cycle - previous_start);
+    check_figure("frame period with each start at once on frame_ready", frame_start_cycle - previous_start,
+                 PERIOD_AT_READY);
 
     // Shortest period at which frame_ready is high at every frame start.
     // Starts one cycle after a lone frame's last record always find the
     // streamer idle, and 1,024 records at one a cycle bound it from below.
     lone_frame(first_offset, last_offset);
     $display("lone frame: records %0d to %0d cycles after its frame start", first_offset, last_offset);
+    check_figure("first record of a lone frame, cycles after its frame start", first_offset, LONE_FIRST_CYCLES);
+    check_figure("last record of a lone frame, cycles after its frame start", last_offset, LONE_LAST_CYCLES);
     clean_period = int'(last_offset) + 1;
     held_period  = ALL_PIXELS - 1;
     periodic_frames(clean_period, PERIOD_FRAMES, late);
@@ -2939,6 +2967,7 @@ module corr_tb;
       end
     end
     $display("FIGURE shortest_frame_period_cycles %0d", clean_period);
+    check_figure("shortest frame period never held back", clean_period, PERIOD_SHORTEST);
   endtask
 
   task automatic run_test();
