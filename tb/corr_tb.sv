@@ -2534,6 +2534,7 @@ module corr_tb;
     corr_style   styles [SECTORS];
     logic [31:0] status;
     logic [3:0]  captured;
+    longint      quiet_run;
 
     // IDCODE straight after the TAP reset, BYPASS
     tap_reset();
@@ -2594,7 +2595,9 @@ module corr_tb;
     run_frames(2, FRAME_WAIT, styles);
     close_frame();
     drain(200000);
-    mbist_stalled_soc();
+    mbist_stalled_soc(quiet_run);
+    mbist_owed_frame(1, 0, quiet_run);
+    mbist_owed_frame(0, 1, quiet_run);
     reload_and_decode(1);
     mbist_behind_stall();
     tap_instruction(IR_IDCODE);
@@ -2635,14 +2638,16 @@ module corr_tb;
   // every SRAM untouched, for longer than a whole run would take. Once
   // echo_ready returns, every owed record must arrive as the model has it,
   // and DONE may not be seen before the 32 quiet cycles and both March
-  // passes have followed the last record.
-  task automatic mbist_stalled_soc();
+  // passes have followed the last record. Returns the cycles from the last
+  // record to the rise of frame_ready at the end of the run.
+  task automatic mbist_stalled_soc(output longint run_cycles);
     corr_style   styles [SECTORS];
     logic [31:0] status;
     longint      request_cycle;
     longint      hold_start;
     longint      hold_cycles;
     longint      earliest_done;
+    longint      run_end = 0;
     int          polls = 0;
     bit          accepted;
 
@@ -2704,6 +2709,12 @@ module corr_tb;
     wait_stream_empty(20000);
     earliest_done = last_record_cycle + MBIST_QUIET + 2 * MARCH_CYCLES;
     model.mbist_phase = MBIST_MOVING;
+    fork
+      begin
+        wait (frame_ready === 1'b1);
+        run_end = cycle;
+      end
+    join_none
     polls = 0;
     do begin
       mbist_status(status);
@@ -2713,8 +2724,92 @@ module corr_tb;
       end
       polls++;
     end while (!status[MBIST_DONE] && polls < 400);
-    note($sformatf("MBIST held %0d cycles with %0d records owed; done captured %0d cycles after the last record",
-                   hold_cycles, 2 * ALL_PIXELS, tap_capture_cycle - last_record_cycle));
+    if (run_end == 0) begin
+      fail("frame_ready never rose at the end of the run");
+      disable fork;
+    end
+    run_cycles = run_end - last_record_cycle;
+    note($sformatf("MBIST held %0d cycles with %0d records owed; done captured %0d cycles and frame_ready rose %0d cycles after the last record",
+                   hold_cycles, 2 * ALL_PIXELS, tap_capture_cycle - last_record_cycle, run_cycles));
+    mbist_result(request_cycle);
+  endtask
+
+  // One empty frame's records are owed to a stalled SoC when the run is
+  // requested. The test starts 32 cycles after the last of them leaves, so
+  // the run ends exactly as many cycles after that record as the reference
+  // run did, however the SoC took the records. A register read raised at
+  // the last record keeps the top busy within those 32 cycles, so the end
+  // moves by at least the time to the request and at most the time to the
+  // answer.
+  task automatic mbist_owed_frame(input bit trickle, input bit read_after, input longint reference);
+    logic [31:0] status;
+    longint      request_cycle;
+    longint      read_request = 0;
+    longint      read_answer  = 0;
+    longint      run_cycles;
+    longint      shift;
+    int          polls = 0;
+
+    echo_mode = ECHO_STALLED;
+    close_frame();
+    wait_core(400);
+    if (model.stream.size() != ALL_PIXELS) begin
+      fail($sformatf("bench fault: %0d records owed before MBIST, expected %0d", model.stream.size(), ALL_PIXELS));
+    end
+
+    stop_accounting();
+    model.mbist_phase       = MBIST_MOVING;
+    model.enables_unsettled = 1;
+    request_cycle           = cycle;
+    mbist_request();
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (!status[MBIST_RUNNING] && !status[MBIST_DONE] && polls < 50);
+    if (!status[MBIST_RUNNING] || status[MBIST_DONE] || status[MBIST_REFUSED]) begin
+      fail($sformatf("MBIST with a frame owed gave status 0x%08h", status));
+    end
+    model.mbist_phase = MBIST_ACTIVE;
+    wait_core(200);
+
+    // Records taken at random or at once, then the read
+    echo_mode    = trickle ? ECHO_RANDOM : ECHO_ALWAYS;
+    echo_percent = 40;
+    wait_stream_empty(20000);
+    model.mbist_phase = MBIST_MOVING;
+    if (read_after) begin
+      fork
+        reg_check(ADDR_ID);
+        begin
+          @(posedge reg_req);
+          read_request = cycle;
+          @(posedge reg_ack);
+          read_answer = cycle;
+        end
+      join
+      if (read_request - last_record_cycle > MBIST_QUIET / 2) begin
+        fail($sformatf("bench fault: read raised %0d cycles after the last record", read_request - last_record_cycle));
+      end
+    end
+
+    // End of the run
+    while (frame_ready !== 1'b1) begin
+      @(negedge clk_core);
+      if (cycle - last_record_cycle > 2 * MBIST_HOLD) begin
+        fail("frame_ready never rose at the end of the run");
+        break;
+      end
+    end
+    run_cycles = cycle - last_record_cycle;
+    shift      = run_cycles - reference;
+    if (!read_after && shift != 0) begin
+      fail($sformatf("MBIST ended %0d cycles after the last record, %0d in the reference run", run_cycles, reference));
+    end else if (read_after && (shift <= read_request - last_record_cycle || shift > read_answer - last_record_cycle)) begin
+      fail($sformatf("a read %0d to %0d cycles after the last record moved the end of MBIST by %0d cycles",
+                     read_request - last_record_cycle, read_answer - last_record_cycle, shift));
+    end
+    note($sformatf("MBIST with a frame owed ended %0d cycles after the last record", run_cycles));
+    echo_mode = ECHO_ALWAYS;
     mbist_result(request_cycle);
   endtask
 
