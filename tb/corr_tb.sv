@@ -1993,12 +1993,20 @@ module corr_tb;
     int reset_cycles = int'($ceil(RST_REG_CYCLES * REG_PERIOD_NS / period_ns));
     int core_cycles  = int'($ceil(RST_N_REG_CYCLES * REG_PERIOD_NS / period_ns));
 
-    // Enter under the register port reset, since its clock changes
+    // Enter under both resets, with every clock gate opened by scan_en for
+    // the length of a sector reset. Isolation is off in test mode, and in a
+    // run from a random start state the sector reset may have been low since
+    // time 0 with no edge, so the sector flops clear only at clock edges.
     @(negedge clk_core);
+    rst_n     = 1'b0;
     rst_reg_n = 1'b0;
     wait_core(2);
     test_mode = 1'b1;
-    wait_core(2);
+    scan_en   = 1'b1;
+    wait_core(SECTOR_RESET);
+    scan_en   = 1'b0;
+    wait_core(core_cycles);
+    rst_n     = 1'b1;
     rst_reg_n = 1'b1;
     wait_core(8);
 
