@@ -2188,6 +2188,161 @@ module corr_tb;
     mbist_start_then_core_reset("after the handshake sweeps");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Resets over the MBIST status transfer
+  // --------------------------------------------------------------------------
+
+  // tck edges of the window, counted from the first one after frame_ready
+  // rises at the end of a run, which is where DONE starts to cross to tck
+  localparam int DONE_FIRST_EDGE = -2;
+  localparam int DONE_LAST_EDGE  = 3;
+
+  typedef enum int {
+    RESET_REGISTER,
+    RESET_TAP,
+    RESET_CORE
+  } reset_kind_t;
+
+  // A run requested on an idle top, with MBIST_STAT then selected. Returns
+  // the cycle at which frame_ready fell.
+  task automatic mbist_idle_start(output longint start);
+    int cycles = 0;
+    start = 0;
+    wait_until_frame_ready(4000);
+    stop_accounting();
+    model.mbist_phase       = MBIST_MOVING;
+    model.enables_unsettled = 1;
+    fork
+      mbist_request();
+      while (frame_ready === 1'b1 && cycles < 4000) begin
+        @(negedge clk_core);
+        cycles++;
+      end
+    join
+    if (frame_ready !== 1'b0) begin
+      fail("frame_ready still high after an MBIST start");
+      return;
+    end
+    start             = cycle;
+    model.mbist_phase = MBIST_ACTIVE;
+    tap_instruction(IR_MBIST_STAT);
+  endtask
+
+  // Cycle at which frame_ready rises again
+  task automatic mbist_idle_end(input longint start, output longint finish);
+    while (frame_ready !== 1'b1 && cycle - start < 4 * MARCH_CYCLES) begin
+      @(negedge clk_core);
+    end
+    finish = cycle;
+    if (frame_ready !== 1'b1) begin
+      fail("frame_ready never rose at the end of the run");
+    end
+  endtask
+
+  // One reset at its minimum length, falling at a random point of the tck
+  // cycle that ends at the given edge of the window. rst_reg_n and trst_n
+  // leave the run and its end as they were, and the result can be read
+  // after them: IDCODE at once after trst_n, and a register access in the
+  // first clk_reg cycle after rst_reg_n. rst_n stops the run or clears its
+  // result, so that MBIST_STAT reads RUNNING and DONE 0.
+  task automatic mbist_done_reset_point(input reset_kind_t kind, input int edge_index, input longint clean);
+    logic [31:0] status;
+    longint      start;
+    longint      finish = 0;
+    longint      fell;
+    realtime     end_time;
+    realtime     tck_edge;
+    realtime     first_edge;
+    logic [31:0] data;
+
+    if (model.power_phase != POWER_ON) begin
+      power_up();
+    end
+    mbist_idle_start(start);
+    fork
+      begin
+        while (frame_ready !== 1'b1) begin
+          @(negedge clk_core);
+        end
+        finish = cycle;
+      end
+    join_none
+
+    // Edges of the window from the end of the clean run
+    while (cycle < start + clean - 40) begin
+      @(negedge clk_core);
+    end
+    model.mbist_phase = MBIST_MOVING;
+    end_time = core_edge_time + (start + clean - cycle) * period_ns;
+    @(posedge tck);
+    tck_edge   = $realtime;
+    first_edge = tck_edge + TCK_PERIOD_NS * ($floor((end_time - tck_edge) / TCK_PERIOD_NS) + 1);
+    #(first_edge + (edge_index - 1) * TCK_PERIOD_NS + random.range(1, 38) * 1.0 - $realtime);
+    fell = cycle;
+
+    case (kind)
+      RESET_REGISTER: begin
+        register_reset_minimum();
+        reg_read(ADDR_ID, data);
+        if (transfer_cycles > 8 + transfer_worst) begin
+          fail($sformatf("first access after rst_reg_n at the end of MBIST took %0d cycles", transfer_cycles));
+        end
+      end
+      RESET_TAP: begin
+        tap_reset_minimum();
+        @(posedge tck);
+        check_idcode();
+      end
+      default: begin
+        fork
+          core_reset_minimum();
+          begin
+            @(posedge rst_n);
+            reg_check(ADDR_ID);
+          end
+        join
+      end
+    endcase
+
+    if (kind == RESET_CORE) begin
+      mbist_status(status);
+      if (status[MBIST_RUNNING] || status[MBIST_DONE] || status !== 32'd0) begin
+        fail($sformatf("status 0x%08h after rst_n at tck edge %0d of the DONE transfer", status, edge_index));
+      end
+      if (finish != 0 && finish < fell && finish != start + clean) begin
+        fail($sformatf("MBIST ended %0d cycles after its start, %0d in the clean run", finish - start, clean));
+      end
+      disable fork;
+      settle_after_core_reset();
+      return;
+    end
+    mbist_result(start);
+    if (finish != start + clean) begin
+      fail($sformatf("MBIST ended %0d cycles after its start with %s at tck edge %0d, %0d in the clean run",
+                     finish - start, kind.name(), edge_index, clean));
+    end
+    disable fork;
+  endtask
+
+  // Each reset over each tck cycle of the window, after a clean run that
+  // gives the run's length from its start to its end at frame_ready
+  task automatic mbist_done_resets();
+    longint      start;
+    longint      finish;
+    reset_kind_t kinds [3] = '{RESET_REGISTER, RESET_TAP, RESET_CORE};
+    power_up();
+    mbist_idle_start(start);
+    mbist_idle_end(start, finish);
+    model.mbist_phase = MBIST_MOVING;
+    mbist_result(start);
+    foreach (kinds[index]) begin
+      for (int edge_index = DONE_FIRST_EDGE; edge_index <= DONE_LAST_EDGE; edge_index++) begin
+        mbist_done_reset_point(kinds[index], edge_index, finish - start);
+      end
+    end
+    note($sformatf("resets over the DONE transfer: runs of %0d cycles from start to end", finish - start));
+  endtask
+
   task automatic test_resets();
     corr_style   styles [SECTORS];
     logic [63:0] value;
@@ -2296,8 +2451,10 @@ module corr_tb;
     core_reset_sweep(ADDR_ECHO + 16'h0203, 24);
     core_reset_traffic_sweep(24);
 
-    // Each reset over each tck cycle of an MBIST start handshake
+    // Each reset over each tck cycle of an MBIST start handshake, and of
+    // the transfer of DONE at the end of a run
     mbist_handshake_resets();
+    mbist_done_resets();
 
     // The block decodes again after the resets
     bring_up(4'hF);
