@@ -416,8 +416,8 @@ module corr_tb;
       if (model.mbist_phase == MBIST_ACTIVE) begin
         fail("frame_ready high during MBIST");
       end
-      if (frame_start_cycle == cycle - 2) begin
-        fail("frame_ready still high after an accepted frame start");
+      if (frame_start_cycle == cycle - 1) begin
+        fail("frame_ready high at the edge after an accepted frame start");
       end
     end
   endfunction
