@@ -2203,6 +2203,12 @@ module corr_tb;
     RESET_CORE
   } reset_kind_t;
 
+  // Cycle of the last rise of frame_ready, which marks the end of a run
+  longint frame_ready_rise = 0;
+  always @(posedge frame_ready) begin
+    frame_ready_rise = cycle;
+  end
+
   // A run requested on an idle top, with MBIST_STAT then selected. Returns
   // the cycle at which frame_ready fell.
   task automatic mbist_idle_start(output longint start);
@@ -2248,7 +2254,6 @@ module corr_tb;
   task automatic mbist_done_reset_point(input reset_kind_t kind, input int edge_index, input longint clean);
     logic [31:0] status;
     longint      start;
-    longint      finish = 0;
     longint      fell;
     realtime     end_time;
     realtime     tck_edge;
@@ -2259,14 +2264,6 @@ module corr_tb;
       power_up();
     end
     mbist_idle_start(start);
-    fork
-      begin
-        while (frame_ready !== 1'b1) begin
-          @(negedge clk_core);
-        end
-        finish = cycle;
-      end
-    join_none
 
     // Edges of the window from the end of the clean run
     while (cycle < start + clean - 40) begin
@@ -2306,22 +2303,20 @@ module corr_tb;
 
     if (kind == RESET_CORE) begin
       mbist_status(status);
-      if (status[MBIST_RUNNING] || status[MBIST_DONE] || status !== 32'd0) begin
+      if (status !== 32'd0) begin
         fail($sformatf("status 0x%08h after rst_n at tck edge %0d of the DONE transfer", status, edge_index));
       end
-      if (finish != 0 && finish < fell && finish != start + clean) begin
-        fail($sformatf("MBIST ended %0d cycles after its start, %0d in the clean run", finish - start, clean));
+      if (frame_ready_rise > start && frame_ready_rise < fell && frame_ready_rise != start + clean) begin
+        fail($sformatf("MBIST ended %0d cycles after its start, %0d in the clean run", frame_ready_rise - start, clean));
       end
-      disable fork;
       settle_after_core_reset();
       return;
     end
     mbist_result(start);
-    if (finish != start + clean) begin
+    if (frame_ready_rise != start + clean) begin
       fail($sformatf("MBIST ended %0d cycles after its start with %s at tck edge %0d, %0d in the clean run",
-                     finish - start, kind.name(), edge_index, clean));
+                     frame_ready_rise - start, kind.name(), edge_index, clean));
     end
-    disable fork;
   endtask
 
   // Each reset over each tck cycle of the window, after a clean run that
@@ -2812,7 +2807,6 @@ module corr_tb;
     longint      hold_start;
     longint      hold_cycles;
     longint      earliest_done;
-    longint      run_end = 0;
     int          polls = 0;
     bit          accepted;
 
@@ -2874,12 +2868,6 @@ module corr_tb;
     wait_stream_empty(20000);
     earliest_done = last_record_cycle + MBIST_QUIET + 2 * MARCH_CYCLES;
     model.mbist_phase = MBIST_MOVING;
-    fork
-      begin
-        wait (frame_ready === 1'b1);
-        run_end = cycle;
-      end
-    join_none
     polls = 0;
     do begin
       mbist_status(status);
@@ -2889,11 +2877,10 @@ module corr_tb;
       end
       polls++;
     end while (!status[MBIST_DONE] && polls < 400);
-    if (run_end == 0) begin
+    if (frame_ready_rise <= last_record_cycle) begin
       fail("frame_ready never rose at the end of the run");
-      disable fork;
     end
-    run_cycles = run_end - last_record_cycle;
+    run_cycles = frame_ready_rise - last_record_cycle;
     note($sformatf("MBIST held %0d cycles with %0d records owed; done captured %0d cycles and frame_ready rose %0d cycles after the last record",
                    hold_cycles, 2 * ALL_PIXELS, tap_capture_cycle - last_record_cycle, run_cycles));
     mbist_result(request_cycle);
