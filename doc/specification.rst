@@ -896,6 +896,18 @@ levels with the kit's cell and SRAM models and no timing. CI runs the
 first group on every change, and ``make signoff`` runs the second on the
 netlists that it has just routed, after sign-off of both levels.
 
+Where the interface specification fixes a count that the ports show, the
+runs check it exactly: ``frame_ready`` and ``ph<s>_ready`` low at the edge
+after an accepted frame start, the figures of the echo port rate, and the
+first register access after ``rst_reg_n`` in test mode, two edges later
+than on an idle port. The start of an MBIST test 32 cycles after the last
+owed record is seen only through the end of the run at ``frame_ready``, so
+the mbist run holds that end to the same distance from the last record in
+each run, and later by a register read made within the 32 cycles. The
+sector resets, the release of isolation and CLEAR_DONE are seen only
+through the register port, whose crossing blurs them by several cycles,
+and are not checked to the cycle.
+
 .. table:: Table 14. Test plan
 
    ================================================= ======================================== ============
@@ -907,16 +919,18 @@ netlists that it has just routed, after sign-off of both levels.
                                                      ``darkgap``
    Record backpressure from the SoC                  bench run ``backpressure``               CI
    Echo port rate, steady and behind a dump, and     bench run ``echorate``                   CI
-   the shortest frame period
+   the shortest frame period, each to the cycle
    Each reset alone, in mid-traffic, at its minimum  bench run ``resets``                     CI
    length, in pairs, staggered and all together, in
-   each cycle of a register transfer and of an
-   MBIST start handshake, and an access in the
-   first cycle after each
+   each cycle of a register transfer, of an MBIST
+   start handshake and of DONE's transfer to the
+   TAP, in test mode, and an access in the first
+   cycle after each
    The same from a random start state                ``test-resets-random`` (seeds 1 to 4)    CI
    Power cycles, reload and a decoded first frame    bench run ``power``                      CI
    MBIST through the TAP, refused, under traffic,    bench run ``mbist``                      CI
-   behind join stalls and with ``echo_ready`` low
+   behind join stalls and with ``echo_ready`` low,
+   and its end timed from the last owed record
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
    Reference model                                   ``test-model``                           CI
    Coverage and mutants                              sign-off's coverage and mutants checks   CI
