@@ -7,10 +7,10 @@ Dandenong-CORR is delivered to chip integration as one hard block,
 and the power grid. The behaviour behind the ports is given in the
 Dandenong-CORR interface specification and the physical plan in the
 Dandenong-CORR design specification. The block is delivered as release
-1.0, built in run r33 from a clean checkout of commit ``00c7a9d``. Its
-layouts equal those of run r32 (``make signoff`` from a clean checkout of
-commit ``51b9bcd``): both GDS files have the same checksums and sign-off
-gave the same figures. Figures that were read from r32's reports name r32.
+1.1, built in run r35 from a clean checkout of commit ``0c5d5d3``. Figures
+that name r35 come from that run. The pins, outline, keep-out, supply
+taps, scan chains and port budgets are those of release 1.0, and figures
+read from the reports of runs r32 and r33 name their run.
 
 1. Block
 ========
@@ -167,12 +167,12 @@ taps of each rail add up to the rail's total.
    VSS     all                            73.1
    ======= ========== ========= ========= ============
 
-The rail totals follow from the workload's power of 87.77 mW, of which each
-sector draws 13.31 mW on VDD_COR. Sign-off took each tap as an ideal source
-and measured a static drop of 0.535% on VDD, 0.230% on VDD_COR and 0.570%
-on VSS in the top, with 0.039% on VDD_COR and VSS inside a sector. Scaled
-by 1.25 and summed over the levels, this gives 0.669%, 0.336% and 0.761%
-against the limit of 2%. Any drop in the chip's grid up to the taps comes
+The rail totals follow from the workload's power of 87.77 mW in run r32,
+of which each sector draws 13.31 mW on VDD_COR. In run r35 (86.14 mW)
+sign-off took each tap as an ideal source and measured a static drop of
+0.420% on VDD, 0.230% on VDD_COR and 0.545% on VSS in the top, with
+0.039% on VDD_COR and VSS inside a sector. Scaled by 1.25 and summed over
+the levels, this gives 0.525%, 0.336% and 0.730% against the limit of 2%. Any drop in the chip's grid up to the taps comes
 on top of these figures.
 
 6. Clocks and resets
@@ -189,17 +189,20 @@ The block has the three mutually asynchronous clocks of Table 3.
    Clock        Frequency               Use
    ============ ======================= =========================================================
    ``clk_core`` 150 MHz (6.666 ns),     functional logic of both levels, MBIST, scan shift
-                25 MHz in scan shift
+                25 MHz in scan shift    and capture
+                and capture
    ``clk_reg``  25 MHz (40 ns)          register port, replaced by ``clk_core`` in ``test_mode``
    ``tck``      25 MHz (40 ns)          TAP and its status synchronizers
    ============ ======================= =========================================================
 
 The constraints apply 0.20 ns of setup and 0.05 ns of hold uncertainty and
-a derate of 5% early and late on cells and wires. Timed flat in run r32,
-``clk_core`` reaches the flops 2.636 ns after its pin at the slow corner
-with 0.224 ns of skew, and 1.187 ns after it at the fast corner with 0.160
-ns of skew. ``clk_reg`` arrives after 0.490 and 0.206 ns, ``tck`` after
-0.563 and 0.247 ns.
+a derate of 5% early and late on cells and wires. Timed flat in run r35,
+``clk_core`` reaches the flops 2.553 ns after its pin at the slow corner
+with 0.426 ns of skew, and 1.148 ns after it at the fast corner with 0.258
+ns of skew. ``clk_reg`` arrives after 0.556 and 0.250 ns, ``tck`` after
+0.705 and 0.297 ns. In the scan modes the ``clk_reg`` flops take
+``clk_core`` through the test clock multiplexer and arrive 2.553 and
+1.122 ns after its pin.
 
 6.2 Resets
 ----------
@@ -410,32 +413,36 @@ block's flops, not from the clock pin. They assume that the SoC's flops on
 these ports are clocked in step with the block's flops, which means that
 the SoC's clock tree must be balanced against the insertion delays of
 Section 6.1. The modes ``func``, ``mbist`` and ``sectors_off`` share one
-set of maximum delays, and ``scan_shift`` has a second. The constraints
+set of maximum delays, and the scan modes ``scan_shift`` and
+``scan_capture`` have a second. The constraints
 drive each input with ``sg13g2_buf_2`` in all modes, and the hold budget
 of an input on ``clk_core`` depends on the corner.
 
 .. table:: Table 6. Port budgets of corr_top by mode
 
    ============================================== ================== ============ ============ ======================== =========
-   Ports                                          Clock              Max (ns)     Max in       Min (ns)                 Load (fF)
-                                                                                  scan_shift
-                                                                                  (ns)
+   Ports                                          Clock              Max (ns)     Max in scan  Min (ns)                 Load (fF)
+                                                                                  modes (ns)
    ============================================== ================== ============ ============ ======================== =========
    ``ph<s>_data``, ``ph<s>_valid``,               ``clk_core``       3.0          16.0         -0.10, -0.15 at fast     --
    ``frame_start`` (in)
    ``ph<s>_ready``, ``frame_ready`` (out)         ``clk_core``       3.0          16.0         0.0                      20
    ``echo_ready`` (in)                            ``clk_core``       3.3          16.0         -0.10, -0.15 at fast     --
    ``echo_data``, ``echo_valid`` (out)            ``clk_core``       3.3          16.0         0.0                      50
-   ``reg_req``, ``reg_we``, ``reg_addr``,         ``clk_reg``,       16.0         16.0         0.0, in scan_shift -0.10 --
+   ``reg_req``, ``reg_we``, ``reg_addr``,         ``clk_reg``,       16.0         16.0         0.0, in scan modes -0.10 --
    ``reg_wdata`` (in)                             ``clk_core`` in                              and -0.15 at fast
-                                                  scan_shift
+                                                  scan modes
    ``reg_ack``, ``reg_rdata`` (out)               as above           16.0         16.0         0.0                      20
    ``tms``, ``tdi`` (in)                          ``tck``            16.0         16.0         0.0                      --
    ``tdo`` (out)                                  ``tck``            16.0         16.0         0.0                      20
    ``scan_en``, ``test_mode``, ``scan_in`` (in)   ``clk_core``       3.0          16.0         -0.10, -0.15 at fast     --
    ``scan_out`` (out)                             ``clk_core``       3.0          16.0         0.0                      20
-   ``rst_n``, ``rst_reg_n``, ``trst_n``,          none               6.666 max    6.666 max    not checked              --
-   ``cor_pwr_ack`` (in)                                              delay        delay
+   ``rst_n``, ``rst_reg_n`` (in)                  none, ``clk_core`` 6.666 max    6.666 max    not checked, 0.0 in      --
+                                                  in capture         delay        delay in     capture
+                                                                                  shift, 16.0
+                                                                                  in capture
+   ``trst_n``, ``cor_pwr_ack`` (in)               none               6.666 max    6.666 max    not checked              --
+                                                                     delay        delay
    ``cor_pwr_req`` (out)                          none               6.666 max    6.666 max    not checked              20
                                                                      delay        delay
    ============================================== ================== ============ ============ ======================== =========
@@ -447,7 +454,8 @@ the top's flops. That mean stood 0.055 ns after the whole block's at the
 fast corner and 0.024 ns after it at the slow one (run r28). ``tdo``
 changes on the falling edge of ``tck`` and is taken on the next rising
 edge. ``scan_en`` and ``test_mode`` are held constant in each
-mode, 0 outside ``scan_shift`` and 1 in it.
+mode, 0 outside the scan modes, ``test_mode`` 1 in both scan modes, and
+``scan_en`` 1 in ``scan_shift`` and 0 in ``scan_capture``.
 
 The sector views carry separate budgets at the partition edge, which
 matter only where a sector is timed apart from the block. Setup takes
@@ -496,8 +504,25 @@ at each port (Table 6). In ``test_mode`` the block holds the following:
 Outside ``test_mode`` each ``scan_out`` bit is held at 0. The scan shift
 simulation of the routed netlists passed in run r32 with all-zero, all-one
 and random loads, and ``cor_pwr_req`` stayed high at each of the 6,345
-clock edges checked. Only the shift is timed (``scan_shift``), and no mode
-times the capture cycle with ``scan_en`` at 0.
+clock edges checked.
+
+Capture is timed in ``scan_capture``, at the shift rate. A tester may use
+the following capture timing, which the block meets at every corner:
+
+* ``clk_core`` at 40 ns (25 MHz), with ``test_mode`` at 1 and ``scan_en``
+  at 0 for the capture edge,
+* every input of Table 6 changes from 0 to 16 ns after a ``clk_core``
+  edge and is stable until the next, and ``rst_n`` and ``rst_reg_n`` from
+  0.05 to 16 ns (Section 14),
+* every output is valid from 24 ns after the edge until the next edge,
+* ``trst_n`` and ``cor_pwr_ack`` are held constant, and ``tck`` may run
+  at 40 ns or stand still.
+
+A capture may pulse ``rst_n`` or ``rst_reg_n`` low, which clears the
+flops of that domain at once. The times count from the mean clock arrival
+at the block's flops, as in Table 6. Both scan modes hold ``scan_en``
+constant, so its change between shift and capture is timed by neither,
+and the tester should leave it a whole period before the next edge.
 
 12. MBIST
 =========
@@ -595,10 +620,12 @@ r33.
                                  the keep-out
    Netlist                       ``corr_top.v``                   ``corr_sector.v``
    Liberty, slow, typical, fast  ``corr_top_CORNER.lib``          ``corr_sector_CORNER.lib``
+   Liberty for the scan modes    ``corr_top_test_CORNER.lib``     --
    SPEF, slow, typical, fast     ``corr_top_CORNER.spef``         ``corr_sector_CORNER.spef``
    SDC, each mode and corner     ``corr_top_MODE_CORNER.sdc``,    ``corr_sector_MODE_CORNER.sdc``,
                                  modes ``func``, ``scan_shift``,  modes ``func``, ``scan_shift``,
-                                 ``mbist``, ``sectors_off``       ``mbist``
+                                 ``scan_capture``, ``mbist``,     ``mbist``
+                                 ``sectors_off``
    UPF for the netlist           ``corr_top.upf``                 --
    UPF of the RTL                ``corr_top_rtl.upf``             --
    ============================= ================================ ================================
@@ -610,36 +637,179 @@ hold the same wires, since the kit's extraction rules have one process
 corner. Each SDC file is written by the timer on the routed layout for one
 mode and one corner and stands alone: it sources no other file, its hold
 budgets are those of its corner, and its port budgets take their reference
-pins from that corner's extracted clock arrivals. The netlist UPF is the
-RTL UPF with the isolation signal renamed to the net on the Q of the isolation register
-``u_power_seq.isolate$_DFFE_PN1P_`` (``_0511_`` in the netlist of release 1.0), since
-the netlist has no net ``isolate``. The RTL UPF is delivered beside it
+pins from that corner's extracted clock arrivals.
+
+The top has a second Liberty model for test mode, ``corr_top_test_CORNER.lib``
+(library ``corr_top_test_CORNER``, cell ``corr_top``). It is written from
+the same routed database and SPEF as the main model, with the constraints
+of ``scan_capture`` and ``scan_en`` free. ``test_mode`` is then 1, so the
+``clk_reg`` domain runs on ``clk_core`` and the register port's arcs are
+related to ``clk_core``, and the model holds the shift paths as well as
+the capture paths, the scan outputs included. The chip's timing of
+``scan_shift`` and ``scan_capture`` must use the test model, and that of
+``func``, ``mbist`` and ``sectors_off`` the main model, which is written
+in ``func`` with ``test_mode`` at 0.
+
+The netlist UPF is the RTL UPF with the isolation strategy written once
+for each net that enables clamps, since the netlist has no net
+``isolate``. Each strategy names the output of a cell that gates the
+isolation register ``u_power_seq.isolate$_DFFE_PN1P_`` with ``test_mode``,
+with the sense at which ``test_mode`` holds isolation off, and lists as its
+elements the loaded sector output bits whose clamps that net enables. The
+nets and their bits are found by query on the routed netlist, so that the
+file follows the next layout. Synthesis keeps the gating's output as one
+net, ``isolate`` on ``_1466_`` (``sg13g2_nor2_1``), which is active high
+and enables all 388 clamps, so the netlist UPF holds one strategy. Release
+1.0 delivered the register's own output as an active-high signal, which
+reads isolation on in ``test_mode``. The RTL UPF is delivered beside it
 unchanged, for tools that read the RTL. The Liberty models carry no input
 driver, so the chip's constraints must set one. Their setup and hold checks
 include the 5% derate of sign-off, and their delays do not, so the chip's
-timing run must apply the derate to the block's arcs itself.
-``make handoff-check`` reads every
-view back with the open tools and passed all 158 items in run r33.
+timing run must apply the derate to the block's arcs itself. The minimum
+period and minimum pulse width that the models state at each clock pin are
+not held to the layout. They are checks of the block's own registers,
+which sign-off's slack check holds on the routed layout at every corner.
+
+13.1 Read-back
+--------------
+
+``make handoff-check`` reads every view back with the open tools. Beside
+the files, abstracts, netlists, SPEF, SDC and UPF it makes three checks
+that bear on integration:
+
+* Every table of the three models at each corner (the top's main and
+  test models and the sector's model) is held to the routed netlist with
+  its SPEF, in the constraints that the model was written in, within the
+  tolerance of the design specification (Section 7.5, Timing model
+  accuracy). The layout is read at the slews that the delivered
+  constraints' drivers give and at their loads. Only the optimistic side
+  of a setup, hold or delay value is held. Pessimistic differences are
+  counted and the largest is reported, and slews and clock tree paths are
+  held on both sides. The minimum periods and pulse widths are reported
+  beside the open timer's as information.
+* The top's models are linked under a chip wrapper with its abstract and
+  timed with the delivered SDC of each mode and corner against the
+  budgets of Section 10 and Section 11, the scan modes on the test model
+  and the others on the main model. The budgets count from a register
+  inside the block, so that register's clock arrival in the routed block,
+  timed in the model's own constraints, is added to each input delay and
+  taken from each output delay. A port fails when a path misses its
+  budget, and when it has no timed path while the mode does not hold it
+  constant.
+* Each strategy's isolation signal must be the output of a cell that
+  gates the isolation register with ``test_mode``. Every loaded sector
+  output must be listed in exactly one strategy, and with that strategy's
+  signal at its active level and ``test_mode`` at 0 the timer's logic
+  values must cut every path from the output at a cell of the signal's
+  fan-out.
+
+``make case-handoff`` runs the same checks on damaged copies of the views
+and passes only when each check fails on its fault.
+
+The chip-level run on the layout with the isolation enable kept as one
+net gave the worst port slacks of Table 11. The ``mbist`` and
+``sectors_off`` modes give the slacks of ``func``. Every port that a mode
+does not hold constant is timed, 305 in ``func``, ``mbist`` and
+``sectors_off`` and 326 in the scan modes.
+
+.. table:: Table 11. Worst port slack of the top's models at chip level (ns)
+
+   ================ ============ ======== ======== ======== ==============
+   Mode             Model        Corner   Setup    Hold     Untimed ports
+   ================ ============ ======== ======== ======== ==============
+   ``func``         main         slow     +0.564   +0.415   0
+   ``func``         main         typ      +1.633   +0.206   0
+   ``func``         main         fast     +2.130   +0.020   0
+   ``scan_shift``   test         slow     +3.160   +0.359   0
+   ``scan_shift``   test         typ      +3.392   +0.185   0
+   ``scan_shift``   test         fast     +3.532   +0.020   0
+   ``scan_capture`` test         slow     +3.160   +0.296   0
+   ``scan_capture`` test         typ      +3.392   +0.154   0
+   ``scan_capture`` test         fast     +3.532   +0.020   0
+   ================ ============ ======== ======== ======== ==============
+
+The models' largest differences from the layout are given in Table 12,
+as model minus layout, on the held side (optimistic) and on the side that
+is not held (pessimistic).
+
+.. table:: Table 12. Largest differences of the models from the layout (ns)
+
+   ================ ======== ============ ============ ==============
+   Model            Corner   Optimistic   Pessimistic  Slews, trees
+   ================ ======== ============ ============ ==============
+   ``corr_top``     slow     -0.0014      +0.0087      +0.0032
+   ``corr_top``     typ      -0.0016      +0.0044      -0.0026
+   ``corr_top``     fast     -0.0007      +0.0024      -0.0019
+   test model       slow     +0.0089      +0.0087      -0.0027
+   test model       typ      +0.0063      +0.0053      -0.0026
+   test model       fast     +0.0036      +0.0025      -0.0019
+   ``corr_sector``  slow     -0.0005      +0.0335      -0.0031
+   ``corr_sector``  typ      -0.0005      +0.0205      -0.0025
+   ``corr_sector``  fast     -0.0005      +0.0140      -0.0016
+   ================ ======== ============ ============ ==============
+
+Every optimistic value lies within its tolerance, the closest being the
+early clock-to-output delays of the scan outputs in the test model (0.0089
+against 0.0109 ns at the slow corner). The only values beyond the
+tolerance are the two hold values of ``cfg_req`` at the sector, on the
+pessimistic side, which is not held. That input drives an input buffer
+(``sg13g2_buf_1``) loaded with 45 to 60 fF, whose slew of 0.24 to 0.39 ns
+the two timers treat differently. The minimum period of ``tck`` at the top
+is 0.16 to 0.23 ns longer in the models than the open timer's, and the
+other minimum periods agree within 0.002 ns. The open timer finds no pulse
+width check, so the models' pulse widths are reported alone.
+
+The UPF check finds the one strategy's signal ``isolate`` on the gating
+cell and all 388 loaded sector output bits clamped with ``test_mode`` at 0.
 
 14. Open items
 ==============
 
-These items are open at release 1.0 (run r33). The release note gives
+These items are open at release 1.1 (run r35). The release note gives
 each with its cause.
 
-* The top's control mutants are caught at 70.0%, exactly at the bar, and
-  the sector's at 75.0%. The survivors that need an SRAM with a fault
-  (top 105, sector 27 and 92) wait for an SRAM model of the project's own,
-  since sign-off refuses a testbench that forces faults inside the design.
-* The resets run does not sweep the resets over the tck cycles in which
-  MBIST's DONE reaches the TAP.
-* The netlist UPF names the isolation register's output, which does not
-  include the ``test_mode`` mask of the RTL's ``isolate``.
-* Nine arcs of the top's Liberty models were held to the routed layout,
-  within 0.010 ns at each corner, and the sector's models to none. No
-  mode times the scan capture cycle.
-* The top's global route keeps an overflow of 1,075 (0.2% of the die above
-  the router's capacity, worst at the north end of the channel between
-  sectors 2 and 3), and detailed routing leaves no marker.
-* The top's congestion heat map did not finish within 30 minutes, because
-  it runs a global route in the open tools' graphical interface.
+* Flat timing of run r35 misses hold in ``scan_capture`` at the fast
+  corner by 0.023 ns: the removal of ``rst_n`` at the core reset
+  synchronizer, with the pin's change counted from the whole block's mean
+  clock arrival. The top's own constraints count the reset pins from the
+  top's mean, 0.069 ns later at the fast corner in r35, without the offset
+  that the other inputs on ``clk_core`` take, so the top's run passed them
+  at +0.042 ns and the flow did not pad them. The fix (the reset pins'
+  hold budget in capture taken like the other inputs') changes the layout
+  and is not in this release. Until then a tester should change ``rst_n``
+  and ``rst_reg_n`` no earlier than 0.05 ns after the capture edge.
+* The whole block's placed area is 63.0% of the die outside the keep-out
+  (3.995 of 6.337 mm2), just over the 63% of the specification's outline
+  rule, which the figures script holds, because the top's hold cells
+  grew from 1,392 to 3,472.
+* ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
+  within one cycle of an access, against the rule of the macros'
+  datasheet (Operation Tables). The SRAM models report such a change in
+  the bench without judging it, and ``make test-sram-men-resets``, which
+  judges it, fails on the frozen RTL, first at echo SRAM 0 at 562,514 ns
+  of the resets run. A fix needs an RTL change.
+* Mutants: the top's survivors are 5, 19, 25, 99, 100, 102, 103 and 106,
+  with no port-level test found (reasons in the Release 1.0 part below),
+  and the sector's 93, 97 and 100.
+* A test-mode phase of the resets run (for the top's mutants 25, 5 and
+  100), exact checks of the counts that the documents fix, and a sweep of
+  the resets over the tck cycles of MBIST's DONE transfer were written on
+  a branch and are not in this release (run r35's record, Section 1.6).
+* The top carries 3,472 hold cells, against 1,371 before the isolation
+  enable was kept: the tree built on the new netlist clocks the sectors
+  0.10 to 0.14 ns ahead of the top's flops at the fast corner. Clock
+  buffers in front of the sector pins cut the hold cells to 2,293 but
+  moved the scan inputs' hold at chip level 0.044 ns over its budget.
+* The timing models' minimum periods and pulse widths are reported and
+  not held: the top model's tck period is 3.079 ns at the slow corner
+  against 2.917 ns from the open timer, which finds no pulse-width check.
+  The sector model's ``cfg_req`` hold is pessimistic by up to 0.034 ns.
+  The timers' allowance of 0.010 ns comes from six values of release 1.0.
+* The change of ``scan_en`` between shift and capture is timed in neither
+  scan mode.
+* The random-start runs are two-state, so their output check cannot see
+  an unknown, and both use the same traffic seed. The resets case and the
+  start-state probe name instances of the present netlists.
+* The top's global route keeps an overflow of 477 (against 1,075 in
+  release 1.0), and detailed routing leaves no marker. The router counts
+  17.4 Metal4 tracks a gcell where the layer's grid has 15.0.

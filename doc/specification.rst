@@ -649,6 +649,90 @@ at the others. Flat timing takes no offset.
 Hold at both levels is repaired in every mode at the slow and the fast
 corner.
 
+7.5 Timing model accuracy
+-------------------------
+
+Each level is handed off with a Liberty model at each corner, and the
+read-back holds every value of every table of these models to the routed
+netlist timed with its SPEF by the open timer. A value may differ from the
+layout's by
+
+    tolerance = A + E
+
+where E bounds the error of the model's interpolation at the point read,
+and A is the agreement that two timers reach on the same wires.
+
+The layout is read at the slews that the driver of the delivered
+constraints (``sg13g2_buf_2``) gives at each input, 0.03 to 0.10 ns at the
+slow corner, and at the loads of those constraints plus the model pin's
+own capacitance. These points fall between the index points of the
+tables, which step from 0 through 0.0186, 0.039 and 0.0966 ns of slew and
+from the pin capacitance through 0.0234 or 0.039, then 0.18 and 0.3 pF of
+load. The timer interpolates linearly, which errs by at most
+
+    E = f'' s (1 - s) h^2 / 2
+
+at the fraction s of an interval of width h, where f'' is the largest
+second divided difference of any row or column of the table beside that
+interval. On the release 1.0 layouts E reached 0.0125 ns on the
+clock-to-output delays of the echo port, whose 50 fF load lies between the
+load points 0.0234 and 0.18 pF, and at most 0.002 ns on every setup and
+hold value.
+
+A covers the delay calculation of the two timers, the one that wrote the
+model and the open one, on the same SPEF. In the release read-back (run
+r33) the six setup and hold values of the top read at zero slew, where a
+model value is a table entry and E is 0, agreed within 0.0091 ns at the
+slow corner. A is therefore 0.010 ns, and the tolerance of a value lies
+between 0.010 and 0.023 ns.
+
+The tolerance is held on the side on which a model value promises the
+integrator more than the routed block delivers. Such a value is
+optimistic, and the following are optimistic:
+
+* a setup, hold, recovery or removal constraint below the layout's,
+* a late (maximum) delay of a clock-to-output or combinational arc below
+  the layout's,
+* an early (minimum) delay of such an arc above the layout's.
+
+An optimistic error can hide a violation at the chip, so it must lie
+within the tolerance. A pessimistic error only costs the chip margin, and
+that margin is bounded by the timing of the model under a chip wrapper
+against the port budgets, which the read-back runs for every mode and
+corner. A pessimistic difference beyond the tolerance therefore does not
+fail its arc. It is counted, and the largest is reported. Output slews
+(``rise_transition``, ``fall_transition``) and clock tree paths are held
+on both sides, because an error in either direction moves the chip's own
+timing. A slew sets the delay of the chip's next stage, and a clock tree
+path sets the skew between the chip's registers and the block's.
+
+The models also state a minimum period and a minimum pulse width at each
+clock pin. Both are checks of the block's own registers, which sign-off's
+slack check holds on the routed layout at every corner, so the read-back
+does not hold them. It reports each model value beside the open timer's
+where that timer measures one. The open timer finds no pulse width check
+at the block's clock pins. Both timers take the minimum period of ``tck``
+from the half-cycle path between the TAP's state register
+(``u_tap.state[1]``) and the falling-edge register that drives ``tdo``.
+The model's period is the longer one, 3.079 against 2.917 ns at the slow
+corner, 2.081 against 1.900 ns at the typical and 1.555 against 1.321 ns
+at the fast. The other clock pins agree within 0.002 ns.
+
+The read-back gives every input pin that the model's constraints hold
+constant a slew of zero. Such a pin never switches, but the open timer
+still takes the slew of its arc into the cell's output slew, where the
+model writer does not. In the test model the sector outputs' clamps have
+the isolation enable (slew 1.07 ns at the slow corner) on one input, and
+without this the scan outputs were read 0.02 to 0.075 ns later than the
+model gives.
+
+The arcs are timed as the model states them: the constraints of the mode
+the model was written in, without drivers or clock uncertainty, the 5%
+derates on checks and none on delays, and without the exceptions that the
+model writer leaves out (those with ``-to`` or ``-through`` and every
+maximum delay on ports). A hardened block's clock tree path is its pin's
+latency plus the insertion delay of its own model.
+
 8. Resets
 =========
 
@@ -712,24 +796,43 @@ A reset of one domain alone has these effects:
 9. Modes
 ========
 
-Timing is signed off in the four modes of Table 13 for the top and in
+Timing is signed off in the five modes of Table 13 for the top and in
 ``func``, ``scan_shift`` and ``mbist`` for the sector. A powered-down
 sector has no timing.
 
 .. table:: Table 13. Sign-off modes
 
-   =============== ============================================= ==============================================
-   Mode            Clocks                                        Case analysis
-   =============== ============================================= ==============================================
-   ``func``        ``clk_core`` 6.666 ns, ``clk_reg`` and        ``scan_en`` 0, ``test_mode`` 0, each
-                   ``tck`` 40 ns                                 ``BIST_EN`` 0
-   ``scan_shift``  ``clk_core`` 40 ns, ``clk_reg`` flops on      ``scan_en`` 1, ``test_mode`` 1
-                   ``clk_core`` through the test clock
-                   multiplexer, ``tck`` 40 ns
-   ``mbist``       as ``func``                                   ``scan_en`` 0, ``test_mode`` 0, each
-                                                                 ``BIST_EN`` 1
-   ``sectors_off`` as ``func``, top only                         isolation enable 1, sector clock gates off
-   =============== ============================================= ==============================================
+   ================ ============================================= ==============================================
+   Mode             Clocks                                        Case analysis
+   ================ ============================================= ==============================================
+   ``func``         ``clk_core`` 6.666 ns, ``clk_reg`` and        ``scan_en`` 0, ``test_mode`` 0, each
+                    ``tck`` 40 ns                                 ``BIST_EN`` 0
+   ``scan_shift``   ``clk_core`` 40 ns, ``clk_reg`` flops on      ``scan_en`` 1, ``test_mode`` 1
+                    ``clk_core`` through the test clock
+                    multiplexer, ``tck`` 40 ns
+   ``scan_capture`` as ``scan_shift``                             ``scan_en`` 0, ``test_mode`` 1
+   ``mbist``        as ``func``                                   ``scan_en`` 0, ``test_mode`` 0, each
+                                                                  ``BIST_EN`` 1
+   ``sectors_off``  as ``func``, top only                         isolation enable 1, sector clock gates off
+   ================ ============================================= ==============================================
+
+In ``scan_capture`` the register port's handshake and held words, which
+cross between unrelated clocks in ``func``, are paths of one clock between
+the ``clk_core`` tree and the ``clk_reg`` tree behind the test clock
+multiplexer, and are checked for setup and hold like any other path. The
+reset pins act straight on the flops in ``test_mode``, so ``rst_n`` and
+``rst_reg_n`` are timed as data inputs in capture, with recovery and
+removal checks (Section 11.1).
+
+The sector needs no capture mode of its own. ``test_mode`` reaches none of
+its logic (the port has no load in the routed netlist), ``scan_en`` is 0 in
+capture as in ``func``, and its one clock runs at 40 ns in capture against
+6.666 ns in ``func``. Its ``func`` mode therefore checks every path inside
+the sector with 33.3 ns less time for setup and with the same hold checks,
+which do not depend on the period. Only the sector reset differs at the
+partition edge, because in ``test_mode`` it comes from the ``rst_n`` pin.
+The top's flat timing in ``scan_capture`` times that path with the
+sectors' own netlists.
 
 10. Power sequencing
 ====================
@@ -788,6 +891,13 @@ clamped output is 0. The clamped outputs are ``ph_ready``, ``cfg_ack``,
 output is registered in the top behind its clamp, and ``scan_out`` goes
 straight to the top's scan outputs.
 
+The isolation enable is the sequencer's isolation register gated with
+``test_mode``. Synthesis keeps it as one net from one gate, because the
+netlist UPF names that net as the isolation signal of every clamp. Left
+free, synthesis merged the gate into a cell of sector 1's receive buffer,
+and the 51 clamps of that sector's record outputs had no net of their own
+that the UPF could name.
+
 10.5 Test mode
 --------------
 
@@ -840,6 +950,23 @@ itself be a scan flop and turn shift edges into captures, and a register on
 a chain would put an always-on flop into a sector chain. These ports are
 timed in ``scan_shift`` at 40 ns.
 
+Stuck-at capture runs at the tester's shift rate of 25 MHz (40 ns) and is
+timed in ``scan_capture``. Stuck-at faults need no at-speed edge, so one
+period serves shift and capture and the tester keeps one timing set. The
+pins keep the shift budget of 16 ns, 40% of the period, and so do
+``rst_n`` and ``rst_reg_n``, which the tester may pulse between captures.
+The tree builder ends the ``clk_core`` tree at the test clock
+multiplexer's ``clk_core`` input as if it were a flop, and balances that
+input against the flops. The multiplexer and the ``clk_reg`` tree below
+it then put the register port's flops 0.045 ns after the top's mean
+arrival at the slow corner on the layout of release 1.0, measured with
+mid arrivals as sign-off's clock check measures them, so the two
+branches already meet in capture. On the layout of release 1.1 (run
+r35) they arrive with the block's mean at the slow corner and 0.026 ns
+ahead of it at the fast one. The flow's hold repair times
+``scan_capture`` at both corners and pads the paths that the early and
+late derates leave short.
+
 In ``test_mode`` each asynchronous reset is taken straight from its pin
 through a test multiplexer (inside ``corr_reset_sync``), because a 0
 shifting past a synchronizer's last stage would otherwise clear its domain.
@@ -876,6 +1003,19 @@ Each engine raises ``BIST_EN`` one cycle before its first access and lowers
 it one cycle after its last, so MEN is low for one cycle on each side of
 each change of ``BIST_EN``, as the macro's datasheet requires. The
 functional MEN is low around the change because the units are drained.
+``rst_n`` stops a run at once, so ``BIST_EN`` then falls within a cycle of
+an access, which the datasheet does not allow. The contents are lost to
+the run in any case.
+
+Every simulation takes the project's own model of each macro, which wraps
+the kit's behavioral core with the macro's pins. The model stops a run
+with an error when MEN or BIST_MEN is high at the last clock edge before
+or the first edge after a change of ``BIST_EN``. A change between clock
+edges, which only a reset makes, is reported and judged only on request.
+The plusarg ``+sram_fault=SCOPE:BIT`` (a comma-separated list) makes the
+named SRAMs return that data bit inverted on every read. Write-through
+data is not changed, so that an engine comparing a write with itself
+passes the fault.
 
 A run destroys the contents of all 24 SRAMs. When all engines have
 finished, the controller latches the 24 results, asserts the sector resets
@@ -892,7 +1032,8 @@ the next dump, and the code tables must be reloaded.
 Table 14 names the run that covers each test of the block. Runs at RTL
 take the testbench's runs (``+test=NAME``), which sign-off's bench check
 also runs, and the final-netlist runs take the routed netlists of both
-levels with the kit's cell and SRAM models and no timing. CI runs the
+levels with the kit's cell models, the project's SRAM models and no
+timing. CI runs the
 first group on every change, and ``make signoff`` runs the second on the
 netlists that it has just routed, after sign-off of both levels.
 
@@ -929,8 +1070,14 @@ and are not checked to the cycle.
    The same from a random start state                ``test-resets-random`` (seeds 1 to 4)    CI
    Power cycles, reload and a decoded first frame    bench run ``power``                      CI
    MBIST through the TAP, refused, under traffic,    bench run ``mbist``                      CI
-   behind join stalls and with ``echo_ready`` low,
-   and its end timed from the last owed record
+    behind join stalls and with ``echo_ready`` low,
+    and its end timed from the last owed record
+    MBIST with a read fault in four SRAMs, each       bench run ``mbistfault``                 CI
+    macro kind among them, reporting exactly their
+    FAIL bits (0x222200)
+    MEN check and fault run failing on a bad input    ``sram-cases``                           CI
+    MEN rule judged also under ``rst_n``              ``test-sram-men-resets``, fails on the   by hand
+                                                      frozen RTL
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
    Reference model                                   ``test-model``                           CI
    Coverage and mutants                              sign-off's coverage and mutants checks   CI
@@ -1062,6 +1209,17 @@ Laid out on it (run r31), the whole block places 3.983 mm2 in the 6.337
 mm2 outside the keep-out (62.9%), each sector 0.787 mm2 in its 1.175 mm2
 (67.0%), and the top 0.833 mm2 in the 1.638 mm2 that the sectors and the
 keep-out leave (50.9%).
+
+12.6 Global-route congestion
+----------------------------
+
+The map below gives the global-route congestion of the top in the layout
+of release 1.1 (run r35), as ``make corr_top-groute-picture`` draws it
+from the saved global route.
+
+.. image:: images/corr_top_congestion.png
+   :width: 700
+   :alt: top global-route congestion, overflow at the north ends of the channels between sectors 1 and 2 and between sectors 2 and 3
 
 13. Power grid
 ==============

@@ -8,11 +8,11 @@ SECTOR_HANDOFF  := $(HANDOFF)/corr_sector
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS ?= 4
 
-TOP_MODES    := func scan_shift mbist sectors_off
+TOP_MODES    := func scan_shift scan_capture mbist sectors_off
 SECTOR_MODES := func scan_shift mbist
 
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/, corr_top.gds corr_top.lef corr_top.v corr_top.upf corr_top_rtl.upf \
-                       $(foreach corner,$(HANDOFF_CORNERS),corr_top_$(corner).lib corr_top_$(corner).spef) \
+                       $(foreach corner,$(HANDOFF_CORNERS),corr_top_$(corner).lib corr_top_test_$(corner).lib corr_top_$(corner).spef) \
                        $(foreach mode,$(TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),corr_top_$(mode)_$(corner).sdc)))
 SECTOR_HANDOFF_FILES := $(addprefix $(SECTOR_HANDOFF)/, corr_sector.gds corr_sector.lef corr_sector.v \
                           $(foreach corner,$(HANDOFF_CORNERS),corr_sector_$(corner).lib corr_sector_$(corner).spef) \
@@ -38,11 +38,13 @@ $(TOP_HANDOFF)/corr_top_rtl.upf: upf/corr_top.upf
 	cp $< $@
 
 # The RTL UPF names the isolation signal by an RTL net that the netlist does
-# not keep. The session finds the isolation register's output net and writes
-# it into a copy of the RTL power intent.
+# not keep. The session finds each cell that gates the isolation register's
+# output with test_mode and writes a copy of the RTL strategy for each, with
+# the cell's output net, the sense that test_mode holds off and the sector
+# output bits that the net clamps as its elements.
 $(TOP_HANDOFF)/corr_top.upf: private THREADS := $(HANDOFF_THREADS)
 $(TOP_HANDOFF)/corr_top.upf: upf/corr_top.upf $(TOP_HANDOFF)/corr_top.v $(SECTOR_HANDOFF)/corr_sector.lef \
-                             scripts/handoff/netlist_upf.tcl scripts/handoff/session.tcl
+                             scripts/handoff/netlist_upf.tcl scripts/handoff/isolation.tcl scripts/handoff/session.tcl
 	@mkdir -p $(HANDOFF)/logs
 	HANDOFF_DIR=$(HANDOFF) NETLIST=$(TOP_HANDOFF)/corr_top.v UPF_IN=$< UPF_OUT=$@ \
 	  $(call layout,scripts/handoff/netlist_upf.tcl,$(HANDOFF)/logs/corr_top_upf.log)
@@ -50,6 +52,19 @@ $(TOP_HANDOFF)/corr_top.upf: upf/corr_top.upf $(TOP_HANDOFF)/corr_top.v $(SECTOR
 $(TOP_HANDOFF)/corr_top_%.lib: $(TOP_OWN_VIEWS)/corr_top_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The scan modes' model, one session for each corner on the main model's
+# wires, at HANDOFF_THREADS like the constraints below
+TOP_TEST_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/corr_top_test_$(corner).lib)
+
+$(TOP_TEST_MODELS): private THREADS := $(HANDOFF_THREADS)
+$(TOP_TEST_MODELS): $(TOP_HANDOFF)/corr_top_test_%.lib: $(TOP_DIR)/7_route.odb $(TOP_HANDOFF)/corr_top_%.spef \
+                                                        scripts/handoff/test_model.tcl $(TOP_FLOW)
+	@mkdir -p $(HANDOFF)/logs
+	LEVEL=corr_top RUN_DIR=$(TOP_DIR) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) CORNER=$* \
+	  SPEF=$(TOP_HANDOFF)/corr_top_$*.spef MODEL_OUT=$@ \
+	  $(call layout,scripts/handoff/test_model.tcl,$(HANDOFF)/logs/corr_top_test_$*.log)
+	test -s $@
 
 # The views session writes the wires that its model was timed with
 $(TOP_HANDOFF)/corr_top_%.spef: $(TOP_OWN_VIEWS)/corr_top_%.lib
@@ -125,7 +140,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(corner))))
 # ============================================================================
 
 HANDOFF_CHECK   := python3 scripts/handoff/check.py --sector-def $(SECTOR_DIR)/7_route.def --threads $(HANDOFF_THREADS)
-HANDOFF_SCRIPTS := $(wildcard scripts/handoff/*.tcl) scripts/handoff/check.py scripts/handoff/chip.v
+HANDOFF_SCRIPTS := $(wildcard scripts/handoff/*.tcl) $(wildcard scripts/handoff/*.py) scripts/handoff/chip.v
 
 # The views read back with the open tools, each item on a line of its own.
 # The check's status is kept by hand, since a pipe into tee would drop it.
@@ -135,19 +150,31 @@ handoff-check: handoff $(HANDOFF_SCRIPTS)
 
 # The same check on a copy whose top abstract has echo_ready moved and Via3
 # closed over the keep-out, whose routed DEF has a cell, a wire and a stripe
-# in the keep-out, and whose netlist UPF is the RTL one. It must fail on
-# these faults and nothing else: the pin and the pin count, the layer, the
-# three kinds of layout shape, and the isolation signal with its clamps.
-HANDOFF_CASE := $(HANDOFF)/case
+# in the keep-out, and whose netlist UPF names the isolation register's
+# output, active high, as release 1.0 had it. It must fail on these faults
+# and nothing else: the pin and the pin count, the layer, the three kinds
+# of layout shape, and the isolation signal with its clamps.
+HANDOFF_CASE    := $(HANDOFF)/case
 
-case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed tests/cases/handoff_bad_layout.sed
-	rm -rf $(HANDOFF_CASE)
+# A second copy holds the top's models against the layout and the chip.
+# Its slow model has echo_ready's setup 5 ns late, which only the chip's
+# budget catches, echo_valid's clock-to-output 1 ns early and no arc at
+# ph0_valid. Its slow test model has the hold of tms 1 ns low and no arc
+# at tdo, which the scan modes must then leave untimed. Its typical model
+# is missing.
+HANDOFF_CASE_MODEL := $(HANDOFF)/case_model
+
+case-handoff: private THREADS := $(HANDOFF_THREADS)
+case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed tests/cases/handoff_bad_layout.sed \
+              tests/cases/handoff_bad_model.py tests/cases/handoff_bad_upf.py
+	rm -rf $(HANDOFF_CASE) $(HANDOFF_CASE_MODEL)
 	mkdir -p $(HANDOFF_CASE)/corr_top $(HANDOFF_CASE)/corr_sector
 	ln -s $(abspath $(filter-out %.lef %/corr_top.upf,$(TOP_HANDOFF_FILES))) $(HANDOFF_CASE)/corr_top/
 	ln -s $(abspath $(SECTOR_HANDOFF_FILES)) $(HANDOFF_CASE)/corr_sector/
 	sed -f tests/cases/handoff_bad_abstract.sed $(TOP_HANDOFF)/corr_top.lef > $(HANDOFF_CASE)/corr_top/corr_top.lef
 	sed -f tests/cases/handoff_bad_layout.sed $(TOP_DIR)/7_route.def > $(HANDOFF_CASE)/7_route.def
-	cp upf/corr_top.upf $(HANDOFF_CASE)/corr_top/corr_top.upf
+	python3 tests/cases/handoff_bad_upf.py --netlist $(TOP_HANDOFF)/corr_top.v \
+	  $(TOP_HANDOFF)/corr_top.upf $(HANDOFF_CASE)/corr_top/corr_top.upf
 	! cmp -s $(TOP_HANDOFF)/corr_top.lef $(HANDOFF_CASE)/corr_top/corr_top.lef
 	! cmp -s $(TOP_DIR)/7_route.def $(HANDOFF_CASE)/7_route.def
 	! $(HANDOFF_CHECK) --top-def $(HANDOFF_CASE)/7_route.def --handoff $(HANDOFF_CASE) --out $(HANDOFF_CASE)/check \
@@ -159,7 +186,33 @@ case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed te
 	grep -q '^FAIL  keepout_def/corr_top/components .*1 of [0-9]* components in the keep-out: u_power_seq.isolate' $(HANDOFF_CASE)/check.txt
 	grep -q '^FAIL  keepout_def/corr_top/wires .*1 nets in the keep-out: echo_ready$$' $(HANDOFF_CASE)/check.txt
 	grep -q '^FAIL  keepout_def/corr_top/special .*1 special nets in the keep-out: VDD$$' $(HANDOFF_CASE)/check.txt
-	grep -q '^FAIL  upf/isolation_signal  *isolate is not a net of the netlist' $(HANDOFF_CASE)/check.txt
-	grep -q '^FAIL  upf/isolation_clamps  *not traced' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  upf/isolation_signal .*(active high) driven by u_power_seq.isolate[^ ]*/Q;' $(HANDOFF_CASE)/check.txt
+	grep -q '^FAIL  upf/isolation_clamps .* with [^ ]* at 1);' $(HANDOFF_CASE)/check.txt
 	test "$$(grep -c '^FAIL' $(HANDOFF_CASE)/check.txt)" -eq 8
 	grep -qx 'handoff check: [0-9]* passed, 8 failed' $(HANDOFF_CASE)/check.txt
+	mkdir -p $(HANDOFF_CASE_MODEL)/corr_top
+	ln -s $(abspath $(SECTOR_HANDOFF)) $(HANDOFF_CASE_MODEL)/corr_sector
+	ln -s $(abspath $(filter-out %/corr_top_slow.lib %/corr_top_typ.lib %/corr_top_test_slow.lib,$(TOP_HANDOFF_FILES))) \
+	  $(HANDOFF_CASE_MODEL)/corr_top/
+	python3 tests/cases/handoff_bad_model.py --shift echo_ready setup_rising rise_constraint 5.0 \
+	  --shift echo_valid rising_edge cell_rise -1.0 --bare ph0_valid \
+	  $(TOP_HANDOFF)/corr_top_slow.lib $(HANDOFF_CASE_MODEL)/corr_top/corr_top_slow.lib
+	python3 tests/cases/handoff_bad_model.py --shift tms hold_rising rise_constraint -1.0 --bare tdo \
+	  $(TOP_HANDOFF)/corr_top_test_slow.lib $(HANDOFF_CASE_MODEL)/corr_top/corr_top_test_slow.lib
+	! $(HANDOFF_CHECK) --top-def $(TOP_DIR)/7_route.def --handoff $(HANDOFF_CASE_MODEL) --out $(HANDOFF_CASE_MODEL)/check \
+	  --only files model chip --levels corr_top --corners slow typ > $(HANDOFF_CASE_MODEL)/check.txt
+	cat $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  files/corr_top .*missing corr_top_typ.lib$$' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arcs/corr_top/slow .*largest pessimistic +\(4\.99\|5\.00\)[0-9]* ns at echo_ready/setup_rising/rise_constraint' \
+	  $(HANDOFF_CASE_MODEL)/check.txt
+	! grep -q '^FAIL  arc/corr_top/slow/echo_ready/' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arc/corr_top/slow/echo_valid/rising_edge/cell_rise .*difference -\(0\.99\|1\.00\).*optimistic$$' \
+	  $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arc/corr_top_test/slow/tms/hold_rising/rise_constraint .*difference -\(0\.99\|1\.00\).*optimistic$$' \
+	  $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  arcs/corr_top/typ  *model not read' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  chip/func/slow/echo_ready  *setup slack -[0-9.]* ns, over its budget' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  chip/func/slow/unconstrained .* ph0_valid' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  chip/scan_shift/slow/unconstrained .* tdo' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  chip/scan_capture/slow/unconstrained .* tdo' $(HANDOFF_CASE_MODEL)/check.txt
+	grep -q '^FAIL  session/chip_func_typ ' $(HANDOFF_CASE_MODEL)/check.txt

@@ -43,6 +43,15 @@ output_ns = [0.0, 3.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
+# In stuck-at capture the tester drives the reset pins as data, on the scan
+# pins' budget, so their release is timed by recovery and removal checks
+[[timing.port]]
+name      = ["rst_n", "rst_reg_n"]
+modes     = ["scan_capture"]
+input_ns  = [0.0, 16.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
 # Outside scan shift the scan pins carry no data; they keep the event
 # ports' share of the core period
 [[timing.port]]
@@ -55,13 +64,19 @@ load_ff   = 20
 
 # The echo buffer SRAMs, and the sector's own SRAMs inside its abstract
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["model/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "model/sram/corr_sram_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["model/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "model/sram/corr_sram_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["model/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "model/sram/corr_sram_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # The sector partition, placed four times, from its routed views
 [[macro]]
@@ -122,7 +137,15 @@ from   = ["u_mbist.fail"]
 to     = ["u_tap.fail_held"]
 reason = "MBIST results latched in clk_core when the run ends, taken in tck after the synchronized done"
 
-# Resets
+# Resets. In stuck-at capture the resets bypass their synchronizers and the
+# tester drives them as data on the scan pins' budget, so they are timed
+# there by recovery and removal checks instead.
+[[crossing]]
+scheme = "other"
+modes  = ["scan_capture"]
+from   = ["rst_n", "rst_reg_n"]
+reason = "in test mode each reset acts straight from its pin; in capture the tester changes it 0 to 16 ns after a clk_core edge, and scan_capture times its recovery and removal"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]

@@ -2563,6 +2563,9 @@ module corr_tb;
   // MBIST through the TAP
   // --------------------------------------------------------------------------
 
+  // FAIL bits that a run must report, set only by the mbistfault run
+  logic [23:0] mbist_expected_fail = '0;
+
   // March C- makes ten accesses to every word, one a cycle at most
   function automatic void check_march_time(logic [31:0] status, longint request_cycle);
     if (status[MBIST_DONE] && cycle - request_cycle < MARCH_CYCLES) begin
@@ -2644,8 +2647,9 @@ module corr_tb;
     if (!status[MBIST_DONE]) begin
       fail("MBIST never finished");
     end
-    if (status[23:0] !== 24'd0 || status[MBIST_REFUSED] || status[MBIST_RUNNING]) begin
-      fail($sformatf("MBIST status 0x%08h, expected a clean pass", status));
+    if (status[23:0] !== mbist_expected_fail || status[MBIST_REFUSED] || status[MBIST_RUNNING]) begin
+      fail($sformatf("MBIST status 0x%08h, expected %s", status, mbist_expected_fail == '0 ?
+                     "a clean pass" : $sformatf("FAIL 0x%06h", mbist_expected_fail)));
     end
     model.mbist_finished();
     model.mbist_phase = MBIST_MOVING;
@@ -2962,6 +2966,25 @@ module corr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // MBIST with read faults in the SRAM models
+  // --------------------------------------------------------------------------
+
+  // The run's +sram_fault names the faulty SRAMs to their models, and its
+  // +mbist_fail gives their MBIST_STAT.FAIL bits, which must be exactly
+  // those reported.
+  task automatic test_mbistfault();
+    if (!$value$plusargs("mbist_fail=%h", mbist_expected_fail) || mbist_expected_fail == '0) begin
+      fail("the mbistfault run needs +mbist_fail with the faulty SRAMs' FAIL bits");
+      return;
+    end
+    note($sformatf("faulty SRAMs at FAIL bits 0x%06h", mbist_expected_fail));
+    tap_reset();
+    power_up();
+    enable_sectors(4'hF);
+    mbist_run(0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sectors enabled one frame apart
   // --------------------------------------------------------------------------
 
@@ -3222,6 +3245,7 @@ module corr_tb;
       "resets":       test_resets();
       "power":        test_power();
       "mbist":        test_mbist();
+      "mbistfault":   test_mbistfault();
       "stagger":      test_stagger();
       "darkgap":      test_darkgap();
       "echorate":     test_echorate();

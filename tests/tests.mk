@@ -4,10 +4,12 @@
 
 TEST_BUILD  := $(BUILD)/tb
 CELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAM_MODELS := $(addprefix $(SRAM_DIR)/verilog/, \
-                 RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-                 RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                 RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+SRAM_MODELS := $(addprefix model/sram/, \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+                 RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+                 RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
+                 corr_sram_port.sv) \
+               $(addprefix $(SRAM_DIR)/verilog/, \
                  RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_MODELS := $(CELL_DIR)/sg13g2_udp.v $(CELL_DIR)/sg13g2_stdcell.v
@@ -18,7 +20,8 @@ BENCH_FILES := $(MODEL_FILES) tb/corr_tb_pkg.sv tb/corr_tb.sv
 # Runs of the top-level testbench
 # ============================================================================
 
-BENCH_RUNS := workload random1 random2 frames backpressure resets power mbist stagger darkgap echorate
+BENCH_RUNS := workload random1 random2 frames backpressure resets power mbist mbistfault stagger darkgap \
+              echorate
 
 RUN_workload     := +test=workload
 RUN_random1      := +test=random +seed=1
@@ -28,6 +31,8 @@ RUN_backpressure := +test=backpressure
 RUN_resets       := +test=resets
 RUN_power        := +test=power
 RUN_mbist        := +test=mbist
+RUN_mbistfault   := +test=mbistfault +mbist_fail=222200 \
+                    +sram_fault=u_sector1.u_code:5,u_sector2.u_accumulator.u_sram3:30,u_sector3.u_accumulator.u_sram2:0,u_echo.g_sram[1]:63
 RUN_stagger      := +test=stagger
 RUN_darkgap      := +test=darkgap
 RUN_echorate     := +test=echorate
@@ -85,7 +90,7 @@ test-latency: $(TEST_BUILD)/latency.f
 
 VERILATOR_DIR := $(TEST_BUILD)/verilator
 
-$(VERILATOR_DIR)/Vcorr_tb: $(TEST_BUILD)/bench.f $(TOP_FILES) $(BENCH_FILES)
+$(VERILATOR_DIR)/Vcorr_tb: $(TEST_BUILD)/bench.f $(TOP_FILES) $(SRAM_MODELS) $(BENCH_FILES)
 	verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
 	  -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module corr_tb -f $< \
 	  -Mdir $(VERILATOR_DIR) > $(TEST_BUILD)/verilator_build.log 2>&1

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source scripts/handoff/session.tcl
+source scripts/handoff/isolation.tcl
 
 set views $handoff/corr_top
 
@@ -42,6 +43,11 @@ proc set_isolation {args} {
   set at [lsearch -exact $args -isolation_supply_set]
   if {$at >= 0} {
     lappend ::recorded [list isolation_supply_set [lindex $args 0] [lindex $args $at+1]]
+    set args [lreplace $args $at $at+1]
+  }
+  set at [lsearch -exact $args -elements]
+  if {$at >= 0} {
+    lappend ::recorded [list isolation_elements [lindex $args 0] [lindex $args $at+1]]
     set args [lreplace $args $at $at+1]
   }
   ::handoff_set_isolation {*}$args
@@ -138,219 +144,216 @@ item [expr {[llength $pins] > 0 && $pins eq $ports}] upf/lef_supplies \
 # Isolation
 # ============================================================================
 
-set prefix u_power_seq.isolate
-
-proc command_lines {path} {
+# Commands with their continued lines joined, comments left out
+proc commands {path} {
   set handle [open $path]
-  set lines {}
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
+  set text [regsub -all {\\\n} [read $handle] " "]
+  close $handle
+  set found {}
+  foreach line [split $text "\n"] {
+    set line [regsub -all {\s+} [string trim $line] " "]
     if {$line ne "" && ![string match "#*" $line]} {
-      lappend lines $line
+      lappend found $line
     }
   }
-  close $handle
-  return $lines
+  return $found
 }
 
-proc isolation_word {line} {
-  if {[regexp {\-isolation_signal\s+(\S+)} $line - word]} {
+proc option_word {line option} {
+  if {[regexp "\\-$option\\s+(\\S+)" $line - word]} {
     return $word
   }
   return ""
 }
 
-# The netlist UPF is the RTL UPF with only the isolation signal renamed
-set rtl_lines     [command_lines $views/corr_top_rtl.upf]
-set netlist_lines [command_lines $views/corr_top.upf]
-set differ {}
-foreach rtl_line $rtl_lines netlist_line $netlist_lines {
-  if {$rtl_line ne $netlist_line && ([isolation_word $rtl_line] eq "" || [isolation_word $netlist_line] eq "")} {
-    lappend differ $netlist_line
-  }
-}
-proc isolation_words {lines} {
-  set words {}
-  foreach line $lines {
-    set word [isolation_word $line]
-    if {$word ne ""} {
-      lappend words $word
-    }
-  }
-  return $words
+# A strategy without its name, elements, signal and sense
+proc plain_strategy {line} {
+  regsub {^set_isolation \S+} $line {set_isolation} line
+  regsub {\-elements \{[^\}]*\} ?} $line {} line
+  return [string trim [regsub -all {\-isolation_(signal|sense) \S+ ?} $line {}]]
 }
 
-set rtl_signal     [isolation_words $rtl_lines]
-set netlist_signal [isolation_words $netlist_lines]
-set figures "[llength $netlist_lines] command lines, [llength $differ] differ beyond the isolation signal"
-append figures ", [join $rtl_signal { }] in the RTL UPF, [join $netlist_signal { }] in the netlist UPF"
-item [expr {[llength $rtl_lines] > 0 && [llength $rtl_signal] == 1 && [llength $differ] == 0}] upf/rtl $figures
-
-# The signal that the reader took must be the net that the isolation
-# register drives
-set isolations [$block getIsolations]
-set signal [expr {[llength $isolations] == 1 ? [[lindex $isolations 0] getIsolationSignal] : ""}]
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
-    lappend flops [$inst getName]
+# The netlist UPF is the RTL UPF with the strategy repeated for each
+# enable, each with its own name, elements, signal and sense
+set rtl_commands     [commands $views/corr_top_rtl.upf]
+set netlist_commands [commands $views/corr_top.upf]
+set rtl_strategies     [lsearch -all -inline -regexp $rtl_commands {^set_isolation }]
+set netlist_strategies [lsearch -all -inline -regexp $netlist_commands {^set_isolation }]
+set rtl_rest     [lsearch -all -inline -not -regexp $rtl_commands {^set_isolation }]
+set netlist_rest [lsearch -all -inline -not -regexp $netlist_commands {^set_isolation }]
+set differ [expr {$rtl_rest ne $netlist_rest}]
+foreach line $netlist_strategies {
+  if {[llength $rtl_strategies] != 1 || [plain_strategy $line] ne [plain_strategy [lindex $rtl_strategies 0]]} {
+    incr differ
   }
 }
-set iso_net [expr {$signal eq "" ? "NULL" : [$block findNet [string trim $signal "{}"]]}]
-set drivers {}
-if {$iso_net ne "NULL"} {
-  foreach iterm [$iso_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-set driven [expr {[llength $flops] == 1 && [llength $drivers] == 1 && [string first "[lindex $flops 0]/" [lindex $drivers 0]] == 0}]
-if {[llength $isolations] != 1} {
-  item 0 upf/isolation_signal "[llength $isolations] isolation strategies read, one expected"
-} elseif {$iso_net eq "NULL"} {
-  item 0 upf/isolation_signal "$signal is not a net of the netlist; registers $prefix*: [join $flops { }]"
-} else {
-  item $driven upf/isolation_signal \
-    "net $signal driven by [join $drivers { }]; registers $prefix*: [join $flops { }]"
-}
+set rtl_signal [lmap line $rtl_strategies {option_word $line isolation_signal}]
+set described [lmap line $netlist_strategies {
+  format "%s (active %s)" [option_word $line isolation_signal] [option_word $line isolation_sense]
+}]
+set figures "[llength $netlist_commands] commands, [llength $netlist_strategies] strategies, $differ differ beyond"
+append figures " the strategy's name, elements, signal and sense; [join $rtl_signal { }] in the RTL UPF,"
+append figures " [join $described {, }] in the netlist UPF"
+item [expr {[llength $rtl_commands] > 0 && [llength $rtl_strategies] == 1 && [llength $netlist_strategies] > 0
+            && $differ == 0}] upf/rtl $figures
 
-# Clamps. Synthesis has merged the clamp AND gates into the logic that the
-# sector outputs feed, so no gate keeps the name u_clamp. Every path from a
-# sector output bit must instead meet a gate of the isolation net's
-# combinational fan-out before it reaches a register, a macro or a port.
-# The scan outputs are the exception: their clamp, isolation off and
-# test_mode on, reduces to test_mode alone, so they are held to the fan-out
-# of the test_mode port.
-proc stops {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isSequential] || [string match BLOCK* [$master getType]]}]
+# Every signal that the reader took must be the output of a cell that
+# gates the isolation register with test_mode, at the sense that test_mode
+# holds off
+set flops [isolation_register $block]
+set gates {}
+if {[llength $flops] == 1} {
+  set gates [isolation_gates $block [lindex $flops 0]]
 }
+set registers [join [lmap flop $flops {$flop getName}] { }]
+set gating [lmap gate $gates {
+  lassign $gate inst output truth off
+  format "%s on %s of %s (%s, Q and test_mode 00 01 10 11 give %s)" [[$output getNet] getName] \
+    [[$output getMTerm] getName] [$inst getName] [[$inst getMaster] getName] [join $truth {}]
+}]
 
-proc driven_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
-# Cells in the combinational fan-out of a net, as keys of an array
-proc fanout {net name} {
-  upvar #0 $name cone
-  array set cone {}
-  set stack [list $net]
-  while {[llength $stack] > 0} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
+set strategies {}
+set wrong {}
+foreach isolation [$block getIsolations] {
+  set name   [$isolation getName]
+  set signal [string trim [$isolation getIsolationSignal] "{}"]
+  set sense  [string tolower [$isolation getIsolationSense]]
+  set net    [expr {$signal eq "" ? "NULL" : [$block findNet $signal]}]
+  set driver ""
+  if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [info exists cone([$inst getId])] || [stops $inst]} {
-        continue
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
-      set cone([$inst getId]) 1
-      lappend stack {*}[driven_nets $inst]
     }
+  }
+  set matched 0
+  foreach gate $gates {
+    lassign $gate inst output truth off
+    if {$output eq $driver && $sense eq [expr {$off ? "low" : "high"}]} {
+      set matched 1
+    }
+  }
+  set from [expr {$driver eq "" ? "no cell" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+  if {!$matched} {
+    lappend wrong "$name: net $signal (active $sense) driven by $from"
+  }
+  set elements [lindex [lsearch -inline -index 1 [recorded isolation_elements] $name] 2]
+  lappend strategies [list $name $signal $sense $driver $matched $elements]
+}
+set figures "[llength $strategies] strategies, [expr {[llength $strategies] - [llength $wrong]}] on a gating cell's output"
+if {[llength $wrong] > 0} {
+  append figures ", wrong: [join $wrong {; }]"
+}
+append figures "; cells gating $registers with test_mode: [expr {[llength $gating] ? [join $gating {; }] : {none}}]"
+item [expr {[llength $strategies] > 0 && [llength $wrong] == 0}] upf/isolation_signal $figures
+
+# Each loaded sector output bit must be listed in exactly one strategy,
+# and that strategy's signal at its active level must clamp it
+set bits [lmap bit [sector_bits $block] {lindex $bit 0}]
+set listed [dict create]
+foreach strategy $strategies {
+  foreach element [lindex $strategy 5] {
+    dict lappend listed $element [lindex $strategy 0]
+  }
+}
+set missing [lmap bit $bits {expr {[dict exists $listed $bit] ? [continue] : $bit}}]
+set twice {}
+set foreign {}
+dict for {element names} $listed {
+  if {[llength $names] > 1} {
+    lappend twice $element
+  }
+  if {$element ni $bits} {
+    lappend foreign $element
   }
 }
 
-# Endpoints that a net reaches without passing a cell of the fan-out; the
-# cells where it meets the fan-out are kept in the array meets_KIND.
-proc escapes {net kind} {
-  upvar #0 cone_$kind cone memo_$kind memo meets_$kind meets
-  set id [$net getId]
-  if {[info exists memo($id)]} {
-    return $memo($id)
+set open {}
+set held 0
+set summary {}
+foreach strategy $strategies {
+  lassign $strategy name signal sense driver matched elements
+  if {$driver eq ""} {
+    foreach element $elements {
+      lappend open "$element under $name, whose signal no cell drives"
+    }
+    lappend summary "$name none"
+    continue
   }
-  set memo($id) {}
-  set found {}
-  foreach bterm [$net getBTerms] {
-    lappend found "port [$bterm getName]"
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+  set clamped [clamped_by $block $driver [expr {$sense eq "low" ? 0 : 1}]]
+  set count 0
+  foreach element $elements {
+    if {![dict exists $clamped $element]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[info exists cone([$inst getId])]} {
-      set meets([$inst getId]) 1
-    } elseif {[stops $inst]} {
-      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    set reached [dict get $clamped $element]
+    if {$reached eq ""} {
+      incr count
     } else {
-      foreach out [driven_nets $inst] {
-        lappend found {*}[escapes $out $kind]
-      }
+      lappend open "$element to $reached"
     }
   }
-  set memo($id) [lsort -unique $found]
-  return $memo($id)
+  incr held $count
+  lappend summary "$name $count of [llength $elements] with $signal at [expr {$sense eq "low" ? 0 : 1}]"
 }
 
-# A bit has a load when a cell with an output, a register, a macro or a
-# port takes it; antenna diodes do not count.
-proc loaded {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ([stops [$iterm getInst]] || [llength [driven_nets [$iterm getInst]]] > 0)} {
-      return 1
+# Where a bit is open, the register itself at its isolating value, with
+# test_mode at 0, tells whether a cell that gates the register with
+# test_mode on its own clamps it
+set merged ""
+if {[llength $open] > 0 && [llength $flops] == 1 && [llength $gates] > 0} {
+  lassign [lindex $gates 0 2] q0t0 q0t1 q1t0 q1t1
+  set q_value [expr {$q0t0 ne $q0t1 ? 0 : 1}]
+  set by_register [dict create]
+  set q_nets {}
+  foreach iterm [[lindex $flops 0] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set by_register [clamped_by $block $iterm $q_value]
+      set q_nets [copies [$iterm getNet]]
     }
   }
-  return 0
+  set test_nets [copies [[$block findBTerm test_mode] getNet]]
+  set count 0
+  foreach entry $open {
+    set element [lindex $entry 0]
+    if {[dict exists $by_register $element] && [dict get $by_register $element] eq ""} {
+      incr count
+    }
+  }
+  set gated {}
+  foreach id [array names meets_isolate] {
+    set inst [odb::dbInst_getInst $block $id]
+    set in_q 0
+    set in_test 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        if {[$iterm getNet] in $q_nets} {
+          set in_q 1
+        }
+        if {[$iterm getNet] in $test_nets} {
+          set in_test 1
+        }
+      }
+    }
+    if {$in_q && $in_test} {
+      lappend gated "[$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  set merged "; $count of the open bits are clamped with the register $registers at $q_value itself,\
+through cells that gate it with test_mode on their own: [join [lsort $gated] {, }]"
 }
 
-set test_port [$block findBTerm test_mode]
-if {!$driven} {
-  item 0 upf/isolation_clamps "not traced, since the isolation signal is not the register's net"
-} elseif {$test_port eq "NULL" || [$test_port getNet] eq "NULL"} {
-  item 0 upf/isolation_clamps "not traced, since the netlist has no port test_mode"
-} else {
-  fanout $iso_net cone_isolate
-  fanout [$test_port getNet] cone_test
-  array set memo_isolate {}
-  array set memo_test {}
-  array set meets_isolate {}
-  array set meets_test {}
-  set counts {}
-  set scan 0
-  set unloaded 0
-  set open {}
-  foreach sector $sectors {
-    set bits 0
-    foreach iterm [[$block findInst $sector] getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {![loaded [$iterm getNet]]} {
-        incr unloaded
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {[string match {scan_out*} $pin]} {
-        set kind test
-        incr scan
-      } else {
-        set kind isolate
-        incr bits
-      }
-      set reached [escapes [$iterm getNet] $kind]
-      if {[llength $reached] > 0} {
-        lappend open "$sector/$pin to [lindex $reached 0]"
-      }
-    }
-    lappend counts $bits
-  }
-  set total [expr {[tcl::mathop::+ 0 {*}$counts] + $scan}]
-  set figures "[expr {$total - [llength $open]}] of $total loaded sector output bits clamped:"
-  append figures " [join $counts {, }] meet the isolation fan-out ([array size cone_isolate] cells) at [array size meets_isolate] gates,"
-  append figures " $scan scan outputs meet the test_mode fan-out at [array size meets_test] gates; $unloaded bits without load"
-  if {[llength $open] > 0} {
-    append figures "; open: [join [lrange $open 0 2] {, }]"
-  }
-  item [expr {[llength $sectors] == 4 && 0 ni $counts && [llength $open] == 0}] upf/isolation_clamps $figures
+set total [llength $bits]
+set figures "$held of $total loaded sector output bits clamped by the strategy that lists them ([join $summary {, }]);"
+append figures " [llength $missing] listed in none, [llength $twice] in more than one, [llength $foreign] listed but not loaded outputs"
+if {[llength $missing] > 0} {
+  append figures ", unlisted: [join [lrange $missing 0 2] {, }]"
 }
+if {[llength $open] > 0} {
+  append figures "; [llength $open] open: [join [lrange $open 0 2] {, }]$merged"
+}
+item [expr {$total > 0 && $held == $total && [llength $missing] == 0 && [llength $twice] == 0
+            && [llength $foreign] == 0}] upf/isolation_clamps $figures
 
 mark "session done"
