@@ -353,9 +353,14 @@ module corr_tb;
       if (echo_valid !== 1'b0) begin
         fail("echo_valid high while rst_n is low");
       end
-      if (cor_pwr_req !== 1'b0) begin
+      if (cor_pwr_req !== 1'b0 && test_mode !== 1'b1) begin
         fail("cor_pwr_req high while rst_n is low");
       end
+    end
+
+    // An always-on gate holds the request high in test mode
+    if (test_mode === 1'b1 && cor_pwr_req !== 1'b1) begin
+      fail("cor_pwr_req low in test mode");
     end
     if (rst_n !== 1'b1) begin
       echo_held = 0;
@@ -411,8 +416,8 @@ module corr_tb;
       if (model.mbist_phase == MBIST_ACTIVE) begin
         fail("frame_ready high during MBIST");
       end
-      if (frame_start_cycle == cycle - 2) begin
-        fail("frame_ready still high after an accepted frame start");
+      if (frame_start_cycle == cycle - 1) begin
+        fail("frame_ready high at the edge after an accepted frame start");
       end
     end
   endfunction
@@ -875,7 +880,9 @@ module corr_tb;
     reg_transfer(0, address, 0, ignored);
   endtask
 
-  // Register protocol: acknowledge only to a request, none in its own reset
+  // Register protocol: acknowledge only to a request, none in its own reset.
+  // In test mode the port runs on clk_core, where the test mode phase
+  // checks it.
   logic reg_ack_before = 1'b0;
   int   reg_reset_edges  = 0;
   bit   reg_reset_passed = 1'b0;
@@ -886,7 +893,8 @@ module corr_tb;
       reg_reset_edges  = 0;
       reg_reset_passed = 1'b1;
     end
-    if (rst_reg_n !== 1'b1) begin
+    if (test_mode === 1'b1) begin
+    end else if (rst_reg_n !== 1'b1) begin
       if (reg_ack !== 1'b0 && (reg_reset_passed || reg_reset_edges > 1)) begin
         fail("reg_ack high while rst_reg_n is low");
       end
@@ -1932,6 +1940,127 @@ module corr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Resets in test mode
+  // --------------------------------------------------------------------------
+
+  // In test mode the register port runs on clk_core, so it is driven here on
+  // falling clk_core edges and sampled half a cycle after each rising one.
+  // Returns the rising edges from the request to reg_ack.
+  task automatic test_mode_read(input logic [15:0] address, input logic [31:0] expected, output int edges);
+    edges     = 0;
+    reg_we    = 1'b0;
+    reg_addr  = address;
+    reg_wdata = '0;
+    reg_req   = 1'b1;
+    do begin
+      @(negedge clk_core);
+      edges++;
+      if (edges > REG_TIMEOUT) begin
+        fail($sformatf("test mode read of 0x%04h never answered", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    if (reg_rdata !== expected) begin
+      fail($sformatf("test mode read of 0x%04h gave 0x%08h, expected 0x%08h", address, reg_rdata, expected));
+    end
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // reg_ack falls with rst_reg_n and stays low while it is
+  task automatic test_mode_port_reset(input int cycles);
+    rst_reg_n = 1'b0;
+    #(0.1);
+    repeat (cycles + 1) begin
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack high while rst_reg_n is low in test mode");
+      end
+      @(negedge clk_core);
+    end
+    rst_reg_n = 1'b1;
+  endtask
+
+  // Each asynchronous reset acts straight from its pin in test mode. After
+  // rst_reg_n only the acknowledge synchronizer, which resets to 1, holds
+  // back a request raised in the first cycle: it is answered exactly two
+  // edges later than on an idle port. Through the reset synchronizer it
+  // would take two edges more. The sectors are off at entry and at exit.
+  task automatic test_mode_resets();
+    int idle_edges;
+    int edges;
+    int reset_cycles = int'($ceil(RST_REG_CYCLES * REG_PERIOD_NS / period_ns));
+    int core_cycles  = int'($ceil(RST_N_REG_CYCLES * REG_PERIOD_NS / period_ns));
+
+    // Enter under both resets, with every clock gate opened by scan_en for
+    // the length of a sector reset. Isolation is off in test mode, and in a
+    // run from a random start state the sector reset may have been low since
+    // time 0 with no edge, so the sector flops clear only at clock edges.
+    @(negedge clk_core);
+    rst_n     = 1'b0;
+    rst_reg_n = 1'b0;
+    wait_core(2);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    wait_core(SECTOR_RESET);
+    scan_en   = 1'b0;
+    wait_core(core_cycles);
+    rst_n     = 1'b1;
+    rst_reg_n = 1'b1;
+    wait_core(8);
+
+    // Idle port
+    test_mode_read(ADDR_ID, ID_VALUE, idle_edges);
+
+    // rst_reg_n at its minimum, alone and over an answered transfer
+    wait_core(4);
+    test_mode_port_reset(reset_cycles);
+    test_mode_read(ADDR_ID, ID_VALUE, edges);
+    if (edges != idle_edges + 2) begin
+      fail($sformatf("first read after rst_reg_n in test mode answered after %0d edges, expected %0d",
+                     edges, idle_edges + 2));
+    end
+    wait_core(4);
+    reg_addr = ADDR_WIN_STEP;
+    reg_req  = 1'b1;
+    edges    = 0;
+    while (reg_ack !== 1'b1 && edges < REG_TIMEOUT) begin
+      @(negedge clk_core);
+      edges++;
+    end
+    test_mode_port_reset(reset_cycles);
+    test_mode_read(ADDR_ID, ID_VALUE, edges);
+    if (edges != idle_edges + 2) begin
+      fail($sformatf("read after rst_reg_n over a transfer in test mode answered after %0d edges, expected %0d",
+                     edges, idle_edges + 2));
+    end
+
+    // rst_n at its minimum: the port answers 0 meanwhile, then normally
+    wait_core(4);
+    rst_n = 1'b0;
+    test_mode_read(ADDR_ID, 32'd0, edges);
+    wait_core(core_cycles - edges);
+    rst_n = 1'b1;
+    test_mode_read(ADDR_ID, ID_VALUE, edges);
+
+    note($sformatf("test mode: a read on an idle port answered after %0d edges", idle_edges));
+
+    // Leave test mode under both resets
+    rst_n     = 1'b0;
+    rst_reg_n = 1'b0;
+    wait_core(2);
+    test_mode = 1'b0;
+    #(RST_N_REG_CYCLES * REG_PERIOD_NS);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    settle_after_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Resets over the MBIST start handshake
   // --------------------------------------------------------------------------
 
@@ -2055,6 +2184,156 @@ module corr_tb;
     mbist_start_then_core_reset("after the handshake sweeps");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Resets over the MBIST status transfer
+  // --------------------------------------------------------------------------
+
+  // tck edges of the window, counted from the first one after frame_ready
+  // rises at the end of a run, which is where DONE starts to cross to tck
+  localparam int DONE_FIRST_EDGE = -2;
+  localparam int DONE_LAST_EDGE  = 3;
+
+  typedef enum int {
+    RESET_REGISTER,
+    RESET_TAP,
+    RESET_CORE
+  } reset_kind_t;
+
+  // Cycle of the last rise of frame_ready, which marks the end of a run
+  longint frame_ready_rise = 0;
+  always @(posedge frame_ready) begin
+    frame_ready_rise = cycle;
+  end
+
+  // A run requested on an idle top, with MBIST_STAT then selected. Returns
+  // the cycle at which frame_ready fell.
+  task automatic mbist_idle_start(output longint start);
+    int cycles = 0;
+    start = 0;
+    wait_until_frame_ready(4000);
+    stop_accounting();
+    model.mbist_phase       = MBIST_MOVING;
+    model.enables_unsettled = 1;
+    fork
+      mbist_request();
+      while (frame_ready === 1'b1 && cycles < 4000) begin
+        @(negedge clk_core);
+        cycles++;
+      end
+    join
+    if (frame_ready !== 1'b0) begin
+      fail("frame_ready still high after an MBIST start");
+      return;
+    end
+    start             = cycle;
+    model.mbist_phase = MBIST_ACTIVE;
+    tap_instruction(IR_MBIST_STAT);
+  endtask
+
+  // Cycle at which frame_ready rises again
+  task automatic mbist_idle_end(input longint start, output longint finish);
+    while (frame_ready !== 1'b1 && cycle - start < 4 * MARCH_CYCLES) begin
+      @(negedge clk_core);
+    end
+    finish = cycle;
+    if (frame_ready !== 1'b1) begin
+      fail("frame_ready never rose at the end of the run");
+    end
+  endtask
+
+  // One reset at its minimum length, falling at a random point of the tck
+  // cycle that ends at the given edge of the window. rst_reg_n and trst_n
+  // leave the run and its end as they were, and the result can be read
+  // after them: IDCODE at once after trst_n, and a register access in the
+  // first clk_reg cycle after rst_reg_n. rst_n stops the run or clears its
+  // result, so that MBIST_STAT reads RUNNING and DONE 0.
+  task automatic mbist_done_reset_point(input reset_kind_t kind, input int edge_index, input longint clean);
+    logic [31:0] status;
+    longint      start;
+    longint      fell;
+    realtime     end_time;
+    realtime     tck_edge;
+    realtime     first_edge;
+    logic [31:0] data;
+
+    if (model.power_phase != POWER_ON) begin
+      power_up();
+    end
+    mbist_idle_start(start);
+
+    // Edges of the window from the end of the clean run
+    while (cycle < start + clean - 40) begin
+      @(negedge clk_core);
+    end
+    model.mbist_phase = MBIST_MOVING;
+    end_time = core_edge_time + (start + clean - cycle) * period_ns;
+    @(posedge tck);
+    tck_edge   = $realtime;
+    first_edge = tck_edge + TCK_PERIOD_NS * ($floor((end_time - tck_edge) / TCK_PERIOD_NS) + 1);
+    #(first_edge + (edge_index - 1) * TCK_PERIOD_NS + random.range(1, 38) * 1.0 - $realtime);
+    fell = cycle;
+
+    case (kind)
+      RESET_REGISTER: begin
+        register_reset_minimum();
+        reg_read(ADDR_ID, data);
+        if (transfer_cycles > 8 + transfer_worst) begin
+          fail($sformatf("first access after rst_reg_n at the end of MBIST took %0d cycles", transfer_cycles));
+        end
+      end
+      RESET_TAP: begin
+        tap_reset_minimum();
+        @(posedge tck);
+        check_idcode();
+      end
+      default: begin
+        fork
+          core_reset_minimum();
+          begin
+            @(posedge rst_n);
+            reg_check(ADDR_ID);
+          end
+        join
+      end
+    endcase
+
+    if (kind == RESET_CORE) begin
+      mbist_status(status);
+      if (status !== 32'd0) begin
+        fail($sformatf("status 0x%08h after rst_n at tck edge %0d of the DONE transfer", status, edge_index));
+      end
+      if (frame_ready_rise > start && frame_ready_rise < fell && frame_ready_rise != start + clean) begin
+        fail($sformatf("MBIST ended %0d cycles after its start, %0d in the clean run", frame_ready_rise - start, clean));
+      end
+      settle_after_core_reset();
+      return;
+    end
+    mbist_result(start);
+    if (frame_ready_rise != start + clean) begin
+      fail($sformatf("MBIST ended %0d cycles after its start with %s at tck edge %0d, %0d in the clean run",
+                     frame_ready_rise - start, kind.name(), edge_index, clean));
+    end
+  endtask
+
+  // Each reset over each tck cycle of the window, after a clean run that
+  // gives the run's length from its start to its end at frame_ready
+  task automatic mbist_done_resets();
+    longint      start;
+    longint      finish;
+    reset_kind_t kinds [3] = '{RESET_REGISTER, RESET_TAP, RESET_CORE};
+    power_up();
+    mbist_idle_start(start);
+    mbist_idle_end(start, finish);
+    model.mbist_phase = MBIST_MOVING;
+    mbist_result(start);
+    foreach (kinds[index]) begin
+      for (int edge_index = DONE_FIRST_EDGE; edge_index <= DONE_LAST_EDGE; edge_index++) begin
+        mbist_done_reset_point(kinds[index], edge_index, finish - start);
+      end
+    end
+    note($sformatf("resets over the DONE transfer: runs of %0d cycles from start to end", finish - start));
+  endtask
+
   task automatic test_resets();
     corr_style   styles [SECTORS];
     logic [63:0] value;
@@ -2072,6 +2351,7 @@ module corr_tb;
     reg_check(ADDR_ID);
 
     register_map_check();
+    test_mode_resets();
 
     // Each reset alone with the sectors off, over every cycle of a transfer
     register_reset_sweep(1, ADDR_WIN_STEP, 24);
@@ -2162,8 +2442,10 @@ module corr_tb;
     core_reset_sweep(ADDR_ECHO + 16'h0203, 24);
     core_reset_traffic_sweep(24);
 
-    // Each reset over each tck cycle of an MBIST start handshake
+    // Each reset over each tck cycle of an MBIST start handshake, and of
+    // the transfer of DONE at the end of a run
     mbist_handshake_resets();
+    mbist_done_resets();
 
     // The block decodes again after the resets
     bring_up(4'hF);
@@ -2412,6 +2694,7 @@ module corr_tb;
     corr_style   styles [SECTORS];
     logic [31:0] status;
     logic [3:0]  captured;
+    longint      quiet_run;
 
     // IDCODE straight after the TAP reset, BYPASS
     tap_reset();
@@ -2472,7 +2755,9 @@ module corr_tb;
     run_frames(2, FRAME_WAIT, styles);
     close_frame();
     drain(200000);
-    mbist_stalled_soc();
+    mbist_stalled_soc(quiet_run);
+    mbist_owed_frame(1, 0, quiet_run);
+    mbist_owed_frame(0, 1, quiet_run);
     reload_and_decode(1);
     mbist_behind_stall();
     tap_instruction(IR_IDCODE);
@@ -2513,8 +2798,9 @@ module corr_tb;
   // every SRAM untouched, for longer than a whole run would take. Once
   // echo_ready returns, every owed record must arrive as the model has it,
   // and DONE may not be seen before the 32 quiet cycles and both March
-  // passes have followed the last record.
-  task automatic mbist_stalled_soc();
+  // passes have followed the last record. Returns the cycles from the last
+  // record to the rise of frame_ready at the end of the run.
+  task automatic mbist_stalled_soc(output longint run_cycles);
     corr_style   styles [SECTORS];
     logic [31:0] status;
     longint      request_cycle;
@@ -2591,8 +2877,91 @@ module corr_tb;
       end
       polls++;
     end while (!status[MBIST_DONE] && polls < 400);
-    note($sformatf("MBIST held %0d cycles with %0d records owed; done captured %0d cycles after the last record",
-                   hold_cycles, 2 * ALL_PIXELS, tap_capture_cycle - last_record_cycle));
+    if (frame_ready_rise <= last_record_cycle) begin
+      fail("frame_ready never rose at the end of the run");
+    end
+    run_cycles = frame_ready_rise - last_record_cycle;
+    note($sformatf("MBIST held %0d cycles with %0d records owed; done captured %0d cycles and frame_ready rose %0d cycles after the last record",
+                   hold_cycles, 2 * ALL_PIXELS, tap_capture_cycle - last_record_cycle, run_cycles));
+    mbist_result(request_cycle);
+  endtask
+
+  // One empty frame's records are owed to a stalled SoC when the run is
+  // requested. The test starts 32 cycles after the last of them leaves, so
+  // the run ends exactly as many cycles after that record as the reference
+  // run did, however the SoC took the records. A register read raised at
+  // the last record keeps the top busy within those 32 cycles, so the end
+  // moves by at least the time to the request and at most the time to the
+  // answer.
+  task automatic mbist_owed_frame(input bit trickle, input bit read_after, input longint reference);
+    logic [31:0] status;
+    longint      request_cycle;
+    longint      read_request = 0;
+    longint      read_answer  = 0;
+    longint      run_cycles;
+    longint      shift;
+    int          polls = 0;
+
+    echo_mode = ECHO_STALLED;
+    close_frame();
+    wait_core(400);
+    if (model.stream.size() != ALL_PIXELS) begin
+      fail($sformatf("bench fault: %0d records owed before MBIST, expected %0d", model.stream.size(), ALL_PIXELS));
+    end
+
+    stop_accounting();
+    model.mbist_phase       = MBIST_MOVING;
+    model.enables_unsettled = 1;
+    request_cycle           = cycle;
+    mbist_request();
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (!status[MBIST_RUNNING] && !status[MBIST_DONE] && polls < 50);
+    if (!status[MBIST_RUNNING] || status[MBIST_DONE] || status[MBIST_REFUSED]) begin
+      fail($sformatf("MBIST with a frame owed gave status 0x%08h", status));
+    end
+    model.mbist_phase = MBIST_ACTIVE;
+    wait_core(200);
+
+    // Records taken at random or at once, then the read
+    echo_mode    = trickle ? ECHO_RANDOM : ECHO_ALWAYS;
+    echo_percent = 40;
+    wait_stream_empty(20000);
+    model.mbist_phase = MBIST_MOVING;
+    if (read_after) begin
+      fork
+        reg_check(ADDR_ID);
+        begin
+          @(posedge reg_req);
+          read_request = cycle;
+          @(posedge reg_ack);
+          read_answer = cycle;
+        end
+      join
+      if (read_request - last_record_cycle > MBIST_QUIET / 2) begin
+        fail($sformatf("bench fault: read raised %0d cycles after the last record", read_request - last_record_cycle));
+      end
+    end
+
+    // End of the run
+    while (frame_ready !== 1'b1) begin
+      @(negedge clk_core);
+      if (cycle - last_record_cycle > 2 * MBIST_HOLD) begin
+        fail("frame_ready never rose at the end of the run");
+        break;
+      end
+    end
+    run_cycles = cycle - last_record_cycle;
+    shift      = run_cycles - reference;
+    if (!read_after && shift != 0) begin
+      fail($sformatf("MBIST ended %0d cycles after the last record, %0d in the reference run", run_cycles, reference));
+    end else if (read_after && (shift <= read_request - last_record_cycle || shift > read_answer - last_record_cycle)) begin
+      fail($sformatf("a read %0d to %0d cycles after the last record moved the end of MBIST by %0d cycles",
+                     read_request - last_record_cycle, read_answer - last_record_cycle, shift));
+    end
+    note($sformatf("MBIST with a frame owed ended %0d cycles after the last record", run_cycles));
+    echo_mode = ECHO_ALWAYS;
     mbist_result(request_cycle);
   endtask
 
@@ -2739,6 +3108,22 @@ module corr_tb;
     drain(40000);
   endtask
 
+  // Echo port figures of the interface specification (Echo port rate)
+  localparam int  LONE_FIRST_CYCLES   = 276;
+  localparam int  LONE_LAST_CYCLES    = 1299;
+  localparam int  FRAME_CYCLES_STEADY = 1023;
+  localparam int  FRAME_CYCLES_BEHIND = 2043;
+  localparam int  RATE_TENTHS_STEADY  = 10000;
+  localparam int  RATE_TENTHS_BEHIND  = 5007;
+  localparam int  PERIOD_AT_READY     = 2044;
+  localparam int  PERIOD_SHORTEST     = 1254;
+
+  function automatic void check_figure(string name, longint seen, longint expected);
+    if (seen != expected) begin
+      fail($sformatf("%s: %0d, expected %0d", name, seen, expected));
+    end
+  endfunction
+
   // Frames carry no events, since only the records matter here: every
   // powered sector dumps 256 records at each frame start. No register read
   // touches the echo buffer while records are logged.
@@ -2783,6 +3168,10 @@ module corr_tb;
              record_cycle[ALL_PIXELS - 1] - start_two);
     $display("FIGURE echo_records_per_kcycle_behind_dump %0.1f", behind_rate);
     $display("FIGURE echo_frame_cycles_behind_dump %0d", record_cycle[ALL_PIXELS - 1] - record_cycle[0]);
+    check_figure("records a 1,000 cycles behind a dump, in tenths", longint'(behind_rate * 10.0),
+                 RATE_TENTHS_BEHIND);
+    check_figure("first to last record of a frame with a dump behind", record_cycle[ALL_PIXELS - 1] - record_cycle[0],
+                 FRAME_CYCLES_BEHIND);
     if (ALL_PIXELS - behind_first < PIXELS) begin
       fail("bench fault: too few records behind the dump");
     end else if (widest_gap(behind_first, ALL_PIXELS - 1) > 2) begin
@@ -2797,6 +3186,10 @@ module corr_tb;
              record_cycle[2 * ALL_PIXELS - 1] - start_two);
     $display("FIGURE echo_records_per_kcycle_steady %0.1f", steady_rate);
     $display("FIGURE echo_frame_cycles_steady %0d", record_cycle[2 * ALL_PIXELS - 1] - record_cycle[ALL_PIXELS]);
+    check_figure("records a 1,000 cycles with no dump behind, in tenths", longint'(steady_rate * 10.0),
+                 RATE_TENTHS_STEADY);
+    check_figure("first to last record of a frame with no dump behind",
+                 record_cycle[2 * ALL_PIXELS - 1] - record_cycle[ALL_PIXELS], FRAME_CYCLES_STEADY);
     if (2 * ALL_PIXELS - steady_first < 3 * PIXELS) begin
       fail("bench fault: too few records in the steady window");
     end else if (widest_gap(steady_first, 2 * ALL_PIXELS - 1) > 1) begin
@@ -2813,12 +3206,16 @@ module corr_tb;
       close_frame();
     end
     $display("FIGURE frame_period_at_frame_ready_cycles %0d", frame_start_cycle - previous_start);
+    check_figure("frame period with each start at once on frame_ready", frame_start_cycle - previous_start,
+                 PERIOD_AT_READY);
 
     // Shortest period at which frame_ready is high at every frame start.
     // Starts one cycle after a lone frame's last record always find the
     // streamer idle, and 1,024 records at one a cycle bound it from below.
     lone_frame(first_offset, last_offset);
     $display("lone frame: records %0d to %0d cycles after its frame start", first_offset, last_offset);
+    check_figure("first record of a lone frame, cycles after its frame start", first_offset, LONE_FIRST_CYCLES);
+    check_figure("last record of a lone frame, cycles after its frame start", last_offset, LONE_LAST_CYCLES);
     clean_period = int'(last_offset) + 1;
     held_period  = ALL_PIXELS - 1;
     periodic_frames(clean_period, PERIOD_FRAMES, late);
@@ -2836,6 +3233,7 @@ module corr_tb;
       end
     end
     $display("FIGURE shortest_frame_period_cycles %0d", clean_period);
+    check_figure("shortest frame period never held back", clean_period, PERIOD_SHORTEST);
   endtask
 
   task automatic run_test();
