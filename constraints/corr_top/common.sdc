@@ -138,13 +138,17 @@ set_output_delay {*}$core_side -min 0.0          $scan_outputs
 # (in test mode straight from the pins), and cor_pwr_ack is synchronized in
 # the sequencer. Each is bounded by one clk_core period instead of a budget.
 # In capture the tester drives rst_n and rst_reg_n as data, on the scan
-# pins' budget, and their release gets recovery and removal checks.
+# pins' budget, and their release gets recovery and removal checks. Their
+# removal takes the hold budget of the other clk_core inputs: with 0.0, the
+# top's own run padded rst_n to the top's mean arrival, and flat timing,
+# which counts from the whole block's earlier mean, missed its removal at
+# the core reset synchronizer by 0.023 ns at the fast corner (run r35).
 set async_inputs [get_ports {rst_n rst_reg_n trst_n cor_pwr_ack}]
 if {[info exists reset_timed] && $reset_timed} {
   set reset_inputs [get_ports {rst_n rst_reg_n}]
   set async_inputs [get_ports {trst_n cor_pwr_ack}]
   set_input_delay {*}$core_side -max $scan_budget $reset_inputs
-  set_input_delay {*}$core_side -min 0.0 $reset_inputs
+  set_input_delay {*}$core_side -min $core_hold_budget $reset_inputs
 }
 set_max_delay 6.666 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
