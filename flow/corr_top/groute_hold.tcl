@@ -20,7 +20,7 @@ load_stage 6_groute $corner
 set ::clock_tree_built 1
 read_timing_modes
 
-set_dont_use $dont_use_cells
+set_dont_use $hold_dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
 estimate_parasitics -global_routing
 

@@ -133,6 +133,11 @@ set guide_fanout    16
 # freed it would clock the register port by clk_core in the repair.
 set free_test_ports {scan_en}
 set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+# Hold repair may use the delay cells. At the fast corner a delay cell
+# gives 0.08 to 0.29 ns for 14.5 to 16.3 um2, a sg13g2_buf_1 0.04 to 0.08 ns
+# for 7.3 um2 (the kit's Liberty, lightly loaded), and the 3,468 buffers of
+# the top's hold repair put its placed area over the outline's 63% (run r35).
+set hold_dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ============================================================================
 # Clock tree

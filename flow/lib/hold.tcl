@@ -11,7 +11,13 @@ load_stage 5_cts $corner
 set ::clock_tree_built 1
 read_timing_modes
 
-set_dont_use $dont_use_cells
+# A level may free cells for hold repair alone, such as delay cells, which
+# it keeps out of placement and setup repair.
+if {[info exists hold_dont_use_cells]} {
+  set_dont_use $hold_dont_use_cells
+} else {
+  set_dont_use $dont_use_cells
+}
 set_routing_layers -signal $routing_layers
 estimate_parasitics -placement
 
