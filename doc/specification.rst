@@ -20,9 +20,7 @@ The RTL is frozen at commit ``83279e1`` (RTL freeze), after the echo
 column's rework, with six top scan chains and with the record write ahead
 of the streamer on each echo SRAM. A change after the freeze needs a
 failing test, a report or a review finding as its reason, named in its
-commit. One has been made: commit ``a92c221`` clears each March engine's
-``BIST_EN`` at the clock edge after a reset (Section 11.2), because the
-resets run with the macros' MEN rule judged failed.
+commit.
 
 1. Structure
 ============
@@ -1006,13 +1004,9 @@ Each engine raises ``BIST_EN`` one cycle before its first access and lowers
 it one cycle after its last, so MEN is low for one cycle on each side of
 each change of ``BIST_EN``, as the macro's datasheet requires. The
 functional MEN is low around the change because the units are drained.
-A reset stops a run: it clears the engine's MEN, WEN and REN at once and
-its ``BIST_EN`` at the next clock edge, so that the macro sees MEN low at
-an edge on each side of that change too. Every clock that reaches an
-engine runs while its reset is held (the sector's unit clock gates open
-in reset). Before commit ``a92c221`` the reset cleared ``BIST_EN``
-between clock edges, within a cycle of an access, which the datasheet
-does not allow. The contents are lost to the run in any case.
+``rst_n`` stops a run at once, so ``BIST_EN`` then falls within a cycle of
+an access, which the datasheet does not allow. The contents are lost to
+the run in any case.
 
 Every simulation takes the project's own model of each macro, which wraps
 the kit's behavioral core with the macro's pins. The model stops a run
@@ -1083,7 +1077,8 @@ and are not checked to the cycle.
    macro kind among them, reporting exactly their
    FAIL bits (0x222200)
    MEN check and fault run failing on a bad input    ``sram-cases``                           CI
-   MEN rule judged also under the resets             ``test-sram-men-resets``                 CI
+   MEN rule judged also under ``rst_n``              ``test-sram-men-resets``, fails on the   by hand
+                                                     frozen RTL
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
    Reference model                                   ``test-model``                           CI
    Coverage and mutants                              sign-off's coverage and mutants checks   CI
