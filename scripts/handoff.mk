@@ -161,7 +161,9 @@ HANDOFF_CASE    := $(HANDOFF)/case
 # budget catches, echo_valid's clock-to-output 1 ns early and no arc at
 # ph0_valid. Its slow test model has the hold of tms 1 ns low and no arc
 # at tdo, which the scan modes must then leave untimed. Its typical model
-# is missing.
+# is missing. A shifted value's difference is 1 ns plus the model's own,
+# which was +0.017 ns at tms (pessimistic, run r36), so the case takes
+# 0.95 to 1.05 ns.
 HANDOFF_CASE_MODEL := $(HANDOFF)/case_model
 
 case-handoff: private THREADS := $(HANDOFF_THREADS)
@@ -206,9 +208,9 @@ case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed te
 	grep -q '^FAIL  arcs/corr_top/slow .*largest pessimistic +\(4\.99\|5\.00\)[0-9]* ns at echo_ready/setup_rising/rise_constraint' \
 	  $(HANDOFF_CASE_MODEL)/check.txt
 	! grep -q '^FAIL  arc/corr_top/slow/echo_ready/' $(HANDOFF_CASE_MODEL)/check.txt
-	grep -q '^FAIL  arc/corr_top/slow/echo_valid/rising_edge/cell_rise .*difference -\(0\.99\|1\.00\).*optimistic$$' \
+	grep -q '^FAIL  arc/corr_top/slow/echo_valid/rising_edge/cell_rise .*difference -\(0\.9[5-9]\|1\.0[0-4]\).*optimistic$$' \
 	  $(HANDOFF_CASE_MODEL)/check.txt
-	grep -q '^FAIL  arc/corr_top_test/slow/tms/hold_rising/rise_constraint .*difference -\(0\.99\|1\.00\).*optimistic$$' \
+	grep -q '^FAIL  arc/corr_top_test/slow/tms/hold_rising/rise_constraint .*difference -\(0\.9[5-9]\|1\.0[0-4]\).*optimistic$$' \
 	  $(HANDOFF_CASE_MODEL)/check.txt
 	grep -q '^FAIL  arcs/corr_top/typ  *model not read' $(HANDOFF_CASE_MODEL)/check.txt
 	grep -q '^FAIL  chip/func/slow/echo_ready  *setup slack -[0-9.]* ns, over its budget' $(HANDOFF_CASE_MODEL)/check.txt
