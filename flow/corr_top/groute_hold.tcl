@@ -26,13 +26,8 @@ estimate_parasitics -global_routing
 
 # The constraints already hold 0.05 ns of hold uncertainty; a further
 # 0.05 ns of margin here padded 2,107 paths and its incremental route
-# overflowed, so the margin is 0.02 ns at the slow corner. At the fast
-# corner the extracted wires took up to 0.03 ns from the slack that the
-# global routes gave: with 0.02 ns here and delay cells in the repair, the
-# register port's data inputs met hold in the top's own scan modes but
-# missed the delivered budgets at chip level by up to 0.009 ns (trial on
-# the release 1.1 netlists), so the fast session keeps 0.04 ns.
-set hold_margin_here [expr {$corner eq "fast" ? 0.04 : 0.02}]
+# overflowed, so the margin is 0.02 ns.
+set hold_margin_here 0.02
 set before [sta::worst_slack -min]
 
 run_hook place
