@@ -69,6 +69,19 @@ r34    corr_sector sign-off, GDS  +0.958   0.000    +0.039    0        0       3
 r34    corr_top    sign-off, GDS  +0.260   0.000    +0.048    1,075    0       460,705         `r33 <r33_release.rst>`_
 r35    corr_sector release        +0.958   0.000    +0.039    0        0       352,914         `r35 <r35_release.rst>`_
 r35    corr_top    release        +0.240   0.000    +0.024    477      0       472,002         `r35 <r35_release.rst>`_
+r36a   corr_top    slack only     +0.346   0.000    +0.012    --       --      460,590         `r37 <r37_release.rst>`_
+r36b   corr_sector slack only     +0.857   0.000    +0.007    --       --      354,877         `r37 <r37_release.rst>`_
+r36b   corr_top    slack only     +0.083   0.000    +0.042    --       --      455,880         `r37 <r37_release.rst>`_
+r36c   corr_top    slack only     +0.421   0.000    +0.050    --       --      459,510         `r37 <r37_release.rst>`_
+r36    corr_sector sign-off, GDS  +0.857   0.000    +0.007    0        0       354,877         `r37 <r37_release.rst>`_
+r36    corr_top    sign-off, GDS  +0.421   0.000    +0.050    249      0       459,513         `r37 <r37_release.rst>`_
+r37a   corr_top    slack only     -0.014   -0.014   +0.059    --       --      469,570         `r37 <r37_release.rst>`_
+r37b   corr_top    slack only     +0.073   0.000    +0.008    --       --      476,990         `r37 <r37_release.rst>`_
+r37c   corr_top    slack only     +0.159   0.000    -0.040    --       --      473,140         `r37 <r37_release.rst>`_
+r37d   corr_top    slack only     +0.268   0.000    -0.001    --       --      460,470         `r37 <r37_release.rst>`_
+r37e   corr_top    slack only     +0.396   0.000    +0.013    --       --      460,370         `r37 <r37_release.rst>`_
+r37    corr_sector release        +0.958   0.000    +0.039    0        0       352,914         `r37 <r37_release.rst>`_
+r37    corr_top    release        +0.346   0.000    +0.012    393      0       460,589         `r37 <r37_release.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record
