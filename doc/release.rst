@@ -9,22 +9,27 @@ integration needs is in the Dandenong-CORR integration notes.
 Release 1.1
 ===========
 
-Release 1.1 is the hand-off of commit ``0c5d5d3``, built in run r35 from a clean
-checkout with ``build/`` empty. The RTL is that of release 1.0, frozen at
-``83279e1``. Against release 1.0 it adds the stuck-at capture mode
-``scan_capture`` to the top's timing, keeps the isolation enable as one
-net so that the netlist UPF names what the clamps see, holds every arc of
-both levels' timing models to the routed layout, hands off a test-mode
+Release 1.1 is the hand-off of commit ``52b3e3d``, built in run r37 from a
+clean checkout with ``build/`` empty. The RTL is that of release 1.0,
+frozen at ``83279e1``. Against release 1.0 it adds the stuck-at capture
+mode ``scan_capture`` to the top's timing, keeps the isolation enable as
+one net so that the netlist UPF names what the clamps see, holds every arc
+of both levels' timing models to the routed layout, hands off a test-mode
 model of the top for chip-level timing of the scan modes, and draws the
 congestion maps without the graphical interface. SRAM models of the
-project's own, with a read fault and a check of the macros' MEN rule,
-raise the mutant scores at both levels. Run r35's record gives the cause
-and fix of each change.
+project's own, with a read fault and a check of the macros' MEN rule, and
+sharper bench checks raise the mutant scores at both levels. The top's
+hold repair uses delay cells, which brings the whole block back within the
+outline rule. The first release run of 1.1, r35 (commit ``0c5d5d3``),
+signed off both levels but failed three of the project's own steps, and a
+second attempt, r36, failed the sector's sign-off; run r37's record gives
+the cause and fix of each change since r35 and the trials behind them, and
+run r35's record those since release 1.0.
 
 Release run
 -----------
 
-Run r35 ran three steps from a clean checkout of ``0c5d5d3``, in this
+Run r37 ran three steps from a clean checkout of ``52b3e3d``, in this
 order: ``make signoff SIGNOFF_FLAGS=--record``, which routed both levels
 to GDS, ran the sign-off command whole on ``corr_sector`` and then on
 ``corr_top`` and then the project's own scripts on the same netlists, and
@@ -32,51 +37,43 @@ recorded the moved figures in ``runs/signoff.csv``, and then the sign-off
 command with ``--release`` at each level. Table 1 gives the result of each
 step.
 
-.. table:: Table 1. Steps of run r35
+.. table:: Table 1. Steps of run r37
 
    ================================ ================================================
    Step                             Result
    ================================ ================================================
-   ``make signoff``                 12 of 15 steps passed: SIGNOFF PASS at
+   ``make signoff``                 14 of 15 steps passed: SIGNOFF PASS at
                                     ``corr_sector`` (29 checks) and ``corr_top``
-                                    (30 checks), the final-netlist MBIST, power
-                                    and resets runs, the netlist cases and the
-                                    hand-off read-back with its cases (212 items);
-                                    the scan shift run, flat timing and the
-                                    layout figures failed (below)
+                                    (30 checks), the scan shift, four-state,
+                                    final-netlist MBIST, power and resets runs,
+                                    the netlist cases, flat timing, the layout
+                                    figures and the hand-off cases; the hand-off
+                                    read-back failed 8 of 218 items (below)
    ``corr_sector`` ``--release``    SIGNOFF PASS, 29 checks
    ``corr_top`` ``--release``       SIGNOFF PASS, 31 checks
    ================================ ================================================
 
-Three of the project's own steps failed, and they stay open:
-
-* The scan shift run stopped at echo SRAM 3, whose model found MEN high
-  next to a BIST_EN change: shifted data reach the macro pins, where the
-  rule has no meaning. Commit ``5c0b214`` switches the check off in that
-  run, which then passes on r35's netlists.
-* Flat timing misses hold in ``scan_capture`` at the fast corner by
-  0.023 ns, at the removal of ``rst_n`` at the core reset synchronizer
-  (Open items).
-* The layout figures find the whole block's placed area at 63.0% of the
-  die outside the keep-out, just over the outline rule's 63% (Open items).
-
-Both levels are signed off at the release bars, and ``signoff/pending``
-is empty.
+The hand-off read-back's chip-level timing of the top's test-mode model
+misses the delivered hold budget of three register port inputs
+(``reg_wdata[13]``, ``[27]`` and ``[10]``) in both scan modes at the fast
+corner, by up to 0.0089 ns (Open items). Both levels are signed off at the
+release bars, and ``signoff/pending`` is empty.
 
 Changes
 -------
 
-Since release 1.0 the following has changed. Run r35's record gives the
-cause and fix of each, with the trials that led to it.
+Since release 1.0 the following has changed. The records of runs r35 and
+r37 give the cause and fix of each, with the trials that led to it.
 
 * The top is timed in ``scan_capture`` (stuck-at capture at 25 MHz,
   ``test_mode`` 1, ``scan_en`` 0): in sign-off at three corners, in the
   flow's hold repair at the slow and fast corners, in flat timing and in
   the clock figures. The register port's paths are paths of one clock
   there, and ``rst_n`` and ``rst_reg_n`` get recovery and removal checks
-  on the scan pins' budget. The specification derives the capture period
-  and why the sector needs no capture mode, and the integration notes give
-  the capture timing a tester may use.
+  on the scan pins' budget, with the hold budget of the other inputs on
+  ``clk_core``. The specification derives the capture period and why the
+  sector needs no capture mode, and the integration notes give the
+  capture timing a tester may use.
 * Synthesis keeps the isolation enable as one net, which the netlist UPF
   names and the read-back holds to all 388 clamps.
 * The hand-off read-back holds every arc of both levels' timing models at
@@ -86,9 +83,13 @@ cause and fix of each, with the trials that led to it.
   model for the scan modes.
 * SRAM models of the project's own, named in both sign-off
   configurations, inject a read fault chosen by the new bench run
-  mbistfault and check the macros' MEN rule. The top's control mutants
-  rose from 70.0% to 75.0%, the sector's scores from 96.7% and 75.0% to
-  100% and 85.0%.
+  mbistfault and check the macros' MEN rule. The resets run checks the
+  resets in ``test_mode`` and sweeps them over the tck cycles of MBIST's
+  DONE transfer, and the mbist and echorate runs check the documents'
+  counts to the cycle. The top's mutants rose from 90.0% and 70.0% to
+  96.7% and 80.0%, the sector's from 96.7% and 75.0% to 100% and 85.0%.
+* The top's hold repair may use the kit's delay cells: 1,391 hold cells
+  against 1,392 in release 1.0 and 3,472 in r35.
 * The congestion maps are drawn from the saved global route, without the
   graphical interface, and checked against the stage log's overflow.
 
@@ -96,9 +97,9 @@ Targets
 -------
 
 Table 2 gives each target of the specification with its figure in run
-r35.
+r37.
 
-.. table:: Table 2. Targets and measured figures (run r35)
+.. table:: Table 2. Targets and measured figures (run r37)
 
    ========================== ============================ ==========================================
    Target                     Specification                Measured
@@ -108,30 +109,30 @@ r35.
    Latency, photon to         at most 7 cycles             6 edges, 7 with one extra pending emission
    accumulator write                                       (latency check)
    Timing, every mode, slow   met with 5% derate and       met at both levels in every mode, scan_capture
-   and fast                   0.2 ns / 0.05 ns             included: worst setup +0.240 ns (top) and
-                              uncertainty                  +0.958 ns (sector), hold +0.024 and
-                                                           +0.039 ns; flat timing met but for
-                                                           scan_capture at fast (-0.023 ns)
-   Static IR drop             2% at 1.25 x full flood,     VDD 0.525%, VDD_COR 0.336%, VSS 0.730%,
+   and fast                   0.2 ns / 0.05 ns             included: worst setup +0.346 ns (top) and
+                              uncertainty                  +0.958 ns (sector), hold +0.012 and
+                                                           +0.039 ns; flat timing met, hold +0.030 ns
+   Static IR drop             2% at 1.25 x full flood,     VDD 0.521%, VDD_COR 0.336%, VSS 0.728%,
                               0.8% a level at 1.0 x        summed over the levels at 1.25 x; top
-                                                           0.420%, 0.230%, 0.545%, sector 0.039%
+                                                           0.417%, 0.230%, 0.544%, sector 0.039%
    Scan chains                one domain each, lengths     22 chains of 752 to 792 flops (1.053),
-                              within 10%                   each flushed in the scan shift run (with
-                                                           commit ``5c0b214``)
+                              within 10%                   each flushed in the scan shift run
    Final-netlist simulations  MBIST on every SRAM through  pass: MBIST on all 24 SRAMs, power cycles
                               the TAP; outputs known with  with the sectors unknown, resets in four
                               sectors unknown; a frame     states and from two random starts
                               after power returns
-   Die area                   at most 7 mm2; 63% placed    6.427 mm2; 63.0% of the area outside the
-                              at RTL freeze                keep-out placed, over the rule
+   Die area                   at most 7 mm2; 63% placed    6.427 mm2; 62.9% of the area outside the
+                              at RTL freeze                keep-out placed
    Router DRC, sign-off DRC   none, clean                  0 markers; DRC and LVS clean at both levels
    and LVS
-   Mutants                    85% of 30, 70% of 20         top 90.0% and 75.0%, sector 100% and
+   Mutants                    85% of 30, 70% of 20         top 96.7% and 80.0%, sector 100% and
                               control                      85.0%
    Coverage                   90% of lines and branches    top 98.6% and 94.6%, sector 99.6% and 97.5%
-   Hand-off views             built and read back          212 of 212 items; largest optimistic
-                                                           model difference 0.0089 ns (top's test
-                                                           model, slow); chip-level hold +0.020 ns
+   Hand-off views             built and read back          210 of 218 items; largest optimistic
+                                                           model difference 0.0093 ns (top's test
+                                                           model, slow); chip-level hold -0.0089 ns
+                                                           at three register port inputs in the scan
+                                                           modes (fast)
    ========================== ============================ ==========================================
 
 Open items
@@ -139,49 +140,50 @@ Open items
 
 These items are open at release 1.1, each with its figure and cause.
 
-* Flat timing of run r35 misses hold in ``scan_capture`` at the fast
-  corner by 0.023 ns: the removal of ``rst_n`` at the core reset
-  synchronizer, with the pin's change counted from the whole block's mean
-  clock arrival. The top's own constraints count the reset pins from the
-  top's mean, 0.069 ns later at the fast corner in r35, without the offset
-  that the other inputs on ``clk_core`` take, so the top's run passed them
-  at +0.042 ns and the flow did not pad them. The fix (the reset pins'
-  hold budget in capture taken like the other inputs') changes the layout
-  and is not in this release. Until then a tester should change ``rst_n``
-  and ``rst_reg_n`` no earlier than 0.05 ns after the capture edge.
-* The whole block's placed area is 63.0% of the die outside the keep-out
-  (3.995 of 6.337 mm2), just over the 63% of the specification's outline
-  rule, which the figures script holds, because the top's hold cells
-  grew from 1,392 to 3,472.
+* The chip-level timing of the top's test-mode model misses the
+  delivered hold budget of ``reg_wdata[13]``, ``reg_wdata[27]`` and
+  ``reg_wdata[10]`` in both scan modes at the fast corner, by 0.0089,
+  0.0068 and 0.0017 ns. The model agrees with the routed timing there; the
+  delivered constraints count each budget from a reference flop's early
+  clock arrival, the top's own from the mean arrival, and the register
+  port's flops behind the test clock multiplexer arrive late, so a hold
+  repair that stops at its margin leaves them short. Raising the margin of
+  the whole repair to 0.04 or 0.05 ns did not close it (run r37's record,
+  Section 1.5). Until it is closed, a tester should change these three
+  inputs in the scan modes no earlier than 0.01 ns after the ``clk_core``
+  edge, counted as in the integration notes' port budgets.
 * ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
   within one cycle of an access, against the rule of the macros'
-  datasheet (Operation Tables). The SRAM models report such a change in
-  the bench without judging it, and ``make test-sram-men-resets``, which
+  datasheet (Operation Tables). ``make test-sram-men-resets``, which
   judges it, fails on the frozen RTL, first at echo SRAM 0 at 562,514 ns
-  of the resets run. A fix needs an RTL change.
-* Mutants: the top's survivors are 5, 19, 25, 99, 100, 102, 103 and 106,
-  with no port-level test found (reasons in the Release 1.0 part below),
-  and the sector's 93, 97 and 100.
-* A test-mode phase of the resets run (for the top's mutants 25, 5 and
-  100), exact checks of the counts that the documents fix, and a sweep of
-  the resets over the tck cycles of MBIST's DONE transfer were written on
-  a branch and are not in this release (run r35's record, Section 1.6).
-* The top carries 3,472 hold cells, against 1,371 before the isolation
-  enable was kept: the tree built on the new netlist clocks the sectors
-  0.10 to 0.14 ns ahead of the top's flops at the fast corner. Clock
-  buffers in front of the sector pins cut the hold cells to 2,293 but
-  moved the scan inputs' hold at chip level 0.044 ns over its budget.
+  of the resets run. A synchronous clear of BIST_EN one edge after MEN
+  passed that test and sign-off's bench, coverage and mutants checks, but
+  in release attempt r36 the sector's gate-level simulation from random
+  start state 2 stopped at 770 ns on the models' MEN check, with a cause
+  not found, so the change was taken back.
+* Mutants: the top's survivors are 19, 99, 102, 103 and 106, and the
+  sector's 93, 97 and 100, with no port-level test found (reasons in the
+  Release 1.0 part below).
+* The tree clocks the sectors 0.10 to 0.14 ns ahead of the top's flops at
+  the fast corner, where a sector's own insertion delay shrinks more than
+  the top's tree; hold repair pads the paths out of the sectors, with
+  delay cells since r37. Clock buffers in front of the sector pins cut the
+  hold cells in a trial before r35 but moved the scan inputs' hold at chip
+  level 0.044 ns over its budget.
+* The test-mode model puts the scan outputs' earliest falls up to
+  0.0093 ns after the routed timing at the slow corner, within the
+  tolerance of 0.0110 ns; in trial r36b one was 0.0128 ns, over it. The
+  cause is not shown.
 * The timing models' minimum periods and pulse widths are reported and
-  not held: the top model's tck period is 3.079 ns at the slow corner
-  against 2.917 ns from the open timer, which finds no pulse-width check.
-  The sector model's ``cfg_req`` hold is pessimistic by up to 0.034 ns.
-  The timers' allowance of 0.010 ns comes from six values of release 1.0.
+  not held. The sector model's ``cfg_req`` hold is pessimistic by up to
+  0.034 ns. The timers' allowance of 0.010 ns comes from six values of
+  release 1.0.
 * The change of ``scan_en`` between shift and capture is timed in neither
   scan mode.
 * The random-start runs are two-state, so their output check cannot see
   an unknown, and both use the same traffic seed. The resets case and the
   start-state probe name instances of the present netlists.
-* The top's global route keeps an overflow of 477 (against 1,075 in
+* The top's global route keeps an overflow of 393 (against 1,075 in
   release 1.0), and detailed routing leaves no marker. The router counts
   17.4 Metal4 tracks a gcell where the layer's grid has 15.0.
 
