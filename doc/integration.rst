@@ -781,7 +781,7 @@ each with its cause.
   the whole repair to 0.04 or 0.05 ns did not close it (run r37's record,
   Section 1.5). Until it is closed, a tester should change these three
   inputs in the scan modes no earlier than 0.01 ns after the ``clk_core``
-  edge, counted as in the integration notes' port budgets.
+  edge, counted as in Table 6.
 * ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
   within one cycle of an access, against the rule of the macros'
   datasheet (Operation Tables). ``make test-sram-men-resets``, which
