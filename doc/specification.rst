@@ -963,8 +963,8 @@ it then put the register port's flops 0.045 ns after the top's mean
 arrival at the slow corner on the layout of release 1.0, measured with
 mid arrivals as sign-off's clock check measures them, so the two
 branches already meet in capture. On the layout of release 1.1 (run
-r35) they arrive with the block's mean at the slow corner and 0.026 ns
-ahead of it at the fast one. The flow's hold repair times
+r37) they arrive 0.005 ns after the block's mean at the slow corner and
+0.027 ns ahead of it at the fast one. The flow's hold repair times
 ``scan_capture`` at both corners and pads the paths that the early and
 late derates leave short.
 
@@ -1215,7 +1215,7 @@ keep-out leave (50.9%).
 ----------------------------
 
 The map below gives the global-route congestion of the top in the layout
-of release 1.1 (run r35), as ``make corr_top-groute-picture`` draws it
+of release 1.1 (run r37), as ``make corr_top-groute-picture`` draws it
 from the saved global route.
 
 .. image:: images/corr_top_congestion.png
