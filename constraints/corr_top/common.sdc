@@ -100,10 +100,20 @@ set reg_inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 set_input_delay  {*}$reg_side -max 16.0 $reg_inputs
+# Where clk_reg runs on clk_core through the test clock mux, the top's hold
+# repair on the global routes at the fast corner saw these paths 0.10 to
+# 0.15 ns later than chip-level timing of the delivered constraints on the
+# test-mode model, and three inputs came out up to 0.009 ns short of hold
+# there (run r37). That session alone sets ::reg_hold_margin (ns) to pad
+# them further; sign-off, flat timing and the delivered constraints set none.
 if {$reg_clock} {
   set_input_delay  {*}$reg_side -min 0.0 $reg_inputs
 } else {
-  set_input_delay  {*}$reg_side -min $core_hold_budget $reg_inputs
+  set reg_hold_budget $core_hold_budget
+  if {[info exists ::reg_hold_margin]} {
+    set reg_hold_budget [expr {$core_hold_budget - $::reg_hold_margin}]
+  }
+  set_input_delay  {*}$reg_side -min $reg_hold_budget $reg_inputs
 }
 set_output_delay {*}$reg_side -max 16.0 $reg_outputs
 set_output_delay {*}$reg_side -min 0.0  $reg_outputs

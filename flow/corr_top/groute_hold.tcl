@@ -18,6 +18,13 @@ set corner  $::env(HOLD_CORNER)
 load_stage 6_groute $corner
 
 set ::clock_tree_built 1
+# At the fast corner the register port's inputs in the scan modes take
+# 0.15 ns more margin through the constraints' ::reg_hold_margin: this
+# session's global-route estimate saw them 0.10 to 0.15 ns later than
+# chip-level timing of the delivered constraints did (run r37).
+if {$corner eq "fast"} {
+  set ::reg_hold_margin 0.15
+}
 read_timing_modes
 
 set_dont_use $hold_dont_use_cells
