@@ -2,4 +2,4 @@
 # march_men_early.sed : March engine raising MEN with BIST_EN
 # ============================================================================
 
-s/^( *)bist_en    <= 1'b1;$/\1bist_en    <= 1'b1;\n\1mem_men    <= 1'b1;/
+s/^( *)phase      <= OPEN;$/\1phase      <= OPEN;\n\1mem_men    <= 1'b1;/
