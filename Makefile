@@ -402,7 +402,7 @@ congestion-pictures: $(TOP_DIR)/reports/6_groute_congestion.png $(SECTOR_DIR)/re
 # the last line counts them.
 CI_STEPS := corr_top-function corr_sector-function corr_top-coverage \
             corr_top-mutants corr_sector-mutants \
-            test-model test-latency sram-cases \
+            test-model test-latency sram-cases test-sram-men-resets \
             corr_sector-early corr_sector-cts-report corr_sector-cts-early \
             corr_top-report corr_top-early-placed corr_top-check \
             corr_top-cts-report corr_top-cts-early \

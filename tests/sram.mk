@@ -8,9 +8,9 @@ SRAM_BUILD := $(TEST_BUILD)/sram
 # MEN rule under resets
 # ============================================================================
 
-# The resets run with the MEN rule judged also where rst_n drops BIST_EN
-# between clock edges. rst_n stops a run within one cycle of an access, so
-# this run fails on the frozen RTL and is kept as an open item.
+# The resets run with the MEN rule judged also where a reset aborts an
+# MBIST run. It fails on the frozen RTL, whose rst_n cleared BIST_EN
+# between clock edges within one cycle of an access.
 .PHONY: test-sram-men-resets
 test-sram-men-resets: $(TEST_BUILD)/bench.f
 	@mkdir -p $(SRAM_BUILD)
