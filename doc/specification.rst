@@ -20,7 +20,9 @@ The RTL is frozen at commit ``83279e1`` (RTL freeze), after the echo
 column's rework, with six top scan chains and with the record write ahead
 of the streamer on each echo SRAM. A change after the freeze needs a
 failing test, a report or a review finding as its reason, named in its
-commit.
+commit. One has been made: commit ``10d203f`` holds each March engine's
+``BIST_EN`` through a reset until the next clock edge (Section 11.2),
+because the resets run with the macros' MEN rule judged failed.
 
 1. Structure
 ============
@@ -1004,9 +1006,18 @@ Each engine raises ``BIST_EN`` one cycle before its first access and lowers
 it one cycle after its last, so MEN is low for one cycle on each side of
 each change of ``BIST_EN``, as the macro's datasheet requires. The
 functional MEN is low around the change because the units are drained.
-``rst_n`` stops a run at once, so ``BIST_EN`` then falls within a cycle of
-an access, which the datasheet does not allow. The contents are lost to
-the run in any case.
+A reset stops a run and clears the engine's MEN, WEN and REN at once.
+Once the first access may have been made, a second register holds
+``BIST_EN`` high until the first clock edge in reset, so that the macro
+sees MEN low at an edge on each side of the fall. In the cycle after
+``BIST_EN`` rises no access has been made, and a reset there clears it at
+once. The hold is not taken in that cycle because a sector clock stops
+while its reset is held, at power-up and after ``rst_n``, and a
+``BIST_EN`` raised at the last edge before such a reset would stay high
+until the clock runs again. In a two-state simulation from a random start
+state the sector resets can arrive as late as the first ``clk_core`` edge,
+and in release attempt r36 that edge raised ``BIST_EN`` with BIST_MEN
+high. The contents are lost to the run in any case.
 
 Every simulation takes the project's own model of each macro, which wraps
 the kit's behavioral core with the macro's pins. The model stops a run
@@ -1077,8 +1088,7 @@ and are not checked to the cycle.
    macro kind among them, reporting exactly their
    FAIL bits (0x222200)
    MEN check and fault run failing on a bad input    ``sram-cases``                           CI
-   MEN rule judged also under ``rst_n``              ``test-sram-men-resets``, fails on the   by hand
-                                                     frozen RTL
+   MEN rule judged also under the resets             ``test-sram-men-resets``                 CI
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
    Reference model                                   ``test-model``                           CI
    Coverage and mutants                              sign-off's coverage and mutants checks   CI
