@@ -82,6 +82,17 @@ r37d   corr_top    slack only     +0.268   0.000    -0.001    --       --      4
 r37e   corr_top    slack only     +0.396   0.000    +0.013    --       --      460,370         `r37 <r37_release.rst>`_
 r37    corr_sector release        +0.958   0.000    +0.039    0        0       352,914         `r37 <r37_release.rst>`_
 r37    corr_top    release        +0.346   0.000    +0.012    393      0       460,589         `r37 <r37_release.rst>`_
+r38a   corr_top    slack only     +0.207   0.000    +0.047    --       --      460,614         `r38 <r38_release.rst>`_
+r38    corr_sector release        +0.958   0.000    +0.039    0        0       352,914         `r38 <r38_release.rst>`_
+r38    corr_top    release        +0.207   0.000    +0.047    431      0       460,614         `r38 <r38_release.rst>`_
+r39    corr_sector sign-off, GDS  +0.971   0.000    +0.032    0        0       355,123         `r38 <r38_release.rst>`_
+r39    corr_top    sign-off, GDS  -0.175   -0.266   +0.003    716      0       464,448         `r38 <r38_release.rst>`_
+r40a   corr_top    slack only     +0.249   0.000    -0.008    --       --      464,410         `r38 <r38_release.rst>`_
+r40b   corr_top    slack only     +0.019   0.000    +0.008    --       --      460,920         `r38 <r38_release.rst>`_
+r40c   corr_top    slack only     +0.514   0.000    +0.015    --       --      459,680         `r38 <r38_release.rst>`_
+r40d   corr_top    slack only     +0.518   0.000    +0.039    --       --      464,380         `r38 <r38_release.rst>`_
+r40e   corr_top    slack only     +0.295   0.000    +0.048    --       --      464,530         `r38 <r38_release.rst>`_
+r40f   corr_top    slack only     +0.249   0.000    +0.015    --       --      468,800         `r38 <r38_release.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record
