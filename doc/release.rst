@@ -9,7 +9,7 @@ integration needs is in the Dandenong-CORR integration notes.
 Release 1.1
 ===========
 
-Release 1.1 is the hand-off of commit ``52b3e3d``, built in run r37 from a
+Release 1.1 is the hand-off of commit ``9d91a94``, built in run r38 from a
 clean checkout with ``build/`` empty. The RTL is that of release 1.0,
 frozen at ``83279e1``. Against release 1.0 it adds the stuck-at capture
 mode ``scan_capture`` to the top's timing, keeps the isolation enable as
@@ -20,16 +20,16 @@ congestion maps without the graphical interface. SRAM models of the
 project's own, with a read fault and a check of the macros' MEN rule, and
 sharper bench checks raise the mutant scores at both levels. The top's
 hold repair uses delay cells, which brings the whole block back within the
-outline rule. The first release run of 1.1, r35 (commit ``0c5d5d3``),
-signed off both levels but failed three of the project's own steps, and a
-second attempt, r36, failed the sector's sign-off; run r37's record gives
-the cause and fix of each change since r35 and the trials behind them, and
-run r35's record those since release 1.0.
+outline rule. The release runs r35 (commit ``0c5d5d3``) and r37 (commit
+``52b3e3d``) signed off both levels but failed some of the project's own
+steps, and an attempt between them, r36, failed the sector's sign-off.
+The records of runs r35, r37 and r38 give the cause and fix of each change
+since release 1.0 and the trials behind them.
 
 Release run
 -----------
 
-Run r37 ran three steps from a clean checkout of ``52b3e3d``, in this
+Run r38 ran three steps from a clean checkout of ``9d91a94``, in this
 order: ``make signoff SIGNOFF_FLAGS=--record``, which routed both levels
 to GDS, ran the sign-off command whole on ``corr_sector`` and then on
 ``corr_top`` and then the project's own scripts on the same netlists, and
@@ -37,33 +37,30 @@ recorded the moved figures in ``runs/signoff.csv``, and then the sign-off
 command with ``--release`` at each level. Table 1 gives the result of each
 step.
 
-.. table:: Table 1. Steps of run r37
+.. table:: Table 1. Steps of run r38
 
    ================================ ================================================
    Step                             Result
    ================================ ================================================
-   ``make signoff``                 14 of 15 steps passed: SIGNOFF PASS at
-                                    ``corr_sector`` (29 checks) and ``corr_top``
+   ``make signoff``                 15 of 15 steps passed: SIGNOFF PASS at
+                                    ``corr_sector`` (28 checks) and ``corr_top``
                                     (30 checks), the scan shift, four-state,
                                     final-netlist MBIST, power and resets runs,
                                     the netlist cases, flat timing, the layout
-                                    figures and the hand-off cases; the hand-off
-                                    read-back failed 8 of 218 items (below)
+                                    figures, the hand-off read-back (212 of 212
+                                    items) and the hand-off cases
    ``corr_sector`` ``--release``    SIGNOFF PASS, 29 checks
    ``corr_top`` ``--release``       SIGNOFF PASS, 31 checks
    ================================ ================================================
 
-The hand-off read-back's chip-level timing of the top's test-mode model
-misses the delivered hold budget of three register port inputs
-(``reg_wdata[13]``, ``[27]`` and ``[10]``) in both scan modes at the fast
-corner, by up to 0.0089 ns (Open items). Both levels are signed off at the
-release bars, and ``signoff/pending`` is empty.
+Both levels are signed off at the release bars, the project's own checks
+pass on the same netlists, and ``signoff/pending`` is empty.
 
 Changes
 -------
 
-Since release 1.0 the following has changed. The records of runs r35 and
-r37 give the cause and fix of each, with the trials that led to it.
+Since release 1.0 the following has changed. The records of runs r35, r37
+and r38 give the cause and fix of each, with the trials that led to it.
 
 * The top is timed in ``scan_capture`` (stuck-at capture at 25 MHz,
   ``test_mode`` 1, ``scan_en`` 0): in sign-off at three corners, in the
@@ -88,8 +85,13 @@ r37 give the cause and fix of each, with the trials that led to it.
   DONE transfer, and the mbist and echorate runs check the documents'
   counts to the cycle. The top's mutants rose from 90.0% and 70.0% to
   96.7% and 80.0%, the sector's from 96.7% and 75.0% to 100% and 85.0%.
-* The top's hold repair may use the kit's delay cells: 1,391 hold cells
+* The top's hold repair may use the kit's delay cells: 1,339 hold cells
   against 1,392 in release 1.0 and 3,472 in r35.
+* The top's last hold repair pads the register port's inputs in the scan
+  modes by a further 0.15 ns, which the delivered constraints and
+  sign-off do not see. Its global-route estimate had put those paths 0.10
+  to 0.15 ns later than chip-level timing, and three of them missed the
+  delivered hold budget by up to 0.0089 ns in r37.
 * The congestion maps are drawn from the saved global route, without the
   graphical interface, and checked against the stage log's overflow.
 
@@ -97,9 +99,9 @@ Targets
 -------
 
 Table 2 gives each target of the specification with its figure in run
-r37.
+r38.
 
-.. table:: Table 2. Targets and measured figures (run r37)
+.. table:: Table 2. Targets and measured figures (run r38)
 
    ========================== ============================ ==========================================
    Target                     Specification                Measured
@@ -109,12 +111,12 @@ r37.
    Latency, photon to         at most 7 cycles             6 edges, 7 with one extra pending emission
    accumulator write                                       (latency check)
    Timing, every mode, slow   met with 5% derate and       met at both levels in every mode, scan_capture
-   and fast                   0.2 ns / 0.05 ns             included: worst setup +0.346 ns (top) and
-                              uncertainty                  +0.958 ns (sector), hold +0.012 and
-                                                           +0.039 ns; flat timing met, hold +0.030 ns
-   Static IR drop             2% at 1.25 x full flood,     VDD 0.521%, VDD_COR 0.336%, VSS 0.728%,
+   and fast                   0.2 ns / 0.05 ns             included: worst setup +0.207 ns (top) and
+                              uncertainty                  +0.958 ns (sector), hold +0.047 and
+                                                           +0.039 ns; flat timing met, hold +0.072 ns
+   Static IR drop             2% at 1.25 x full flood,     VDD 0.520%, VDD_COR 0.336%, VSS 0.727%,
                               0.8% a level at 1.0 x        summed over the levels at 1.25 x; top
-                                                           0.417%, 0.230%, 0.544%, sector 0.039%
+                                                           0.416%, 0.230%, 0.543%, sector 0.039%
    Scan chains                one domain each, lengths     22 chains of 752 to 792 flops (1.053),
                               within 10%                   each flushed in the scan shift run
    Final-netlist simulations  MBIST on every SRAM through  pass: MBIST on all 24 SRAMs, power cycles
@@ -128,11 +130,10 @@ r37.
    Mutants                    85% of 30, 70% of 20         top 96.7% and 80.0%, sector 100% and
                               control                      85.0%
    Coverage                   90% of lines and branches    top 98.6% and 94.6%, sector 99.6% and 97.5%
-   Hand-off views             built and read back          210 of 218 items; largest optimistic
-                                                           model difference 0.0093 ns (top's test
-                                                           model, slow); chip-level hold -0.0089 ns
-                                                           at three register port inputs in the scan
-                                                           modes (fast)
+   Hand-off views             built and read back          212 of 212 items; largest optimistic
+                                                           model difference 0.0090 ns (top's test
+                                                           model, slow); chip-level hold +0.0243 ns
+                                                           at ``rst_reg_n`` in ``scan_capture`` (fast)
    ========================== ============================ ==========================================
 
 Open items
@@ -140,40 +141,31 @@ Open items
 
 These items are open at release 1.1, each with its figure and cause.
 
-* The chip-level timing of the top's test-mode model misses the
-  delivered hold budget of ``reg_wdata[13]``, ``reg_wdata[27]`` and
-  ``reg_wdata[10]`` in both scan modes at the fast corner, by 0.0089,
-  0.0068 and 0.0017 ns. The model agrees with the routed timing there; the
-  delivered constraints count each budget from a reference flop's early
-  clock arrival, the top's own from the mean arrival, and the register
-  port's flops behind the test clock multiplexer arrive late, so a hold
-  repair that stops at its margin leaves them short. Raising the margin of
-  the whole repair to 0.04 or 0.05 ns did not close it (run r37's record,
-  Section 1.5). Until it is closed, a tester should change these three
-  inputs in the scan modes no earlier than 0.01 ns after the ``clk_core``
-  edge, counted as in the integration notes' port budgets.
 * ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
   within one cycle of an access, against the rule of the macros'
   datasheet (Operation Tables). ``make test-sram-men-resets``, which
-  judges it, fails on the frozen RTL, first at echo SRAM 0 at 562,514 ns
-  of the resets run. A synchronous clear of BIST_EN one edge after MEN
-  passed that test and sign-off's bench, coverage and mutants checks, but
-  in release attempt r36 the sector's gate-level simulation from random
-  start state 2 stopped at 770 ns on the models' MEN check, with a cause
-  not found, so the change was taken back.
+  judges it, fails on the RTL of this release. The change after the
+  release that fixes it (commit ``dca70a3``) signed off the sector, but
+  its layouts place 63.1% of the die outside the keep-out, over the 63%
+  rule, and its top needs a flow that allows for sign-off's extraction
+  (run r38's record, Section 3).
+* The global-route estimate of the last hold repair put the register
+  port's inputs in the scan modes 0.10 to 0.15 ns later than chip-level
+  timing of the delivered constraints; the added margin covers the
+  difference, whose cause is not shown.
 * Mutants: the top's survivors are 19, 99, 102, 103 and 106, and the
   sector's 93, 97 and 100, with no port-level test found (reasons in the
   Release 1.0 part below).
 * The tree clocks the sectors 0.10 to 0.14 ns ahead of the top's flops at
   the fast corner, where a sector's own insertion delay shrinks more than
   the top's tree; hold repair pads the paths out of the sectors, with
-  delay cells since r37. Clock buffers in front of the sector pins cut the
-  hold cells in a trial before r35 but moved the scan inputs' hold at chip
-  level 0.044 ns over its budget.
+  delay cells since r37 (1,339 hold cells in r38). Clock buffers in front
+  of the sector pins cut the hold cells in a trial before r35 but moved
+  the scan inputs' hold at chip level 0.044 ns over its budget.
 * The test-mode model puts the scan outputs' earliest falls up to
-  0.0093 ns after the routed timing at the slow corner, within the
-  tolerance of 0.0110 ns; in trial r36b one was 0.0128 ns, over it. The
-  cause is not shown.
+  0.0090 ns after the routed timing at the slow corner, within the
+  tolerance of 0.0110 ns; on a changed sector (trials r36b and r40b) they
+  were up to 0.0156 ns, over it. The cause is not shown.
 * The timing models' minimum periods and pulse widths are reported and
   not held. The sector model's ``cfg_req`` hold is pessimistic by up to
   0.034 ns. The timers' allowance of 0.010 ns comes from six values of
@@ -183,7 +175,7 @@ These items are open at release 1.1, each with its figure and cause.
 * The random-start runs are two-state, so their output check cannot see
   an unknown, and both use the same traffic seed. The resets case and the
   start-state probe name instances of the present netlists.
-* The top's global route keeps an overflow of 393 (against 1,075 in
+* The top's global route keeps an overflow of 431 (against 1,075 in
   release 1.0), and detailed routing leaves no marker. The router counts
   17.4 Metal4 tracks a gcell where the layer's grid has 15.0.
 
