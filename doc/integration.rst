@@ -7,8 +7,8 @@ Dandenong-CORR is delivered to chip integration as one hard block,
 and the power grid. The behaviour behind the ports is given in the
 Dandenong-CORR interface specification and the physical plan in the
 Dandenong-CORR design specification. The block is delivered as release
-1.1, built in run r37 from a clean checkout of commit ``52b3e3d``. Figures
-that name r37 come from that run. The pins, outline, keep-out, supply
+1.1, built in run r38 from a clean checkout of commit ``9d91a94``. Figures
+that name r38 come from that run. The pins, outline, keep-out, supply
 taps, scan chains and port budgets are those of release 1.0, and figures
 read from the reports of runs r32 and r33 name their run.
 
@@ -168,11 +168,11 @@ taps of each rail add up to the rail's total.
    ======= ========== ========= ========= ============
 
 The rail totals follow from the workload's power of 87.77 mW in run r32,
-of which each sector draws 13.31 mW on VDD_COR. In run r37 (85.82 mW)
+of which each sector draws 13.31 mW on VDD_COR. In run r38 (85.78 mW)
 sign-off took each tap as an ideal source and measured a static drop of
-0.417% on VDD, 0.230% on VDD_COR and 0.544% on VSS in the top, with
+0.416% on VDD, 0.230% on VDD_COR and 0.543% on VSS in the top, with
 0.039% on VDD_COR and VSS inside a sector. Scaled by 1.25 and summed over
-the levels, this gives 0.521%, 0.336% and 0.728% against the limit of 2%. Any drop in the chip's grid up to the taps comes
+the levels, this gives 0.520%, 0.336% and 0.727% against the limit of 2%. Any drop in the chip's grid up to the taps comes
 on top of these figures.
 
 6. Clocks and resets
@@ -196,13 +196,13 @@ The block has the three mutually asynchronous clocks of Table 3.
    ============ ======================= =========================================================
 
 The constraints apply 0.20 ns of setup and 0.05 ns of hold uncertainty and
-a derate of 5% early and late on cells and wires. Timed flat in run r37,
-``clk_core`` reaches the flops 2.548 ns after its pin at the slow corner
-with 0.283 ns of skew, and 1.168 ns after it at the fast corner with 0.155
+a derate of 5% early and late on cells and wires. Timed flat in run r38,
+``clk_core`` reaches the flops 2.497 ns after its pin at the slow corner
+with 0.311 ns of skew, and 1.113 ns after it at the fast corner with 0.165
 ns of skew. ``clk_reg`` arrives after 0.557 and 0.250 ns, ``tck`` after
-0.706 and 0.297 ns. In the scan modes the ``clk_reg`` flops take
-``clk_core`` through the test clock multiplexer and arrive 2.553 and
-1.141 ns after its pin.
+0.702 and 0.292 ns. In the scan modes the ``clk_reg`` flops take
+``clk_core`` through the test clock multiplexer and arrive 2.492 and
+1.086 ns after its pin.
 
 6.2 Resets
 ----------
@@ -512,9 +512,7 @@ the following capture timing, which the block meets at every corner:
 * ``clk_core`` at 40 ns (25 MHz), with ``test_mode`` at 1 and ``scan_en``
   at 0 for the capture edge,
 * every input of Table 6, ``rst_n`` and ``rst_reg_n`` change from 0 to
-  16 ns after a ``clk_core`` edge and are stable until the next, but
-  ``reg_wdata[13]``, ``reg_wdata[27]`` and ``reg_wdata[10]`` from 0.01 ns
-  (Section 14),
+  16 ns after a ``clk_core`` edge and are stable until the next,
 * every output is valid from 24 ns after the edge until the next edge,
 * ``trst_n`` and ``cor_pwr_ack`` are held constant, and ``tck`` may run
   at 40 ns or stand still.
@@ -707,56 +705,59 @@ that bear on integration:
 ``make case-handoff`` runs the same checks on damaged copies of the views
 and passes only when each check fails on its fault.
 
-The chip-level run of release run r37 gave the worst port slacks of
+The chip-level run of release run r38 gave the worst port slacks of
 Table 11. The ``mbist`` and ``sectors_off`` modes give the slacks of
 ``func``. Every port that a mode does not hold constant is timed, 305 in
 ``func``, ``mbist`` and ``sectors_off`` and 326 in the scan modes.
 
-.. table:: Table 11. Worst port slack of the top's models at chip level (ns, r37)
+.. table:: Table 11. Worst port slack of the top's models at chip level (ns, r38)
 
    ================ ============ ======== ======== ======== ==============
    Mode             Model        Corner   Setup    Hold     Untimed ports
    ================ ============ ======== ======== ======== ==============
-   ``func``         main         slow     +0.654   +0.355   0
-   ``func``         main         typ      +1.667   +0.176   0
-   ``func``         main         fast     +2.169   +0.009   0
-   ``scan_shift``   test         slow     +3.173   +0.245   0
-   ``scan_shift``   test         typ      +3.401   +0.123   0
-   ``scan_shift``   test         fast     +3.537   -0.009   0
-   ``scan_capture`` test         slow     +3.173   +0.245   0
-   ``scan_capture`` test         typ      +3.401   +0.123   0
-   ``scan_capture`` test         fast     +3.537   -0.009   0
+   ``func``         main         slow     +0.675   +0.397   0
+   ``func``         main         typ      +1.611   +0.227   0
+   ``func``         main         fast     +2.132   +0.037   0
+   ``scan_shift``   test         slow     +3.163   +0.397   0
+   ``scan_shift``   test         typ      +3.394   +0.219   0
+   ``scan_shift``   test         fast     +3.533   +0.036   0
+   ``scan_capture`` test         slow     +3.163   +0.336   0
+   ``scan_capture`` test         typ      +3.394   +0.170   0
+   ``scan_capture`` test         fast     +3.533   +0.024   0
    ================ ============ ======== ======== ======== ==============
 
-In both scan modes at the fast corner ``reg_wdata[13]``, ``reg_wdata[27]``
-and ``reg_wdata[10]`` miss their hold budget by 0.0089, 0.0068 and
-0.0017 ns (Section 14). The models' largest differences from the layout
+Every port meets its budget in every mode and corner. The smallest hold
+slack is that of ``rst_reg_n`` in ``scan_capture`` at the fast corner. The
+models' largest differences from the layout
 are given in Table 12, as model minus layout, on the held side
 (optimistic) and on the side that is not held (pessimistic).
 
-.. table:: Table 12. Largest differences of the models from the layout (ns, r37)
+.. table:: Table 12. Largest differences of the models from the layout (ns, r38)
 
    ================ ======== ============ ============ ==============
    Model            Corner   Optimistic   Pessimistic  Slews, trees
    ================ ======== ============ ============ ==============
-   ``corr_top``     slow     -0.0011      +0.0083      +0.0032
-   ``corr_top``     typ      -0.0013      +0.0046      -0.0031
-   ``corr_top``     fast     -0.0004      +0.0024      -0.0023
-   test model       slow     +0.0093      +0.0083      -0.0032
-   test model       typ      +0.0072      +0.0049      -0.0031
-   test model       fast     +0.0043      +0.0024      -0.0023
+   ``corr_top``     slow     -0.0008      +0.0291      +0.0033
+   ``corr_top``     typ      -0.0015      +0.0178      -0.0023
+   ``corr_top``     fast     -0.0006      +0.0135      -0.0017
+   test model       slow     +0.0090      +0.0287      -0.0025
+   test model       typ      +0.0071      +0.0183      -0.0023
+   test model       fast     +0.0045      +0.0137      -0.0017
    ``corr_sector``  slow     -0.0005      +0.0335      -0.0031
    ``corr_sector``  typ      -0.0005      +0.0205      -0.0025
    ``corr_sector``  fast     -0.0005      +0.0140      -0.0016
    ================ ======== ============ ============ ==============
 
 Every optimistic value lies within its tolerance, the closest being the
-early clock-to-output delays of the scan outputs in the test model (0.0093
+early clock-to-output delays of the scan outputs in the test model (0.0090
 against 0.0110 ns at the slow corner). The only values beyond the
-tolerance are the two hold values of ``cfg_req`` at the sector, on the
-pessimistic side, which is not held. That input drives an input buffer
+tolerance lie on the pessimistic side, which is not held: the hold of
+``reg_req`` in both top models, up to 0.029 ns, and the two hold values of
+``cfg_req`` at the sector. ``cfg_req`` drives an input buffer
 (``sg13g2_buf_1``) loaded with 45 to 60 fF, whose slew of 0.24 to 0.39 ns
-the two timers treat differently. The minimum period of ``tck`` at the top
+the two timers treat differently. ``reg_req``'s path carries the hold
+padding of the register port's inputs, and its difference was not
+analysed further. The minimum period of ``tck`` at the top
 is 0.17 to 0.24 ns longer in the models than the open timer's, and the
 other minimum periods agree within 0.001 ns. The open timer finds no pulse
 width check, so the models' pulse widths are reported alone.
@@ -767,30 +768,16 @@ cell and all 388 loaded sector output bits clamped with ``test_mode`` at 0.
 14. Open items
 ==============
 
-These items are open at release 1.1 (run r37). The release note gives
+These items are open at release 1.1 (run r38). The release note gives
 each with its cause.
 
-* The chip-level timing of the top's test-mode model misses the
-  delivered hold budget of ``reg_wdata[13]``, ``reg_wdata[27]`` and
-  ``reg_wdata[10]`` in both scan modes at the fast corner, by 0.0089,
-  0.0068 and 0.0017 ns. The model agrees with the routed timing there; the
-  delivered constraints count each budget from a reference flop's early
-  clock arrival, the top's own from the mean arrival, and the register
-  port's flops behind the test clock multiplexer arrive late, so a hold
-  repair that stops at its margin leaves them short. Raising the margin of
-  the whole repair to 0.04 or 0.05 ns did not close it (run r37's record,
-  Section 1.5). Until it is closed, a tester should change these three
-  inputs in the scan modes no earlier than 0.01 ns after the ``clk_core``
-  edge, counted as in Table 6.
 * ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
   within one cycle of an access, against the rule of the macros'
   datasheet (Operation Tables). ``make test-sram-men-resets``, which
-  judges it, fails on the frozen RTL, first at echo SRAM 0 at 562,514 ns
-  of the resets run. A synchronous clear of BIST_EN one edge after MEN
-  passed that test and sign-off's bench, coverage and mutants checks, but
-  in release attempt r36 the sector's gate-level simulation from random
-  start state 2 stopped at 770 ns on the models' MEN check, with a cause
-  not found, so the change was taken back.
+  judges it, fails on the RTL of this release, first at echo SRAM 0 at
+  562,514 ns of the resets run. A change after the release keeps BIST_EN
+  to the next clock edge; it is not in this hand-off. The SRAM contents
+  are lost to an aborted run in any case.
 * Mutants: the top's survivors are 19, 99, 102, 103 and 106, and the
   sector's 93, 97 and 100, with no port-level test found (reasons in the
   release note).
@@ -801,18 +788,18 @@ each with its cause.
   hold cells in a trial before r35 but moved the scan inputs' hold at chip
   level 0.044 ns over its budget.
 * The test-mode model puts the scan outputs' earliest falls up to
-  0.0093 ns after the routed timing at the slow corner, within the
-  tolerance of 0.0110 ns; in trial r36b one was 0.0128 ns, over it. The
-  cause is not shown.
+  0.0090 ns after the routed timing at the slow corner, within the
+  tolerance of 0.0110 ns; on a changed sector (trials r36b and r40b) they
+  were up to 0.0156 ns, over it. The cause is not shown.
 * The timing models' minimum periods and pulse widths are reported and
   not held. The sector model's ``cfg_req`` hold is pessimistic by up to
-  0.034 ns. The timers' allowance of 0.010 ns comes from six values of
+  0.034 ns, and the top models' ``reg_req`` hold by up to 0.029 ns. The timers' allowance of 0.010 ns comes from six values of
   release 1.0.
 * The change of ``scan_en`` between shift and capture is timed in neither
   scan mode.
 * The random-start runs are two-state, so their output check cannot see
   an unknown, and both use the same traffic seed. The resets case and the
   start-state probe name instances of the present netlists.
-* The top's global route keeps an overflow of 393 (against 1,075 in
+* The top's global route keeps an overflow of 431 (against 1,075 in
   release 1.0), and detailed routing leaves no marker. The router counts
   17.4 Metal4 tracks a gcell where the layer's grid has 15.0.
