@@ -20,9 +20,10 @@ The RTL is frozen at commit ``83279e1`` (RTL freeze), after the echo
 column's rework, with six top scan chains and with the record write ahead
 of the streamer on each echo SRAM. A change after the freeze needs a
 failing test, a report or a review finding as its reason, named in its
-commit. One has been made: commit ``10d203f`` holds each March engine's
-``BIST_EN`` through a reset until the next clock edge (Section 11.2),
-because the resets run with the macros' MEN rule judged failed.
+commit. One has been made, after release 1.1: commit ``dca70a3`` holds
+each March engine's ``BIST_EN`` through a reset until the next clock edge
+(Section 11.2), because the resets run with the macros' MEN rule judged
+failed.
 
 1. Structure
 ============
@@ -965,8 +966,8 @@ it then put the register port's flops 0.045 ns after the top's mean
 arrival at the slow corner on the layout of release 1.0, measured with
 mid arrivals as sign-off's clock check measures them, so the two
 branches already meet in capture. On the layout of release 1.1 (run
-r37) they arrive 0.005 ns after the block's mean at the slow corner and
-0.027 ns ahead of it at the fast one. The flow's hold repair times
+r38) they arrive 0.005 ns before the block's mean at the slow corner and
+0.027 ns before it at the fast one. The flow's hold repair times
 ``scan_capture`` at both corners and pads the paths that the early and
 late derates leave short.
 
@@ -1225,7 +1226,7 @@ keep-out leave (50.9%).
 ----------------------------
 
 The map below gives the global-route congestion of the top in the layout
-of release 1.1 (run r37), as ``make corr_top-groute-picture`` draws it
+of release 1.1 (run r38), as ``make corr_top-groute-picture`` draws it
 from the saved global route.
 
 .. image:: images/corr_top_congestion.png
