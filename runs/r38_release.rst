@@ -186,9 +186,9 @@ but failed sign-off's gate-level simulation of the sector from random
 start state 2 in release attempt r36, and was taken back (run r37's
 record, Section 2).
 
-Sign-off's netlist of r36 was simulated again from start state 2 in the
-project's simulator, with a monitor of the power sequencer and sector 3
-bound in:
+Sign-off's simulation sources of r36 were built again outside sign-off,
+with a monitor of the power sequencer and sector 3 bound in, and run from
+start state 2:
 
 .. code-block:: text
 
