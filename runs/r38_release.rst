@@ -25,13 +25,15 @@ delivered hold budget of ``reg_wdata[13]``, ``reg_wdata[27]`` and
 ``clk_core`` through the test clock multiplexer.
 
 The top's last hold repair works on global-route estimates at the fast
-corner, in every mode, with 0.02 ns of margin. On r37's saved global
-route that session's timing of ``scan_capture`` put the hold slack of
+corner, in every mode, with 0.02 ns of margin. On r37's final global
+route, laid out again with identical results, that session's timing of
+``scan_capture`` put the hold slack of
 each of the 51 register port and ``echo_ready`` inputs 0.101 to 0.154 ns
 (0.140 ns on average) above the chip-level slack of r37's read-back:
 ``reg_wdata[13]`` had +0.1230 ns there against -0.0089 ns at chip level.
 The repair therefore saw nothing to pad on these inputs. Sign-off's own
-timing of r37 gave ``reg_wdata[13]`` +0.0285 ns, counting the budget from
+timing of r37 in ``scan_capture`` at the fast corner gave ``reg_wdata[13]``
++0.0285 ns, counting the budget from
 the early clock arrival at its reference flop
 (``g_slot[3].u_ingress.queue_data[1][18]``, 1.1275 ns), while the
 delivered constraints, written on the routed layout, name another
@@ -160,10 +162,12 @@ The hand-off read-back passed all 212 items. The chip-level timing of the
 top's models met every delivered budget in every mode and corner; the
 worst hold slack at the fast corner is +0.0243 ns at ``rst_reg_n`` in
 ``scan_capture``, then +0.0364 ns at ``scan_in[20]`` in ``scan_shift``.
-Every model value lies within its tolerance: the largest optimistic
-difference is 0.0090 ns (the test model's earliest fall of ``scan_out[9]``
-at the slow corner, against 0.0110 ns allowed), and the largest
-pessimistic one 0.0335 ns (the sector's ``cfg_req`` hold, slow).
+Every optimistic model value lies within its tolerance, the largest
+being 0.0090 ns (the test model's earliest fall of ``scan_out[9]`` at the
+slow corner, against 0.0110 ns allowed). On the pessimistic side, which is
+not held, the largest differences are 0.0335 ns at the sector's
+``cfg_req`` hold, as in r37, and 0.0291 ns at the top's ``reg_req`` hold,
+whose path now carries the added padding (0.0083 ns at most in r37).
 
 ``make readme-picture congestion-pictures`` redrew the top's layout
 picture and congestion map from r38's layout; the sector's are unchanged.
