@@ -10,7 +10,9 @@ on three register port inputs. Section 1 gives the cause and the fix,
 with trial r38a, and Section 2 the release run, which passed every step.
 Section 3 covers the work after the release: a change to the March
 engines for the MEN rule under reset, run r39 on it, whose top missed
-setup, and trials r40a to r40f on the top's flow.
+setup, trials r40a to r40f on the top's flow, run r41 of the main line,
+which misses only the outline rule, and trials r42a and r42b on the
+flow's parasitics.
 
 1. Register port hold at chip level
 ===================================
@@ -314,19 +316,105 @@ r39. r40f met the scan output gate's limit with a stronger gate instead
 and placed 63.1% as well, with more top cell area. The flow of r40e is on
 the main line (commit ``5d82cca``); the area that it needs is open.
 
+3.4 Run r41 of the main line
+----------------------------
+
+r41 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ``194c170`` (the BIST_EN change and the flow of r40e) and then the
+release runs. It passed 14 of 15 steps:
+
+.. code-block:: text
+
+   PASS  corr_sector-signoff  (464 s)
+   PASS  corr_top-signoff  (1139 s)
+   PASS  corr_top-route-report  (5 s)
+   PASS  corr_top-views  (7 s)
+   PASS  test-scan-shift  (1 s)
+   PASS  test-xprop  (1 s)
+   PASS  test-gate-mbist  (14 s)
+   PASS  test-gate-power  (20 s)
+   PASS  test-gate-resets  (44 s)
+   PASS  test-gate-resets-random  (1814 s)
+   PASS  netlist-cases  (19 s)
+   PASS  flat-timing  (18 s)
+   FAIL  layout-figures  (1 s)
+   PASS  handoff-check  (321 s)
+   PASS  case-handoff  (113 s)
+
+Both levels end in SIGNOFF PASS in the whole run (sector setup +0.971 ns,
+hold +0.032 ns; top +0.295 ns and +0.048 ns, 464,526 um2, overflow 378),
+with mutants at 100% and 85.0% in the sector and 96.7% and 80.0% at the
+top, whose survivors are now 19, 99, 102, 104 and 107. Flat timing met
+every mode (setup +0.298 ns, hold +0.040 ns), and the hand-off read-back
+passed 212 of 212 (chip-level hold +0.0269 ns at ``tms``, the test
+model's earliest scan output fall 0.0092 ns late against 0.0121 ns
+allowed). The layout figures failed the outline rule alone:
+
+.. code-block:: text
+
+   FAIL  die_utilization                    63.1 % of the die outside the keep-out, at most 63 %
+   PASS  ir_drop/VDD                        0.620 % at 1.25 times the workload's power, at most 2.0 %
+
+The release runs that followed gave SIGNOFF PASS at both levels (29 and
+31 checks). The main line is therefore signed off at both levels with the
+BIST_EN change, and only the outline rule keeps it from a release: the
+whole block needs 3.996 mm2 where the rule allows 3.992 mm2 (63% of
+6.337 mm2), each sector 0.790 mm2 against r38's 0.787 and the top 0.837
+against 0.833.
+
+3.5 The flow's parasitics against sign-off's
+--------------------------------------------
+
+Sign-off's parasitics script for r38 extracts the top with the kit's
+pattern rules, sets 20 ohm a cut on Via1 to Via4, 4.0 ohm on TopVia1 and
+2.2 ohm on TopVia2, and writes each corner's SPEF with a capacitance unit
+of 1.12 pF at the slow corner, 1 pF at the typical one and 0.88 pF at the
+fast one. The flow estimates with the platform's layer values, whose vias
+have a tenth of that resistance, and extracts with the platform's rules
+at one scale for every corner. This accounts for the flow's optimism at
+the slow corner in Sections 3.2 and 3.3.
+
+Trials r42a and r42b took sign-off's via resistances and corner scale
+into the flow's estimates (in the session's layer and wire values) and
+dropped the setup, capacitance and slew margins and the buffering of long
+nets of r40a to r40d, with the top chains' output gate of r40f. Both
+levels were laid out again.
+
+.. table:: Table 4. Trials with sign-off's via resistance and corner scale
+
+   ====== ============================== ================ ===========================================
+   Trial  Register port and scan          Top setup, hold  Result
+          input padding (ns)              (ns)
+   ====== ============================== ================ ===========================================
+   r42a   0.15 and 0.10                  +0.546, +0.064   sign-off's checks and the hand-off read-back
+                                                          pass (chip-level hold +0.044 ns); 1,767 hold
+                                                          cells, top cell area 473,040 um2, 63.2% of
+                                                          the die placed
+   r42b   0.05 and 0.03                  +0.542, +0.016   as r42a, 1,798 hold cells, 63.2% placed
+   ====== ============================== ================ ===========================================
+
+The sector met setup by 0.874 ns and hold by 0.024 ns with 355,570 um2.
+With the fast corner's smaller capacitance the top's hold repair pads more
+paths, and the hold margins, set against the old estimates, now leave
+slack over. The change is not on the main line; it is the start of the
+area work that the outline rule needs.
+
 4. Open
 =======
 
 * Release 1.1 is r38 and holds the RTL of release 1.0, so its March
   engines still drop ``BIST_EN`` within a cycle of an access when a reset
   aborts an MBIST run. The change of Section 3.1 is on the main line after
-  the release. Its layouts (r39 and trial r40e) place 63.1% of the die
-  outside the keep-out, over the 63% rule; the sector's cell area grew by
-  2,209 um2 in r39 for five more flops. No whole run of r40e's flow has
-  been made.
-* The flow's extraction puts 6.5 to 10% less capacitance on the top's
-  nets than sign-off's, and up to 40% less on a long net (Section 3.3);
-  the margins of r40b and r40d allow for it, at an area cost.
+  the release. The main line with it is signed off at both levels in run
+  r41, but places 63.1% of the die outside the keep-out, over the 63%
+  rule; the sector's cell area grew by 2,209 um2 in r39 for five more
+  flops, and the top's by 3,900 um2 with the margins of r40.
+* The flow's estimates and extraction take a tenth of sign-off's via
+  resistance and no corner scale of capacitance (Section 3.5), so at the
+  slow corner they put 6.5 to 10% less capacitance on the top's nets and
+  up to 40% less on a long net. The main line's margins of r40b and r40d
+  allow for it at an area cost; taking sign-off's values into the
+  estimates (r42a, r42b) met timing with more hold cells.
 * The global-route estimate of the fast hold session put the register
   port's inputs 0.10 to 0.15 ns later than chip-level timing did
   (Section 1.1); the margin covers the difference, whose cause is not

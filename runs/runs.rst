@@ -93,6 +93,11 @@ r40c   corr_top    slack only     +0.514   0.000    +0.015    --       --      4
 r40d   corr_top    slack only     +0.518   0.000    +0.039    --       --      464,380         `r38 <r38_release.rst>`_
 r40e   corr_top    slack only     +0.295   0.000    +0.048    --       --      464,530         `r38 <r38_release.rst>`_
 r40f   corr_top    slack only     +0.249   0.000    +0.015    --       --      468,800         `r38 <r38_release.rst>`_
+r41    corr_sector sign-off, GDS  +0.971   0.000    +0.032    0        0       355,123         `r38 <r38_release.rst>`_
+r41    corr_top    sign-off, GDS  +0.295   0.000    +0.048    378      0       464,526         `r38 <r38_release.rst>`_
+r42a   corr_sector slack only     +0.874   0.000    +0.024    --       --      355,570         `r38 <r38_release.rst>`_
+r42a   corr_top    slack only     +0.546   0.000    +0.064    --       --      473,040         `r38 <r38_release.rst>`_
+r42b   corr_top    slack only     +0.542   0.000    +0.016    --       --      472,930         `r38 <r38_release.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record
