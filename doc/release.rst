@@ -144,11 +144,11 @@ These items are open at release 1.1, each with its figure and cause.
 * ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
   within one cycle of an access, against the rule of the macros'
   datasheet (Operation Tables). ``make test-sram-men-resets``, which
-  judges it, fails on the RTL of this release. The change after the
-  release that fixes it (commit ``dca70a3``) signed off the sector, but
-  its layouts place 63.1% of the die outside the keep-out, over the 63%
-  rule, and its top needs a flow that allows for sign-off's extraction
-  (run r38's record, Section 3).
+  judges it, fails on the RTL of this release. The main line after the
+  release holds the change that fixes it (commit ``dca70a3``) with a top
+  flow that allows for sign-off's extraction; it is signed off at both
+  levels in run r41, but places 63.1% of the die outside the keep-out,
+  over the 63% rule (run r38's record, Section 3).
 * The global-route estimate of the last hold repair put the register
   port's inputs in the scan modes 0.10 to 0.15 ns later than chip-level
   timing of the delivered constraints; the added margin covers the
