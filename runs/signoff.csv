@@ -10,18 +10,18 @@ corr_sector,bench_frame_period_at_frame_ready_cycles,2044
 corr_sector,bench_photons_per_kcycle,4000
 corr_sector,bench_photons_per_kcycle_whole,3625.4
 corr_sector,bench_shortest_frame_period_cycles,1254
-corr_sector,cell_area_um2,355123
+corr_sector,cell_area_um2,352914
 corr_sector,core_area_um2,1.17011e+06
 corr_sector,die_area_um2,1.17473e+06
 corr_sector,excepted_endpoints,0
 corr_sector,exceptions,1
-corr_sector,hold_slack_ns,0.031938
+corr_sector,hold_slack_ns,0.038677
 corr_sector,period_ns,6.666
-corr_sector,power_mw,13.2178
-corr_sector,setup_slack_ns,0.971313
-corr_sector,synth_cells,16158
-corr_sector,timed_endpoints,30273
-corr_sector,wire_length_um,1.11332e+06
+corr_sector,power_mw,13.3055
+corr_sector,setup_slack_ns,0.958442
+corr_sector,synth_cells,16114
+corr_sector,timed_endpoints,30243
+corr_sector,wire_length_um,1.12531e+06
 corr_top,bench_cycles,77129
 corr_top,bench_echo_frame_cycles_behind_dump,2043
 corr_top,bench_echo_frame_cycles_steady,1023
@@ -33,16 +33,16 @@ corr_top,bench_frame_period_at_frame_ready_cycles,2044
 corr_top,bench_photons_per_kcycle,4000
 corr_top,bench_photons_per_kcycle_whole,3625.4
 corr_top,bench_shortest_frame_period_cycles,1254
-corr_top,cell_area_um2,464526
+corr_top,cell_area_um2,460589
 corr_top,core_area_um2,6.40513e+06
 corr_top,die_area_um2,6.42725e+06
-corr_top,excepted_endpoints,10566
+corr_top,excepted_endpoints,10558
 corr_top,exceptions,16
-corr_top,hold_slack_ns,0.047961
+corr_top,hold_slack_ns,0.01172
 corr_top,max_delays_ns,6.666
 corr_top,period_ns,6.666
-corr_top,power_mw,85.8113
-corr_top,setup_slack_ns,0.295167
-corr_top,synth_cells,16775
-corr_top,timed_endpoints,72579
-corr_top,wire_length_um,2.20568e+06
+corr_top,power_mw,85.8177
+corr_top,setup_slack_ns,0.34647
+corr_top,synth_cells,16435
+corr_top,timed_endpoints,72539
+corr_top,wire_length_um,2.12114e+06

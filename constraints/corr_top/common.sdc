@@ -105,15 +105,14 @@ set_input_delay  {*}$reg_side -max 16.0 $reg_inputs
 # 0.15 ns later than chip-level timing of the delivered constraints on the
 # test-mode model, and three inputs came out up to 0.009 ns short of hold
 # there (run r37). That session alone sets ::reg_hold_margin (ns) to pad
-# them, and rst_reg_n in capture, further; sign-off, flat timing and the
-# delivered constraints set none.
-set reg_hold_budget $core_hold_budget
-if {[info exists ::reg_hold_margin]} {
-  set reg_hold_budget [expr {$core_hold_budget - $::reg_hold_margin}]
-}
+# them further; sign-off, flat timing and the delivered constraints set none.
 if {$reg_clock} {
   set_input_delay  {*}$reg_side -min 0.0 $reg_inputs
 } else {
+  set reg_hold_budget $core_hold_budget
+  if {[info exists ::reg_hold_margin]} {
+    set reg_hold_budget [expr {$core_hold_budget - $::reg_hold_margin}]
+  }
   set_input_delay  {*}$reg_side -min $reg_hold_budget $reg_inputs
 }
 set_output_delay {*}$reg_side -max 16.0 $reg_outputs
@@ -136,16 +135,8 @@ set_output_delay {*}$tap_side -min 0.0  [get_ports tdo]
 set scan_inputs  [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-# The same session pads the scan data inputs by ::scan_hold_margin (ns),
-# since two sector chain inputs came out 0.023 ns short of hold at chip
-# level in every mode at the fast corner (trial r40d).
-set scan_hold_budget $core_hold_budget
-if {[info exists ::scan_hold_margin]} {
-  set scan_hold_budget [expr {$core_hold_budget - $::scan_hold_margin}]
-}
 set_input_delay  {*}$core_side -max $scan_budget $scan_inputs
-set_input_delay  {*}$core_side -min $core_hold_budget [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_side -min $scan_hold_budget [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_side -min $core_hold_budget $scan_inputs
 set_output_delay {*}$core_side -max $scan_budget $scan_outputs
 set_output_delay {*}$core_side -min 0.0          $scan_outputs
 
@@ -167,8 +158,7 @@ if {[info exists reset_timed] && $reset_timed} {
   set reset_inputs [get_ports {rst_n rst_reg_n}]
   set async_inputs [get_ports {trst_n cor_pwr_ack}]
   set_input_delay {*}$core_side -max $scan_budget $reset_inputs
-  set_input_delay {*}$core_side -min $core_hold_budget [get_ports rst_n]
-  set_input_delay {*}$core_side -min $reg_hold_budget [get_ports rst_reg_n]
+  set_input_delay {*}$core_side -min $core_hold_budget $reset_inputs
 }
 set_max_delay 6.666 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

@@ -95,18 +95,8 @@ proc repair_on_global_routes {} {
   estimate_parasitics -global_routing
   set before [sta::worst_slack -max]
   run_hook place
-  # Sign-off's extraction gives the wires up to 10% more capacitance than
-  # the flow's. A receive buffer path whose sg13g2_a21oi_2 drove 670 um of
-  # wire (142 fF, 0.98 ns of slew) met setup by 0.098 ns in the flow's
-  # routed timing and missed it by 0.175 ns in sign-off (run r39), and a
-  # sector output pin drove 303.6 fF against its limit of 300 in sign-off
-  # (trial r40a). Repair here keeps 15% of capacitance and slew and
-  # 0.3 ns of setup in hand. On the longest nets the difference is larger:
-  # a top scan chain's output gate drove 1,227 um of wire, 186 fF in the
-  # flow and 319 fF in sign-off (trial r40c), so nets over 1,000 um are
-  # buffered as well.
-  repair_design -cap_margin 15 -slew_margin 15 -max_wire_length 1000
-  repair_timing -setup -setup_margin 0.3
+  repair_design
+  repair_timing -setup
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement

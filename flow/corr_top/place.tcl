@@ -102,51 +102,6 @@ lassign [box_um [lindex $echo_srams 0]] - - channel_west
 lassign [box_um [lindex $echo_srams 1]] channel_east
 
 # ============================================================================
-# Sector scan outputs
-# ============================================================================
-
-# A sector's scan outputs leave it unregistered and cross the top to its
-# scan_out ports, through the isolation clamps, which the placer puts near
-# the ports. The sector's weak output then drove about 0.085 pF at a slew
-# of 0.44 ns at the slow corner, and the top's test-mode model put the
-# earliest fall at scan_out[0] 0.013 ns after the routed timing, over the
-# model tolerance (trial on the changed RTL). A buffer that stays beside
-# each sector pin, in a region of its own, drives the long wire instead.
-set scan_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-foreach sector [lsort [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[[$inst getMaster] isBlock] && [string match u_sector* [$inst getName]] ? $inst : [continue]}
-  }]] {
-  set buffers {}
-  set xs {}
-  set top_edge [ord::dbu_to_microns [[$sector getBBox] yMax]]
-  foreach iterm [$sector getITerms] {
-    set net [$iterm getNet]
-    if {![string match scan_out* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
-      continue
-    }
-    set name  "[$sector getName]_[[$iterm getMTerm] getName]"
-    set name  [string map {[ _ ] {}} $name]
-    set inner [odb::dbNet_create $block "scan_buffer_net_$name"]
-    $iterm disconnect
-    $iterm connect $inner
-    set buffer [odb::dbInst_create $block $scan_buffer_master "scan_buffer_$name"]
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm X] connect $net
-    $buffer setDoNotTouch 1
-    lappend buffers $buffer
-    lassign [$iterm getAvgXY] - x
-    lappend xs [ord::dbu_to_microns $x]
-  }
-  if {[llength $buffers] == 0} {
-    continue
-  }
-  set x1 [expr {round(([tcl::mathfunc::min {*}$xs] - 8.0) / $site_width) * $site_width}]
-  set x2 [expr {round(([tcl::mathfunc::max {*}$xs] + 8.0) / $site_width) * $site_width}]
-  make_region scan_[$sector getName] [list [list $x1 [expr {$top_edge + 1.0}] $x2 [expr {$top_edge + 12.0}]]] $buffers
-  puts [format "%-40s %5d scan output buffers beside its pins" [$sector getName] [llength $buffers]]
-}
-
-# ============================================================================
 # Echo SRAM pins
 # ============================================================================
 
