@@ -388,11 +388,19 @@ and every data output 0.
 ---------
 
 MBIST is started through the TAP with ``test_mode`` at 0 and ``clk_reg``
-running. A start is refused, with the status bit REFUSED, when the
-sequencer is not in its on state or CONTROL.POWER_ON is 0. A start during
-a run is ignored. Otherwise ``frame_ready`` and every ``ph<s>_ready``
-fall, the sectors finish their pipelines and any dump, and every record of
-the frames already accepted must be taken on ``echo_data``. While
+running. The start is requested on the falling edge of ``tck`` in
+Update-DR, and ``tck`` may stop at 0 after that edge. A start is refused,
+with the status bit REFUSED, when the sequencer is not in its on state or
+CONTROL.POWER_ON is 0. A start during a run is ignored. Otherwise
+``frame_ready`` and every ``ph<s>_ready`` are low at most 5 ``clk_core``
+cycles after the falling edge of ``tck`` that requested the run. They fall
+at the fourth rising edge of ``clk_core`` after it, or at the fifth where
+the first stage of the request's synchronizer resolves late. An update
+made while the previous start's handshake is still closing waits in the
+TAP and is sent at the first falling edge of ``tck`` after that handshake
+is seen closed, so ``tck`` must run until then, and the bound counts from
+that edge. The sectors then finish their pipelines and any dump, and every
+record of the frames already accepted must be taken on ``echo_data``. While
 ``echo_ready`` is held low the run waits with MBIST_STAT.RUNNING set, no
 SRAM is tested and DONE stays 0. The test starts 32 cycles after the last
 of these records leaves. A March C- test runs on all 24 SRAMs at
@@ -456,7 +464,8 @@ Instruction Code    Data register
 IDCODE      0b0001  32 bits: version 0x1 [31:28], part 0xC042 [27:12],
                     manufacturer [11:1] (parameter ``IDCODE_MANUFACTURER``
                     of ``corr_top``, default 0), 1 [0]
-MBIST_START 0b1000  1 bit; Update-DR with 1 requests an MBIST run
+MBIST_START 0b1000  1 bit; Update-DR with 1 requests an MBIST run on the
+                    falling edge of ``tck`` (Section 4.2)
 MBIST_STAT  0b1001  32 bits, captured at Capture-DR, Table 8
 BYPASS      0b1111  1 bit; every code not listed also selects BYPASS
 =========== ======= ========================================================
@@ -468,12 +477,32 @@ Bits   Name        Meaning
 ====== =========== ==================================================================
 23:0   FAIL        1: that SRAM failed. Bit 5s + k is accumulator SRAM k of sector s
                    (k = 0 to 3) and bit 5s + 4 its code table; bit 20 + s is echo
-                   buffer SRAM s
+                   buffer SRAM s. Reads 0 while DONE reads 0, which is the case
+                   after ``rst_n``, during a run, and after ``trst_n`` until DONE
+                   is seen again
 24     DONE        the last run has finished
 25     REFUSED     the last start was refused
 26     RUNNING     a run is in progress
 31:27  zero
 ====== =========== ==================================================================
+
+RUNNING, REFUSED and DONE reach ``tck`` through two-stage synchronizers. A
+change of the run's status at a ``clk_core`` edge is shown in a word
+captured at the third rising edge of ``tck`` after that change, or at the
+fourth where the first stage of a synchronizer resolves late. ``tck`` may
+stop at 0 between accesses, as IEEE 1149.1 allows, and the edges count
+whenever they come. A change made while ``tck`` is stopped is therefore
+shown by the first DR scan from Run-Test/Idle, whose capture is the third
+edge (Select-DR-Scan, Capture-DR).
+
+DONE takes precedence over RUNNING, and the fall of RUNNING is shown one
+``tck`` edge later than the rule above gives. No capture shows RUNNING and
+DONE both set, and at the end of a run, where RUNNING falls and DONE rises
+at one ``clk_core`` edge, each capture shows one of the two. A fall of
+RUNNING without DONE, when ``rst_n`` stops a run, is shown at the fourth
+or fifth edge. A DR scan straight from Run-Test/Idle after a pause of
+``tck`` then still shows RUNNING set, and the next scan shows it clear.
+The first capture that shows DONE carries the FAIL bits of that run.
 
 6. Where requests meet
 ======================
