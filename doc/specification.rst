@@ -553,7 +553,9 @@ The block has the three mutually asynchronous clocks of Table 9.
    ============ ================================ ===================================================
    ``clk_core`` 6.666 ns, 40 ns in scan shift    the functional units of both levels
    ``clk_reg``  40 ns                            ``clk_reg`` side of the register port
-   ``tck``      40 ns                            TAP, its status synchronizers and ``tdo``
+   ``tck``      40 ns                            TAP, its status synchronizers, and the
+                                                 falling-edge registers of ``tdo`` and the
+                                                 start request
    ============ ================================ ===================================================
 
 7.2 Clock gating
@@ -592,12 +594,14 @@ is bounded by one ``clk_core`` period.
    register acknowledge          ``clk_core``       ``clk_reg``        four-phase level, two-stage synchronizer,
                                                                        held read data
    core alive                    ``clk_core``       ``clk_reg``        level, two-stage synchronizer, reset to 1
-   MBIST start request           ``tck``            ``clk_core``       four-phase level, two-stage synchronizer
+   MBIST start request           ``tck``            ``clk_core``       four-phase level from a falling-edge
+                                                                       register, two-stage synchronizer
    MBIST start acknowledge       ``clk_core``       ``tck``            four-phase level, two-stage synchronizer,
                                                                        reset to 1
    MBIST RUNNING, REFUSED, DONE  ``clk_core``       ``tck``            level, two-stage synchronizer
-   MBIST FAIL                    ``clk_core``       ``tck``            held word, taken when the synchronized
-                                                                       DONE rises
+   MBIST FAIL                    ``clk_core``       ``tck``            held word, taken at the first synchronized
+                                                                       edge of DONE, and at that edge also
+                                                                       straight into the captured word
    ``cor_pwr_ack``               asynchronous       ``clk_core``       level, two-stage synchronizer, reset to 1
    ============================= ================== ================== ===========================================
 
@@ -772,7 +776,9 @@ suffices.
                                      start request to the core is a level that the reset can only lower,
                                      so it cannot start a run, and a run already taken goes on. The
                                      start acknowledge synchronizer resets to 1, so the next start waits
-                                     until the previous handshake is seen closed.
+                                     until the previous handshake is seen closed. The held FAIL word is
+                                     cleared too, and the next capture that sees DONE takes the result
+                                     from the controller again.
    sector reset    16 ``clk_core``   The sector flops take the reset at their pins without a clock. The
                    cycles            edges serve the cells without a reset: the clock gate latches,
                                      which take their enables in the first low phase of the running
@@ -1038,6 +1044,32 @@ and its read index. The sector reset
 clears SECTOR_EN, the windows and the accumulator pipelines, and each
 sector runs its post-reset clear again. The streamer sends nothing until
 the next dump, and the code tables must be reloaded.
+
+The TAP takes an update of MBIST_START on the falling edge of ``tck`` in
+Update-DR, where IEEE 1149.1 places it, in the register that drives the
+start request, so the request leaves without a further ``tck`` edge and
+``tck`` may stop after it. An update made while the previous handshake is
+still closing is kept in a second falling-edge register and sent once the
+synchronized acknowledge is low. The paths from the state register to
+both are half-cycle paths, like the one to the register that drives
+``tdo`` (Section 7.5). In ``clk_core`` the request passes the
+controller's two-stage synchronizer, and the next edge sets RUNNING, which
+closes the sequencer's ``open`` term at once, so the registered
+``frame_ready`` and ``ph<s>_ready`` fall at the edge after. The interface
+specification (Section 4.2) gives the resulting bound.
+
+MBIST_STAT is captured from a status word formed in ``tck``. RUNNING,
+REFUSED and DONE each cross in a two-stage synchronizer of their own.
+RUNNING falls and DONE rises at one ``clk_core`` edge, but the two
+synchronizers can resolve a ``tck`` edge apart, so RUNNING is held for
+one more ``tck`` edge and is masked while DONE is set. A capture at the
+end of a run therefore shows RUNNING or DONE, never both and never
+neither. The controller latches the FAIL bits before DONE rises and keeps
+them while DONE is set. At the first ``tck`` edge that sees the
+synchronized DONE they are loaded into a held word, and a capture at that
+same edge takes them straight from the controller, so the first capture
+that shows DONE carries the run's result. While the synchronized DONE is
+0 the captured FAIL bits are 0.
 
 11.3 Test plan
 --------------
