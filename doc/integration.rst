@@ -539,7 +539,8 @@ Capture-IR value is 0b0001. Table 8 lists its instructions.
    =========== ======= ==============================================================
    IDCODE      0b0001  32 bits, version 0x1, part 0xC042, manufacturer from the
                        parameter ``IDCODE_MANUFACTURER`` (default 0)
-   MBIST_START 0b1000  1 bit, Update-DR with 1 requests a run
+   MBIST_START 0b1000  1 bit, Update-DR with 1 requests a run on the falling edge of
+                       ``tck``
    MBIST_STAT  0b1001  32 bits captured at Capture-DR (Table 9)
    BYPASS      0b1111  1 bit, also selected by every code not listed
    =========== ======= ==============================================================
@@ -553,7 +554,7 @@ The status word has the layout of Table 9.
    ====== =========== ===================================================================
    23:0   FAIL        1 where an SRAM failed. Bit 5s + k is accumulator SRAM k of sector
                       s (k = 0 to 3), bit 5s + 4 is the code table of sector s and bit
-                      20 + s is echo buffer SRAM s.
+                      20 + s is echo buffer SRAM s. FAIL reads 0 while DONE reads 0.
    24     DONE        the last run has finished
    25     REFUSED     the last start was refused
    26     RUNNING     a run is in progress
@@ -568,10 +569,11 @@ follows:
 
 1. Power the sectors up (Section 7.3) and wait until STATUS.SECTORS_ON is
    set. ``test_mode`` stays at 0 and ``clk_reg`` must run.
-2. Select MBIST_START and shift a 1 into its register. Update-DR requests
-   the run, which reaches ``clk_core`` through a two-stage synchronizer. A
-   start with the sectors not on or CONTROL.POWER_ON at 0 is refused and
-   sets REFUSED. A start during a run is ignored.
+2. Select MBIST_START and shift a 1 into its register. The falling edge of
+   ``tck`` in Update-DR requests the run, which reaches ``clk_core``
+   through a two-stage synchronizer, and ``tck`` may stop at 0 after that
+   edge. A start with the sectors not on or CONTROL.POWER_ON at 0 is
+   refused and sets REFUSED. A start during a run is ignored.
 3. The block lowers ``frame_ready`` and each ``ph<s>_ready``, the sectors
    finish their pipelines and any dump, and the streamer sends the records
    of the frames already accepted. The SoC must take these records
@@ -580,8 +582,11 @@ follows:
 4. The test starts 32 cycles after the last of these records has left. It
    makes 2 x 10 x 256 = 5,120 accesses to each SRAM, one a cycle, which
    takes 34.1 us at 150 MHz.
-5. Select MBIST_STAT and read it until DONE is set. A pass reads FAIL at 0
-   with REFUSED and RUNNING clear.
+5. Select MBIST_STAT and read it until DONE is set. The first capture that
+   shows DONE carries the run's FAIL bits, and a pass reads FAIL at 0 with
+   REFUSED and RUNNING clear. ``tck`` may stop at 0 between reads, and the
+   first DR scan after a pause shows a start, refusal or end of a run made
+   during it (interface specification, Section 5).
 6. The block then asserts the sector resets for 16 cycles, and each sector
    clears its accumulator again. Wait until STATUS.MBIST_RUNNING is clear
    and STATUS.CLEAR_DONE reads 0xF, then reload the code tables and set
