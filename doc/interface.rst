@@ -92,7 +92,9 @@ Bits    Field        Meaning
 31:28   echo1_bin    bin of the second strongest count (0 when not valid)
 39:32   echo0_count  its count (0 when not valid)
 47:40   echo1_count  its count (0 when not valid)
-63:48   offset       window offset of the frame that the record closes
+63:48   offset       window offset of the frame that the record closes (0
+                     in the records that close the first frame after a
+                     sector reset)
 ======= ============ ==========================================================
 
 1.4 Register port
@@ -184,10 +186,15 @@ The CONTROL register holds the power request and the sector enables.
 Bit    Name         Function
 ====== ============ =================================================================
 3:0    SECTOR_EN    1: sector s may open a frame at the next frame start. Every
-                    bit is cleared by the block whenever it asserts the sector
-                    resets (power-down, power-up, end of MBIST), so software
-                    sets it after loading the sector's code table.
-4      POWER_ON     1: the sectors are to be powered; 0: parked
+                    bit is held at 0, with writes dropped, while the sector
+                    resets are asserted (from a power-down through the off
+                    state until their release in the power-up, and at the end
+                    of MBIST), so software sets it after loading the sector's
+                    code table.
+4      POWER_ON     1: the sectors are to be powered; 0: parked. The sequencer
+                    follows the bit's level. A value written during a
+                    power-up, a power-down, an MBIST run or the wait after
+                    ``rst_n`` takes effect when that ends.
 ====== ============ =================================================================
 
 2.3 STATUS
@@ -198,7 +205,8 @@ Bit    Name            Function
 ====== =============== ==============================================================
 0      FRAME_READY     the value of the ``frame_ready`` port
 1      SECTORS_ON      the sequencer is in its on state
-2      SEQ_BUSY        the sequencer is powering up or down
+2      SEQ_BUSY        the sequencer is powering up or down or, after ``rst_n``,
+                       waits for ``cor_pwr_ack`` to fall
 6:3    CLEAR_DONE      sector s has finished its post-reset clear
 7      MBIST_RUNNING   an MBIST run is in progress
 ====== =============== ==============================================================
@@ -215,8 +223,10 @@ Bit    Name            Set when
                        the pulse was ignored
 1      OFF_ACCESS      a code table access came while the sectors were not on;
                        a read returned 0 and a write was dropped
-2      BUSY_ACCESS     a code table or echo record access came during MBIST;
-                       a read returned 0 and a write was dropped
+2      BUSY_ACCESS     a code table or echo record access came while
+                       STATUS.MBIST_RUNNING was set, which includes the sector
+                       reset at the end of the run; a read returned 0 and a
+                       write was dropped
 ====== =============== ==============================================================
 
 3. Normal operation
@@ -225,9 +235,9 @@ Bit    Name            Set when
 3.1 Power-up and configuration
 ------------------------------
 
-After ``rst_n`` the sectors are off and isolated, ``cor_pwr_req`` is 0 and
-the sequencer waits until the synchronized ``cor_pwr_ack`` is 0. Software
-then:
+After ``rst_n`` the sectors are off and isolated and ``cor_pwr_req`` is 0.
+The sequencer waits, with STATUS.SEQ_BUSY set, until the synchronized
+``cor_pwr_ack`` is 0, and then enters its off state. Software then:
 
 1. writes CONTROL.POWER_ON = 1. The block raises ``cor_pwr_req`` and waits
    for ``cor_pwr_ack``. It then runs the sector clocks with the sector
@@ -258,10 +268,12 @@ extra cycles, and the events behind it wait. The frame start empties the
 window.
 
 The front end must send a timing-only event whenever a sector has had no
-event for the shortest interval of its code. Consecutive events of a sector
-are then never more than one interval apart, each event reaches at most one
-pending emission, and the modulo-2^16 comparisons stay within half the
-range. Events must come in timestamp order within a frame.
+event for the shortest interval of its code, counting from the frame start
+(timestamp 0). The first event of a frame then comes at most that interval
+after the frame start, and consecutive events of a sector are never more
+than one interval apart. Each event therefore reaches at most one pending
+emission, and the modulo-2^16 comparisons stay within half the range.
+Events must come in timestamp order within a frame.
 
 3.3 Correlation and accumulation
 --------------------------------
@@ -314,7 +326,9 @@ marker leaves the head.
 
 ``frame_ready`` is high when no marker is waiting or travelling to a
 powered sector, no powered sector is dumping, the streamer holds fewer
-than two frames, the sequencer is in its on state, and no MBIST run is in
+than two frames (a frame leaves the streamer when its last record is read
+from the echo buffer, up to seven records before that record leaves on
+``echo_data``), the sequencer is in its on state, and no MBIST run is in
 progress. It falls at the edge after an accepted frame start.
 
 The echo buffer in the top keeps one record for each of the 1,024 pixels.
@@ -333,8 +347,9 @@ one frame are all sent before any record of the next.
 
 While a sector is powered, out of reset and its frame is not open, the
 sector accepts its events and discards them; markers are still honoured.
-While the sectors are off or in reset, and during a sector's post-reset
-clear, ``ph<s>_ready`` is 0.
+While the sectors are off or in reset, ``ph<s>_ready`` is 0. During a
+sector's post-reset clear its port takes at most one event, which waits in
+the top and is discarded after the clear.
 
 3.6 Echo port rate
 ------------------
@@ -377,8 +392,9 @@ Writing CONTROL.POWER_ON = 0 parks the sectors. The block holds every
 any dump, gates the sector clocks, asserts the isolation and the sector
 resets, clears SECTOR_EN, lowers ``cor_pwr_req`` and waits until the
 synchronized ``cor_pwr_ack`` is 0. The sectors are then off. A power-up
-request (POWER_ON = 1) is taken only in the off state. The code tables must
-be reloaded after power returns; every register of Section 2 survives.
+requested (POWER_ON = 1) during the power-down starts once the sectors are
+off (Table 3). The code tables must be reloaded after power returns; every
+register of Section 2 survives.
 
 While isolation is asserted, every sector output is held at its idle value
 in the top: ``ph<s>_ready`` 0, record valid 0, MBIST done 0, scan outputs 0
@@ -399,11 +415,13 @@ the first stage of the request's synchronizer resolves late. An update
 made while the previous start's handshake is still closing waits in the
 TAP and is sent at the first falling edge of ``tck`` after that handshake
 is seen closed, so ``tck`` must run until then, and the bound counts from
-that edge. The sectors then finish their pipelines and any dump, and every
-record of the frames already accepted must be taken on ``echo_data``. While
-``echo_ready`` is held low the run waits with MBIST_STAT.RUNNING set, no
-SRAM is tested and DONE stays 0. The test starts 32 cycles after the last
-of these records leaves. A March C- test runs on all 24 SRAMs at
+that edge. The run then waits for the sectors to finish their pipelines
+and any dump, and for each sector's post-reset clear to finish. Every
+record of the frames already accepted must also be taken on ``echo_data``.
+While ``echo_ready`` is held low the run waits with MBIST_STAT.RUNNING set,
+no SRAM is tested and DONE stays 0. The test starts 32 cycles after the
+last of these records leaves, and in a sector not before its clear has
+finished. A March C- test runs on all 24 SRAMs at
 ``clk_core``: the 20 in the sectors and the four of the echo buffer. Each
 macro's MEN is held low for one cycle on each side of every change of its
 BIST_EN. The run destroys every SRAM's
@@ -427,8 +445,10 @@ Reset           Minimum length   Effect of this reset alone
                                  low, ``ph<s>_ready``, ``frame_ready`` and ``echo_valid`` are
                                  0, and the register port answers every request itself with
                                  read data 0, dropping writes. A transfer in progress at the
-                                 crossing is answered the same way. An MBIST run in progress
-                                 stops, and MBIST_STAT then reads RUNNING and DONE 0.
+                                 crossing is answered the same way, except that a read which
+                                 the core had already made may return the value it read. An
+                                 MBIST run in progress stops, and MBIST_STAT then reads
+                                 RUNNING and DONE 0.
 ``rst_reg_n``   4 ``clk_reg``    Clears the register port. ``reg_ack`` is 0 while it is low.
                 cycles (160 ns)  A request that the core had taken completes in the core, and
                                  its answer is discarded. After release the port takes a new
@@ -464,8 +484,8 @@ Instruction Code    Data register
 IDCODE      0b0001  32 bits: version 0x1 [31:28], part 0xC042 [27:12],
                     manufacturer [11:1] (parameter ``IDCODE_MANUFACTURER``
                     of ``corr_top``, default 0), 1 [0]
-MBIST_START 0b1000  1 bit; Update-DR with 1 requests an MBIST run on the
-                    falling edge of ``tck`` (Section 4.2)
+MBIST_START 0b1000  1 bit, captures 0; Update-DR with 1 requests an MBIST
+                    run on the falling edge of ``tck`` (Section 4.2)
 MBIST_STAT  0b1001  32 bits, captured at Capture-DR, Table 8
 BYPASS      0b1111  1 bit; every code not listed also selects BYPASS
 =========== ======= ========================================================
