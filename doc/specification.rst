@@ -310,8 +310,10 @@ The accumulator SRAMs hold arbitrary data after power-up and after MBIST.
 After each sector reset the echo finder writes zero to all 256 rows, one a
 cycle, without sending records. It raises ``clear_done`` 257 cycles after
 the reset is released, and STATUS.CLEAR_DONE follows one cycle later. The
-sector's ready stays low until the clear is done, so a marker accepted
-during the clear waits in the top.
+sector's ready stays low until the clear is done. The top's event port
+opens before that and can take one event, which waits in the top with any
+marker accepted during the clear. The event belongs to a frame that is not
+open and is discarded after the clear.
 
 3.4 Closed sectors
 ------------------
@@ -451,7 +453,11 @@ side cannot change a word that the other side may be sampling.
 
 A core-alive level, cleared by ``rst_n``, is synchronized into ``clk_reg``.
 While it is low the port answers each request itself with read data 0,
-including a request that it had already passed to the core.
+including a request that it had already passed to the core, except that a
+read which the core had already made may return the value it read. The
+acknowledge and the core-alive level pass separate synchronizers, so the
+port can see the acknowledge before the core-alive level falls, and it
+then answers with the held read data.
 
 5.2 Accesses
 ------------
@@ -462,9 +468,10 @@ after the access starts. A code table access is passed to the sector's
 where the answer enters the top, and waits in the sector for a cycle in
 which the rebuild does not read. An echo record read is served by the echo
 buffer at priority 2 of Table 6. A code table access while the sectors are
-not on, and a code table or echo record access during MBIST, is answered by
-the register block with read data 0, without reaching the sector or the
-echo buffer. It drops a write and sets its bit in ERRORS.
+not on, and a code table or echo record access while STATUS.MBIST_RUNNING
+is set, is answered by the register block with read data 0, without
+reaching the sector or the echo buffer. It drops a write and sets its bit
+in ERRORS.
 
 6. Memories
 ===========
@@ -794,7 +801,8 @@ A reset of one domain alone has these effects:
 * ``rst_n`` clears the core domain, including the sequencer, so the sectors
   are held in reset, isolated and parked, and ``cor_pwr_req`` falls. While
   it is low the register port answers for the core, with read data 0 and
-  writes dropped.
+  writes dropped, apart from a read that the core had already made
+  (Section 5.1).
 * ``rst_reg_n`` clears only the port. After its release the port takes a
   new request as soon as it sees the crossing idle.
 * ``trst_n`` returns the TAP to Test-Logic-Reset with IDCODE selected. An
@@ -815,14 +823,16 @@ sector has no timing.
    ================ ============================================= ==============================================
    Mode             Clocks                                        Case analysis
    ================ ============================================= ==============================================
-   ``func``         ``clk_core`` 6.666 ns, ``clk_reg`` and        ``scan_en`` 0, ``test_mode`` 0, each
-                    ``tck`` 40 ns                                 ``BIST_EN`` 0
+   ``func``         ``clk_core`` 6.666 ns, ``clk_reg`` and        ``scan_en`` 0, ``test_mode`` 0, none on
+                    ``tck`` 40 ns                                 ``BIST_EN`` (BIST and functional paths
+                                                                  both timed)
    ``scan_shift``   ``clk_core`` 40 ns, ``clk_reg`` flops on      ``scan_en`` 1, ``test_mode`` 1
                     ``clk_core`` through the test clock
                     multiplexer, ``tck`` 40 ns
    ``scan_capture`` as ``scan_shift``                             ``scan_en`` 0, ``test_mode`` 1
-   ``mbist``        as ``func``                                   ``scan_en`` 0, ``test_mode`` 0, each
-                                                                  ``BIST_EN`` 1
+   ``mbist``        as ``func``                                   ``scan_en`` 0, ``test_mode`` 0, none on
+                                                                  ``BIST_EN`` (BIST and functional paths
+                                                                  both timed)
    ``sectors_off``  as ``func``, top only                         isolation enable 1, sector clock gates off
    ================ ============================================= ==============================================
 
@@ -854,8 +864,9 @@ The SoC's power controller switches VDD_COR from outside the block. The
 sequencer talks to it over ``cor_pwr_req`` and ``cor_pwr_ack`` with a
 four-phase handshake, and it starts a transition only from a settled
 acknowledge. A stale acknowledge can then never release isolation while
-VDD_COR is still falling. After ``rst_n`` the sequencer is in its off state
-and waits there until the synchronized acknowledge is low.
+VDD_COR is still falling. After ``rst_n`` the sequencer waits, with
+STATUS.SEQ_BUSY set, until the synchronized acknowledge is low, and then
+enters its off state.
 
 10.2 Power-up
 -------------
@@ -888,7 +899,9 @@ sectors down in this order:
 5. lower ``cor_pwr_req`` and wait for the synchronized ``cor_pwr_ack`` to
    fall, which enters the off state.
 
-A power-up request is taken only in the off state.
+The sequencer follows the level of POWER_ON, so a power-up requested
+during a power-down starts once the off state is reached, and a power-down
+requested during a power-up or an MBIST run starts once that ends.
 
 10.4 Isolation
 --------------
@@ -995,9 +1008,10 @@ the sequencer is in its on state with CONTROL.POWER_ON set. Otherwise the
 controller closes ingress, answers every code table and echo record
 access itself from then on, and waits until the top has been idle for 32
 cycles, and each sector closes its intake and waits until its receive
-buffer, pipeline and echo finder are empty. The top is idle when no record
-waits in a receive buffer, no SRAM access or register read is in flight,
-the frame queue is empty and the streamer's output queue is empty. The
+buffer, pipeline and echo finder are empty and its post-reset clear has
+finished. The top is idle when no record waits in a receive buffer, no
+SRAM access or register read is in flight, the frame queue is empty and
+the streamer's output queue is empty. The
 SoC must therefore take the records already queued on ``echo_data``
 before the engines start; while it holds ``echo_ready`` low the run waits
 in MBIST_STAT.RUNNING. The engines start only after these 32 cycles, so no
