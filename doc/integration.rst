@@ -221,7 +221,9 @@ Table 7).
    =============== ======================= ===============================================================
    ``rst_n``       8 ``clk_reg`` cycles    clears the core domain, parks and isolates the sectors and
                    (320 ns)                lowers ``cor_pwr_req``. While it is low the register port
-                                           answers each request itself with read data 0.
+                                           answers each request itself with read data 0, except that
+                                           a read which the core had already made may return the
+                                           value it read.
    ``rst_reg_n``   4 ``clk_reg`` cycles    clears the register port, which takes a new request within 8
                    (160 ns)                ``clk_reg`` cycles of the release
    ``trst_n``      1 ``tck`` cycle         puts the TAP in Test-Logic-Reset with IDCODE selected. An
@@ -274,8 +276,9 @@ it after ``cor_pwr_req`` rises and VDD_COR is on, and lowers it after
 ``cor_pwr_req`` falls and VDD_COR is switched off. The sequencer starts
 a transition only from a settled acknowledge, so a stale acknowledge
 cannot release isolation while VDD_COR is still falling. After ``rst_n``
-the sequencer is in its off state and waits there until the synchronized
-acknowledge is low. The handshake has no time limit.
+the sequencer waits, with STATUS.SEQ_BUSY set, until the synchronized
+acknowledge is low, and then enters its off state. The handshake has no
+time limit.
 
 ``cor_pwr_req`` leaves a ``clk_core`` flop and must be synchronized by the
 controller. ``cor_pwr_ack`` is asynchronous and passes a two-stage
@@ -304,9 +307,11 @@ them down:
 5. ``cor_pwr_req`` falls and the sequencer waits for the synchronized
    ``cor_pwr_ack`` to fall, which enters the off state.
 
-A power-up request is taken only in the off state. The code tables lie in
-VDD_COR and must be reloaded after each power-up. The other registers lie
-in the top and keep their values.
+The sequencer follows the level of CONTROL.POWER_ON. A value written
+during a power-up, a power-down, an MBIST run or the wait after ``rst_n``
+takes effect when that ends. The code tables lie in VDD_COR and must be
+reloaded after each power-up. The other registers lie in the top and keep
+their values.
 
 8. Front end
 ============
@@ -322,10 +327,12 @@ which must keep to the following rules.
   timestamp (``ph<s>_data[23:8]``) counts TDC bins from the frame start,
   modulo 2^16.
 * Two consecutive events of a sector must be at most the shortest
-  interval of that sector's code apart in timestamp. The front end keeps
-  to this by sending a timing-only event (bit 0 set) whenever a
-  sector has had no event for that interval. A timing-only event advances
-  the emission window and adds no count.
+  interval of that sector's code apart in timestamp, and the first event
+  of a frame at most that interval after the frame start (timestamp 0).
+  The front end keeps to this by sending a timing-only event (bit 0 set)
+  whenever a sector has had no event for that interval, counting from the
+  frame start. A timing-only event advances the emission window and adds
+  no count.
 * ``frame_start`` is a one-cycle pulse and may be raised only while
   ``frame_ready`` is high. A pulse at an edge at which ``frame_ready`` is
   low is ignored and sets ERRORS.FRAME_OVERRUN.
@@ -334,7 +341,8 @@ which must keep to the following rules.
   the edge of the accepted frame start or earlier.
 
 The timing-only rule exists because emission times advance only through
-events. With consecutive events at most one interval apart, each event
+events. With the first event of a frame at most one interval after the
+frame start and consecutive events at most one interval apart, each event
 reaches at most one pending emission, and the modulo-2^16 comparisons stay
 within half the range. An event that reaches n pending emissions is held
 at the head of its sector's receive buffer for n - 1 extra cycles, with
@@ -384,7 +392,9 @@ an offered record is not withdrawn. Each record has the layout of Table 5.
    31:28   echo1_bin      bin of the second strongest count, 0 when not valid
    39:32   echo0_count    count of the strongest bin, 0 when not valid
    47:40   echo1_count    count of the second strongest bin, 0 when not valid
-   63:48   offset         window offset of the frame that the record closes
+   63:48   offset         window offset of the frame that the record closes (0 in
+                          the records that close the first frame after a sector
+                          reset)
    ======= ============== ==============================================================
 
 Each frame is sent in the order sector 0 pixel 0 to sector 3 pixel 255,
@@ -575,13 +585,15 @@ follows:
    edge. A start with the sectors not on or CONTROL.POWER_ON at 0 is
    refused and sets REFUSED. A start during a run is ignored.
 3. The block lowers ``frame_ready`` and each ``ph<s>_ready``, the sectors
-   finish their pipelines and any dump, and the streamer sends the records
-   of the frames already accepted. The SoC must take these records
-   (interface specification, Section 4.2). While it holds ``echo_ready``
-   low the run waits with RUNNING set, no SRAM is tested and DONE stays 0.
-4. The test starts 32 cycles after the last of these records has left. It
-   makes 2 x 10 x 256 = 5,120 accesses to each SRAM, one a cycle, which
-   takes 34.1 us at 150 MHz.
+   finish their pipelines, any dump and their post-reset clear, and the
+   streamer sends the records of the frames already accepted. The SoC must
+   take these records (interface specification, Section 4.2). While it
+   holds ``echo_ready`` low the run waits with RUNNING set, no SRAM is
+   tested and DONE stays 0.
+4. The test starts 32 cycles after the last of these records has left,
+   and in a sector not before its clear has finished. It makes 2 x 10 x
+   256 = 5,120 accesses to each SRAM, one a cycle, which takes 34.1 us at
+   150 MHz.
 5. Select MBIST_STAT and read it until DONE is set. The first capture that
    shows DONE carries the run's FAIL bits, and a pass reads FAIL at 0 with
    REFUSED and RUNNING clear. ``tck`` may stop at 0 between reads, and the
