@@ -161,7 +161,7 @@ reason = "register port reset, asserted at once and released through its synchro
 [[crossing]]
 scheme = "reset"
 from   = ["u_reg_port.core_alive"]
-reason = "the core's reset state clears the clk_reg side's copy at once and is released through two clk_reg stages"
+reason = "core-alive level, cleared at once by rst_n; its clk_reg copy is a two-stage synchronizer that rst_reg_n resets to 1, so it falls two or three clk_reg edges after rst_n"
 
 [[crossing]]
 scheme = "other"
