@@ -40,42 +40,42 @@ space := $(empty) $(empty)
 # $(call quoted_list,WORDS)
 quoted_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
 
-# $(call eq_level,LEVEL,NETLIST,SYNTH_DIR,FILES,BLACK_BOXES,CLOCKS,CONTROL_RULE,BROKEN_PORT)
+# $(call eq_level,LEVEL,NETLIST,SYNTH_DIR,FILES,BLACK_BOXES,CLOCKS,CONTROL_RULE,BROKEN_PORT,NAME)
 define eq_level
 
 # Reference: the RTL as word-level cells, with the scan outputs left out
 # because the RTL ties them low while the layout drives them from the chains
-$(EQ_DIR)/$(1)/in/ref.v: $(4) $(EQ_LIBS) tools/equivalence.mk
+$(EQ_DIR)/$(9)/in/ref.v: $(4) $(EQ_LIBS) tools/equivalence.mk
 	@mkdir -p $$(@D)
 	gatesyn ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(5)) \
 	  --remove-port scan_out --threads $(EQ_THREADS) --findings $$(@D)/findings.txt \
-	  -o $$@ $(4) > $(EQ_DIR)/$(1)/ref.log 2>&1
+	  -o $$@ $(4) > $(EQ_DIR)/$(9)/ref.log 2>&1
 	test -s $$@.boxes
 
 # Synthesis stages, copied so that every input lies in one real folder
-$(EQ_DIR)/$(1)/in/stages/hints.lec: $(3)/$(1).v
-	rm -rf $(EQ_DIR)/$(1)/in/stages
-	@mkdir -p $(EQ_DIR)/$(1)/in
-	cp -r $(3)/stages $(EQ_DIR)/$(1)/in/stages
+$(EQ_DIR)/$(9)/in/stages/hints.lec: $(3)/$(1).v
+	rm -rf $(EQ_DIR)/$(9)/in/stages
+	@mkdir -p $(EQ_DIR)/$(9)/in
+	cp -r $(3)/stages $(EQ_DIR)/$(9)/in/stages
 	test -s $$@
 
 # The netlist is followed by content, because EQ_*_NETLIST can be pointed at
 # a file older than the copy.
-$(EQ_DIR)/$(1)/in/net.sum: $(2) tools/eq/drop_ports.py FORCE
+$(EQ_DIR)/$(9)/in/net.sum: $(2) tools/eq/drop_ports.py FORCE
 	$$(call stamp,)
-$(EQ_DIR)/$(1)/in/net.v: $(EQ_DIR)/$(1)/in/net.sum
+$(EQ_DIR)/$(9)/in/net.v: $(EQ_DIR)/$(9)/in/net.sum
 	python3 tools/eq/drop_ports.py $(2) $$@ --top $(1) --port scan_out
 
 # One buffer at an output port turned into an inverter
-$(EQ_DIR)/$(1)/in/broken.v: $(EQ_DIR)/$(1)/in/net.v tests/cases/eq_broken_gate.py
-	python3 tests/cases/eq_broken_gate.py $$< $$@ --port '$(8)' > $(EQ_DIR)/$(1)/broken_gate.txt
+$(EQ_DIR)/$(9)/in/broken.v: $(EQ_DIR)/$(9)/in/net.v tests/cases/eq_broken_gate.py
+	python3 tests/cases/eq_broken_gate.py $$< $$@ --port '$(8)' > $(EQ_DIR)/$(9)/broken_gate.txt
 
 # An x left in the reference (a read past the end of a buffer, say) may
 # take any value in the netlist. Otherwise the netlist has to match every
 # value of it, and the job is left strict.
-$(EQ_DIR)/$(1)/%.yaml: tools/eq/job.yaml $(EQ_DIR)/$(1)/in/ref.v tools/equivalence.mk
+$(EQ_DIR)/$(9)/%.yaml: tools/eq/job.yaml $(EQ_DIR)/$(9)/in/ref.v tools/equivalence.mk
 	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/$(1)/in/findings.txt; then golden_x=dont_care; fi; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/$(9)/in/findings.txt; then golden_x=dont_care; fi; \
 	sed -e "s|@TOP@|$(1)|g" \
 	    -e "s|@NETLIST@|$$(if $$(filter broken,$$*),broken.v,net.v)|" \
 	    -e "s|@LIBERTY@|$(call quoted_list,$(realpath $(EQ_LIBS)))|" \
@@ -88,10 +88,10 @@ $(EQ_DIR)/$(1)/%.yaml: tools/eq/job.yaml $(EQ_DIR)/$(1)/in/ref.v tools/equivalen
 
 # The checker refuses paths through a link and inputs in its own folder, so
 # it runs in the real folder with its inputs in in/. Only exit 0 passes.
-.PHONY: eq-$(1) eq-$(1)-broken
-eq-$(1): $(EQ_DIR)/$(1)/job.yaml $(EQ_DIR)/$(1)/in/net.v $(EQ_DIR)/$(1)/in/stages/hints.lec
-	rm -f $(EQ_DIR)/$(1)/job.json $(EQ_DIR)/$(1)/job.log
-	cd $$$$(realpath $(EQ_DIR)/$(1)); \
+.PHONY: eq-$(9) eq-$(9)-broken
+eq-$(9): $(EQ_DIR)/$(9)/job.yaml $(EQ_DIR)/$(9)/in/net.v $(EQ_DIR)/$(9)/in/stages/hints.lec
+	rm -f $(EQ_DIR)/$(9)/job.json $(EQ_DIR)/$(9)/job.log
+	cd $$$$(realpath $(EQ_DIR)/$(9)); \
 	status=0; \
 	eqcheck --config job.yaml > job.out 2>&1 || status=$$$$?; \
 	grep -h 'Verdict:' job.out || tail -n 20 job.out; \
@@ -99,15 +99,15 @@ eq-$(1): $(EQ_DIR)/$(1)/job.yaml $(EQ_DIR)/$(1)/in/net.v $(EQ_DIR)/$(1)/in/stage
 
 # The one changed gate must end as not equivalent (exit 1) at its port.
 # No answer (2) or a refused job fails this target as well.
-eq-$(1)-broken: $(EQ_DIR)/$(1)/broken.yaml $(EQ_DIR)/$(1)/in/broken.v $(EQ_DIR)/$(1)/in/stages/hints.lec
-	rm -f $(EQ_DIR)/$(1)/broken.json $(EQ_DIR)/$(1)/broken.log
-	cat $(EQ_DIR)/$(1)/broken_gate.txt
-	cd $$$$(realpath $(EQ_DIR)/$(1)); \
+eq-$(9)-broken: $(EQ_DIR)/$(9)/broken.yaml $(EQ_DIR)/$(9)/in/broken.v $(EQ_DIR)/$(9)/in/stages/hints.lec
+	rm -f $(EQ_DIR)/$(9)/broken.json $(EQ_DIR)/$(9)/broken.log
+	cat $(EQ_DIR)/$(9)/broken_gate.txt
+	cd $$$$(realpath $(EQ_DIR)/$(9)); \
 	status=0; \
 	eqcheck --config broken.yaml > broken.out 2>&1 || status=$$$$?; \
 	grep -h 'Verdict:' broken.out || tail -n 20 broken.out; \
 	test $$$$status -eq 1
-	grep -qF 'Found difference for PO: $(8) ' $(EQ_DIR)/$(1)/broken.out
+	grep -qF 'Found difference for PO: $(8) ' $(EQ_DIR)/$(9)/broken.out
 
 endef
 
@@ -117,8 +117,8 @@ endef
 
 # The sector runs on one clock, so the control rule stays on there. The top
 # has three, where the rule can't be kept.
-$(eval $(call eq_level,corr_sector,$(EQ_SECTOR_NETLIST),$(SECTOR_SYNTH),$(SECTOR_FILES),,clk_core,on,rec_valid))
-$(eval $(call eq_level,corr_top,$(EQ_TOP_NETLIST),$(TOP_SYNTH),$(TOP_FILES),corr_sector,clk_core clk_reg tck,off,frame_ready))
+$(eval $(call eq_level,corr_sector,$(EQ_SECTOR_NETLIST),$(SECTOR_SYNTH),$(SECTOR_FILES),,clk_core,on,rec_valid,corr_sector))
+$(eval $(call eq_level,corr_top,$(EQ_TOP_NETLIST),$(TOP_SYNTH),$(TOP_FILES),corr_sector,clk_core clk_reg tck,off,frame_ready,corr_top))
 
 .PHONY: eq eq-broken
 eq:        eq-corr_sector eq-corr_top
