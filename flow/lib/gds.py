@@ -96,7 +96,8 @@ class DefSummary:
                     self._count_routes(tokens, layer_names)
 
     # A route statement is a wire, a patch or a via after ROUTED or NEW and
-    # its layer, or a shape after + RECT or + POLYGON and its layer.
+    # its layer, or a shape after + RECT or + POLYGON and its layer. The
+    # router writes a few wires with a bend-free third point.
     def _count_routes(self, tokens, layer_names):
         starts = [index for index, token in enumerate(tokens[:-1])
                   if tokens[index + 1] in layer_names
@@ -113,8 +114,12 @@ class DefSummary:
                         vias += int(chunk[index + 2]) * int(chunk[index + 4]) - 1
             if vias:
                 self.vias += vias
-            else:
+            elif "RECT" in chunk:
                 self.wire_layers[chunk[1]] += 1
+            else:
+                # A path of n points streams as n - 1 segments
+                points = chunk.count("(")
+                self.wire_layers[chunk[1]] += max(1, points - 1)
 
 
 def lef_via_names(paths):
