@@ -33,16 +33,16 @@ corr_top,bench_frame_period_at_frame_ready_cycles,2044
 corr_top,bench_photons_per_kcycle,4000
 corr_top,bench_photons_per_kcycle_whole,3625.4
 corr_top,bench_shortest_frame_period_cycles,1254
-corr_top,cell_area_um2,460589
+corr_top,cell_area_um2,460614
 corr_top,core_area_um2,6.40513e+06
 corr_top,die_area_um2,6.42725e+06
 corr_top,excepted_endpoints,10558
 corr_top,exceptions,16
-corr_top,hold_slack_ns,0.01172
+corr_top,hold_slack_ns,0.047327
 corr_top,max_delays_ns,6.666
 corr_top,period_ns,6.666
-corr_top,power_mw,85.8177
-corr_top,setup_slack_ns,0.34647
+corr_top,power_mw,85.7838
+corr_top,setup_slack_ns,0.206682
 corr_top,synth_cells,16435
 corr_top,timed_endpoints,72539
-corr_top,wire_length_um,2.12114e+06
+corr_top,wire_length_um,2.1311e+06
