@@ -325,6 +325,19 @@ lock:
 	signoff lock
 
 # ============================================================================
+# Final layouts
+# ============================================================================
+
+# ECO 1 on release 1.1's routed databases gives each level's final layout.
+# Sign-off, the hand-off views and the own steps read it from a folder where
+# it stands under the routed stage's names.
+ECO                := eco1
+SECTOR_FINAL_DIR   := $(BUILD)/corr_sector/$(ECO)/routed
+TOP_FINAL_DIR      := $(BUILD)/corr_top/$(ECO)/routed
+SECTOR_FINAL_VIEWS := $(BUILD)/corr_sector/$(ECO)/views
+TOP_FINAL_VIEWS    := $(BUILD)/corr_top/$(ECO)/views
+
+# ============================================================================
 # Top level
 # ============================================================================
 
@@ -366,6 +379,12 @@ include tests/tests.mk
 include tests/netlist.mk
 include tests/resets.mk
 include tests/sram.mk
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+include eco/eco.mk
 
 # ============================================================================
 # README picture

@@ -9,10 +9,10 @@ FLAT_CORNERS := slow fast
 
 # Final netlist, parasitics and figures of each level, as its whole
 # sign-off run leaves them, and the chain tables of the stitch
-TOP_FINAL         ?= $(BUILD)/signoff/corr_top
-SECTOR_FINAL      ?= $(BUILD)/signoff/corr_sector
-TOP_CHAINS_TSV    ?= $(BUILD)/corr_top/base/reports/scan_chains.tsv
-SECTOR_CHAINS_TSV ?= $(BUILD)/corr_sector/base/reports/scan_chains.tsv
+TOP_FINAL         ?= $(BUILD)/signoff/corr_top_$(ECO)
+SECTOR_FINAL      ?= $(BUILD)/signoff/corr_sector_$(ECO)
+TOP_CHAINS_TSV    ?= $(TOP_FINAL_DIR)/reports/scan_chains.tsv
+SECTOR_CHAINS_TSV ?= $(SECTOR_FINAL_DIR)/reports/scan_chains.tsv
 
 SPEF_CORNER_slow := slow_1p08V_125C
 SPEF_CORNER_fast := fast_1p32V_m40C

@@ -25,11 +25,11 @@ handoff: $(TOP_HANDOFF_FILES) $(SECTOR_HANDOFF_FILES)
 # Top
 # ============================================================================
 
-$(TOP_HANDOFF)/corr_top.gds: $(TOP_GDS)
+$(TOP_HANDOFF)/corr_top.gds: $(TOP_FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/corr_top.v: $(TOP_DIR)/7_route.v
+$(TOP_HANDOFF)/corr_top.v: $(TOP_FINAL_DIR)/7_route.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -49,7 +49,7 @@ $(TOP_HANDOFF)/corr_top.upf: upf/corr_top.upf $(TOP_HANDOFF)/corr_top.v $(SECTOR
 	HANDOFF_DIR=$(HANDOFF) NETLIST=$(TOP_HANDOFF)/corr_top.v UPF_IN=$< UPF_OUT=$@ \
 	  $(call layout,scripts/handoff/netlist_upf.tcl,$(HANDOFF)/logs/corr_top_upf.log)
 
-$(TOP_HANDOFF)/corr_top_%.lib: $(TOP_OWN_VIEWS)/corr_top_%.lib
+$(TOP_HANDOFF)/corr_top_%.lib: $(TOP_FINAL_VIEWS)/corr_top_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -58,51 +58,51 @@ $(TOP_HANDOFF)/corr_top_%.lib: $(TOP_OWN_VIEWS)/corr_top_%.lib
 TOP_TEST_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/corr_top_test_$(corner).lib)
 
 $(TOP_TEST_MODELS): private THREADS := $(HANDOFF_THREADS)
-$(TOP_TEST_MODELS): $(TOP_HANDOFF)/corr_top_test_%.lib: $(TOP_DIR)/7_route.odb $(TOP_HANDOFF)/corr_top_%.spef \
+$(TOP_TEST_MODELS): $(TOP_HANDOFF)/corr_top_test_%.lib: $(TOP_FINAL_DIR)/7_route.odb $(TOP_HANDOFF)/corr_top_%.spef \
                                                         scripts/handoff/test_model.tcl $(TOP_FLOW)
 	@mkdir -p $(HANDOFF)/logs
-	LEVEL=corr_top RUN_DIR=$(TOP_DIR) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) CORNER=$* \
+	LEVEL=corr_top RUN_DIR=$(TOP_FINAL_DIR) TOP_SECTOR_VIEWS=$(SECTOR_FINAL_VIEWS) CORNER=$* \
 	  SPEF=$(TOP_HANDOFF)/corr_top_$*.spef MODEL_OUT=$@ \
 	  $(call layout,scripts/handoff/test_model.tcl,$(HANDOFF)/logs/corr_top_test_$*.log)
 	test -s $@
 
 # The views session writes the wires that its model was timed with
-$(TOP_HANDOFF)/corr_top_%.spef: $(TOP_OWN_VIEWS)/corr_top_%.lib
+$(TOP_HANDOFF)/corr_top_%.spef: $(TOP_FINAL_VIEWS)/corr_top_%.lib
 	@mkdir -p $(@D)
-	cp $(TOP_OWN_VIEWS)/corr_top_$*.spef $@
+	cp $(TOP_FINAL_VIEWS)/corr_top_$*.spef $@
 
 # The abstract writer obstructs the metal layers over the whole die, the
 # keep-out included. Its rectangles are cut around the keep-out, so that the
 # chip can place the fuse bank there, and the block's shape is given on the
 # OVERLAP layer.
-$(TOP_HANDOFF)/corr_top.lef: $(TOP_OWN_VIEWS)/corr_top.lef $(TOP_DIR)/7_route.odb scripts/handoff/keepout.py
+$(TOP_HANDOFF)/corr_top.lef: $(TOP_FINAL_VIEWS)/corr_top.lef $(TOP_FINAL_DIR)/7_route.odb scripts/handoff/keepout.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff/keepout.py --lef $< --def $(TOP_DIR)/7_route.def \
+	python3 scripts/handoff/keepout.py --lef $< --def $(TOP_FINAL_DIR)/7_route.def \
 	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --macro corr_top --out $@
 
 # ============================================================================
 # Sector
 # ============================================================================
 
-$(SECTOR_HANDOFF)/corr_sector.gds: $(SECTOR_GDS_VIEW)
+$(SECTOR_HANDOFF)/corr_sector.gds: $(SECTOR_FINAL_VIEWS)/corr_sector.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(SECTOR_HANDOFF)/corr_sector.v: $(SECTOR_DIR)/7_route.v
+$(SECTOR_HANDOFF)/corr_sector.v: $(SECTOR_FINAL_DIR)/7_route.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(SECTOR_HANDOFF)/corr_sector.lef: $(SECTOR_VIEWS)/corr_sector.lef
+$(SECTOR_HANDOFF)/corr_sector.lef: $(SECTOR_FINAL_VIEWS)/corr_sector.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(SECTOR_HANDOFF)/corr_sector_%.lib: $(SECTOR_VIEWS)/corr_sector_%.lib
+$(SECTOR_HANDOFF)/corr_sector_%.lib: $(SECTOR_FINAL_VIEWS)/corr_sector_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(SECTOR_HANDOFF)/corr_sector_%.spef: $(SECTOR_VIEWS)/corr_sector_%.lib
+$(SECTOR_HANDOFF)/corr_sector_%.spef: $(SECTOR_FINAL_VIEWS)/corr_sector_%.lib
 	@mkdir -p $(@D)
-	cp $(SECTOR_VIEWS)/corr_sector_$*.spef $@
+	cp $(SECTOR_FINAL_VIEWS)/corr_sector_$*.spef $@
 
 # ============================================================================
 # Constraints
@@ -117,19 +117,19 @@ $(SECTOR_HANDOFF)/corr_sector_%.spef: $(SECTOR_VIEWS)/corr_sector_%.lib
 define handoff_sdc
 $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/corr_top_$(mode)_$(1).sdc): private THREADS := $(HANDOFF_THREADS)
 $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/corr_top_$(mode)_$(1).sdc): \
-  $(TOP_HANDOFF)/corr_top_%_$(1).sdc: $(TOP_DIR)/7_route.odb $(TOP_HANDOFF)/corr_top_$(1).spef \
+  $(TOP_HANDOFF)/corr_top_%_$(1).sdc: $(TOP_FINAL_DIR)/7_route.odb $(TOP_HANDOFF)/corr_top_$(1).spef \
                                       scripts/handoff/write_sdc.tcl $(TOP_FLOW)
 	@mkdir -p $(HANDOFF)/logs
-	LEVEL=corr_top RUN_DIR=$(TOP_DIR) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) MODE=$$* CORNER=$(1) \
+	LEVEL=corr_top RUN_DIR=$(TOP_FINAL_DIR) TOP_SECTOR_VIEWS=$(SECTOR_FINAL_VIEWS) MODE=$$* CORNER=$(1) \
 	  SPEF=$(TOP_HANDOFF)/corr_top_$(1).spef SDC_OUT=$$@ \
 	  $$(call layout,scripts/handoff/write_sdc.tcl,$(HANDOFF)/logs/corr_top_$$*_$(1)_sdc.log)
 
 $(foreach mode,$(SECTOR_MODES),$(SECTOR_HANDOFF)/corr_sector_$(mode)_$(1).sdc): private THREADS := $(HANDOFF_THREADS)
 $(foreach mode,$(SECTOR_MODES),$(SECTOR_HANDOFF)/corr_sector_$(mode)_$(1).sdc): \
-  $(SECTOR_HANDOFF)/corr_sector_%_$(1).sdc: $(SECTOR_DIR)/7_route.odb $(SECTOR_HANDOFF)/corr_sector_$(1).spef \
+  $(SECTOR_HANDOFF)/corr_sector_%_$(1).sdc: $(SECTOR_FINAL_DIR)/7_route.odb $(SECTOR_HANDOFF)/corr_sector_$(1).spef \
                                             scripts/handoff/write_sdc.tcl $(SECTOR_SDC) $(SECTOR_BASE)
 	@mkdir -p $(HANDOFF)/logs
-	LEVEL=corr_sector RUN_DIR=$(SECTOR_DIR) MODE=$$* CORNER=$(1) \
+	LEVEL=corr_sector RUN_DIR=$(SECTOR_FINAL_DIR) MODE=$$* CORNER=$(1) \
 	  SPEF=$(SECTOR_HANDOFF)/corr_sector_$(1).spef SDC_OUT=$$@ \
 	  $$(call layout,scripts/handoff/write_sdc.tcl,$(HANDOFF)/logs/corr_sector_$$*_$(1)_sdc.log)
 endef
@@ -139,13 +139,13 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(corner))))
 # Read-back
 # ============================================================================
 
-HANDOFF_CHECK   := python3 scripts/handoff/check.py --sector-def $(SECTOR_DIR)/7_route.def --threads $(HANDOFF_THREADS)
+HANDOFF_CHECK   := python3 scripts/handoff/check.py --sector-def $(SECTOR_FINAL_DIR)/7_route.def --threads $(HANDOFF_THREADS)
 HANDOFF_SCRIPTS := $(wildcard scripts/handoff/*.tcl) $(wildcard scripts/handoff/*.py) scripts/handoff/chip.v
 
 # The views read back with the open tools, each item on a line of its own.
 # The check's status is kept by hand, since a pipe into tee would drop it.
 handoff-check: handoff $(HANDOFF_SCRIPTS)
-	$(HANDOFF_CHECK) --top-def $(TOP_DIR)/7_route.def --handoff $(HANDOFF) --out $(HANDOFF)/check \
+	$(HANDOFF_CHECK) --top-def $(TOP_FINAL_DIR)/7_route.def --handoff $(HANDOFF) --out $(HANDOFF)/check \
 	  > $(HANDOFF)/check.txt; status=$$?; cat $(HANDOFF)/check.txt; exit $$status
 
 # The same check on a copy whose top abstract has echo_ready moved and Via3
@@ -174,11 +174,11 @@ case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed te
 	ln -s $(abspath $(filter-out %.lef %/corr_top.upf,$(TOP_HANDOFF_FILES))) $(HANDOFF_CASE)/corr_top/
 	ln -s $(abspath $(SECTOR_HANDOFF_FILES)) $(HANDOFF_CASE)/corr_sector/
 	sed -f tests/cases/handoff_bad_abstract.sed $(TOP_HANDOFF)/corr_top.lef > $(HANDOFF_CASE)/corr_top/corr_top.lef
-	sed -f tests/cases/handoff_bad_layout.sed $(TOP_DIR)/7_route.def > $(HANDOFF_CASE)/7_route.def
+	sed -f tests/cases/handoff_bad_layout.sed $(TOP_FINAL_DIR)/7_route.def > $(HANDOFF_CASE)/7_route.def
 	python3 tests/cases/handoff_bad_upf.py --netlist $(TOP_HANDOFF)/corr_top.v \
 	  $(TOP_HANDOFF)/corr_top.upf $(HANDOFF_CASE)/corr_top/corr_top.upf
 	! cmp -s $(TOP_HANDOFF)/corr_top.lef $(HANDOFF_CASE)/corr_top/corr_top.lef
-	! cmp -s $(TOP_DIR)/7_route.def $(HANDOFF_CASE)/7_route.def
+	! cmp -s $(TOP_FINAL_DIR)/7_route.def $(HANDOFF_CASE)/7_route.def
 	! $(HANDOFF_CHECK) --top-def $(HANDOFF_CASE)/7_route.def --handoff $(HANDOFF_CASE) --out $(HANDOFF_CASE)/check \
 	  --only files abstract upf > $(HANDOFF_CASE)/check.txt
 	cat $(HANDOFF_CASE)/check.txt
@@ -201,7 +201,7 @@ case-handoff: handoff $(HANDOFF_SCRIPTS) tests/cases/handoff_bad_abstract.sed te
 	  $(TOP_HANDOFF)/corr_top_slow.lib $(HANDOFF_CASE_MODEL)/corr_top/corr_top_slow.lib
 	python3 tests/cases/handoff_bad_model.py --shift tms hold_rising rise_constraint -1.0 --bare tdo \
 	  $(TOP_HANDOFF)/corr_top_test_slow.lib $(HANDOFF_CASE_MODEL)/corr_top/corr_top_test_slow.lib
-	! $(HANDOFF_CHECK) --top-def $(TOP_DIR)/7_route.def --handoff $(HANDOFF_CASE_MODEL) --out $(HANDOFF_CASE_MODEL)/check \
+	! $(HANDOFF_CHECK) --top-def $(TOP_FINAL_DIR)/7_route.def --handoff $(HANDOFF_CASE_MODEL) --out $(HANDOFF_CASE_MODEL)/check \
 	  --only files model chip --levels corr_top --corners slow typ > $(HANDOFF_CASE_MODEL)/check.txt
 	cat $(HANDOFF_CASE_MODEL)/check.txt
 	grep -q '^FAIL  files/corr_top .*missing corr_top_typ.lib$$' $(HANDOFF_CASE_MODEL)/check.txt

@@ -2,10 +2,10 @@
 # netlist.mk : simulations of the final netlists
 # ============================================================================
 
-SECTOR_NETLIST     ?= $(BUILD)/corr_sector/base/7_route.v
-TOP_NETLIST        ?= $(BUILD)/corr_top/base/7_route.v
-SECTOR_CHAIN_TABLE ?= $(BUILD)/corr_sector/base/reports/scan_chains.tsv
-TOP_CHAIN_TABLE    ?= $(BUILD)/corr_top/base/reports/scan_chains.tsv
+SECTOR_NETLIST     ?= $(SECTOR_FINAL_DIR)/7_route.v
+TOP_NETLIST        ?= $(TOP_FINAL_DIR)/7_route.v
+SECTOR_CHAIN_TABLE ?= $(SECTOR_FINAL_DIR)/reports/scan_chains.tsv
+TOP_CHAIN_TABLE    ?= $(TOP_FINAL_DIR)/reports/scan_chains.tsv
 
 NETLIST_BUILD      := $(BUILD)/sim
 SCAN_SEED          ?= 1
