@@ -86,6 +86,10 @@ proc eco_connect {inst_name pin net_name} {
   lappend ::touched_nets $net
 }
 
+proc eco_rename {old_name new_name} {
+  [eco_find_inst $old_name] rename [eco_escape $new_name]
+}
+
 # A new scan flop enters its chain between a kept flop and the flop that
 # followed it.
 proc eco_stitch {parent_name inst_name} {
