@@ -236,3 +236,74 @@ corr_sector_$(ECO)-signoff: corr_sector-eco-final eco-designs eco-synth
 
 corr_top_$(ECO)-signoff: corr_top-eco-final eco-designs eco-synth
 	signoff run signoff/corr_top_$(ECO).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_top_$(ECO)
+
+# ============================================================================
+# Checks in CI
+# ============================================================================
+
+# Sign-off's function checks of the ECO levels need the patched sources and
+# their design descriptions, and coverage and mutants run on the patched RTL.
+define eco_function
+.PHONY: $(1)_$(ECO)-function $(1)_$(ECO)-coverage $(1)_$(ECO)-mutants $(1)-eco-routing
+$(1)_$(ECO)-function: eco-designs
+	signoff run signoff/$(1)_$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff-function/$(1)_$(ECO)
+
+$(1)_$(ECO)-coverage: eco-designs
+	signoff run signoff/$(1)_$(ECO).toml --only coverage --out $(BUILD)/signoff-coverage/$(1)_$(ECO)
+
+$(1)_$(ECO)-mutants: eco-designs
+	signoff run signoff/$(1)_$(ECO).toml --only mutants --out $(BUILD)/signoff-mutants/$(1)_$(ECO)
+
+# The ECO level held to the router's rules, opens, shorts and antennas
+$(1)-eco-routing: $(1)-eco-final eco-designs eco-synth
+	signoff run signoff/$(1)_$(ECO).toml --only routing,antenna --out $(BUILD)/signoff-routing/$(1)_$(ECO)
+endef
+$(eval $(call eco_function,corr_sector))
+$(eval $(call eco_function,corr_top))
+
+# ============================================================================
+# Patched testbench runs
+# ============================================================================
+
+ECO_TEST_BUILD := $(ECO_BUILD)/tb
+
+$(ECO_TEST_BUILD)/bench.f: $(ECO_SRC)/applied FORCE
+	$(call file_list,$(ECO_RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(MODEL_FILES) $(ECO_BENCH_FILES))
+
+# The patched bench on the frozen RTL, for the runs that must fail there
+$(ECO_TEST_BUILD)/frozen.f: $(ECO_SRC)/applied FORCE
+	$(call file_list,$(TOP_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(MODEL_FILES) $(ECO_BENCH_FILES))
+
+# The resets run with the MEN rule judged also where a reset aborts an MBIST
+# run passes on the patched RTL. The frozen RTL cleared BIST_EN between
+# clock edges within one cycle of an access (case-sram-men-resets-frozen).
+.PHONY: test-eco-men-resets
+test-eco-men-resets: $(ECO_TEST_BUILD)/bench.f
+	$(call simulate,corr_tb,$<,$(RUN_resets) +sram_men_resets,$(ECO_TEST_BUILD)/men_resets.log)
+	test "$$(tail -n 1 $(ECO_TEST_BUILD)/men_resets.log)" = "BENCH PASS"
+
+# The TAP's runs of the patched bench: MBIST_STAT read once after tck stood
+# still through the end of a run, polled over every tck phase of the end,
+# and a start with tck stopped after Update-DR
+ECO_TAP_RUNS := tappark tappoll tapstart
+RUN_tappark  := +test=tappark +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7
+RUN_tappoll  := +test=tappoll +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7
+RUN_tapstart := +test=tapstart
+
+.PHONY: test-eco-tap case-eco-tap-frozen
+test-eco-tap: $(addprefix eco-bench-,$(ECO_TAP_RUNS))
+
+eco-bench-%: $(ECO_TEST_BUILD)/bench.f
+	$(call simulate,corr_tb,$<,$(RUN_$*),$(ECO_TEST_BUILD)/run_$*.log)
+	test "$$(tail -n 1 $(ECO_TEST_BUILD)/run_$*.log)" = "BENCH PASS"
+
+# Each of them must fail on the frozen RTL, with the fault it was written for
+case-eco-tap-frozen: $(ECO_TEST_BUILD)/frozen.f
+	! $(call simulate,corr_tb,$<,$(RUN_tappark),$(ECO_TEST_BUILD)/frozen_tappark.log)
+	grep -q 'MBIST_STAT 0x01000000 at the first capture after the run ended with tck stopped, expected 0x01000800' \
+	  $(ECO_TEST_BUILD)/frozen_tappark.log
+	! $(call simulate,corr_tb,$<,$(RUN_tappoll),$(ECO_TEST_BUILD)/frozen_tappoll.log)
+	grep -q 'FAIL set while DONE is 0' $(ECO_TEST_BUILD)/frozen_tappoll.log
+	! $(call simulate,corr_tb,$<,$(RUN_tapstart),$(ECO_TEST_BUILD)/frozen_tapstart.log)
+	grep -q 'frame_ready still high 24 clk_core edges after the falling tck edge in Update-DR' \
+	  $(ECO_TEST_BUILD)/frozen_tapstart.log

@@ -85,6 +85,16 @@ name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["model/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "model/sram/corr_sram_port.sv",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
+# The TAP's MBIST runs of the patched bench: one DR scan after tck stood
+# still through the end of a run, a poll over every tck phase of the end,
+# and a start with tck stopped after Update-DR
+[[extra_bench]]
+top      = "corr_tb"
+files    = ["model/corr_model.sv", "build/eco1/src/tb/corr_tb_pkg.sv", "build/eco1/src/tb/corr_tb.sv"]
+plusargs = ["+test=tappark +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7",
+            "+test=tappoll +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7",
+            "+test=tapstart"]
+
 # The sector partition after its ECO, placed four times, from its views
 [[macro]]
 name   = "corr_sector"

@@ -9,13 +9,15 @@ SRAM_BUILD := $(TEST_BUILD)/sram
 # ============================================================================
 
 # The resets run with the MEN rule judged also where a reset aborts an
-# MBIST run. It fails on the frozen RTL, whose rst_n cleared BIST_EN
-# between clock edges within one cycle of an access.
-.PHONY: test-sram-men-resets
-test-sram-men-resets: $(TEST_BUILD)/bench.f
+# MBIST run. The frozen RTL's rst_n clears BIST_EN between clock edges
+# within one cycle of an access, so the run must stop on the models' check
+# there; ECO 1 holds BIST_EN to the next edge, and test-eco-men-resets
+# passes on the patched RTL.
+.PHONY: case-sram-men-resets-frozen
+case-sram-men-resets-frozen: $(TEST_BUILD)/bench.f
 	@mkdir -p $(SRAM_BUILD)
-	$(call simulate,corr_tb,$<,$(RUN_resets) +sram_men_resets,$(SRAM_BUILD)/men_resets.log)
-	test "$$(tail -n 1 $(SRAM_BUILD)/men_resets.log)" = "BENCH PASS"
+	! $(call simulate,corr_tb,$<,$(RUN_resets) +sram_men_resets,$(SRAM_BUILD)/men_resets.log)
+	grep -q 'MEN or BIST_MEN high in the cycle before BIST_EN went to 0 between clock edges' $(SRAM_BUILD)/men_resets.log
 
 # ============================================================================
 # Cases that must fail
