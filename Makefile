@@ -419,14 +419,18 @@ congestion-pictures: $(TOP_DIR)/reports/6_groute_congestion.png $(SECTOR_DIR)/re
 # placed designs, the floorplan check, the routed levels' rules and the
 # equivalence of each level's last netlist to the RTL. Every step runs, and
 # the last line counts them.
-CI_STEPS := corr_top-function corr_sector-function corr_top-coverage \
-            corr_top-mutants corr_sector-mutants \
-            test-model test-latency sram-cases test-sram-men-resets \
+CI_STEPS := corr_top-function corr_sector-function \
+            corr_top_$(ECO)-function corr_sector_$(ECO)-function corr_top_$(ECO)-coverage \
+            corr_top_$(ECO)-mutants corr_sector_$(ECO)-mutants \
+            test-model test-latency sram-cases case-sram-men-resets-frozen test-eco-men-resets \
+            test-eco-tap case-eco-tap-frozen \
             corr_sector-early corr_sector-cts-report corr_sector-cts-early \
             corr_top-report corr_top-early-placed corr_top-check \
             corr_top-cts-report corr_top-cts-early \
             corr_sector-route-report corr_sector-routing corr_top-route corr_top-routing \
-            corr_sector-coverage eq-corr_sector eq-corr_sector-broken eq-corr_top eq-corr_top-broken \
+            corr_sector-eco-routing corr_top-eco-routing \
+            corr_sector_$(ECO)-coverage eq-corr_sector eq-corr_sector-broken eq-corr_top eq-corr_top-broken \
+            eq-corr_sector_$(ECO) eq-corr_top_$(ECO) \
             test-resets-random case-resets-start
 
 .PHONY: corr_top-function corr_sector-function corr_top-coverage corr_sector-coverage \
@@ -486,10 +490,12 @@ ci:
 # ============================================================================
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# sector first, then the project's own scripts on the final netlists, each
+# sector first, then ECO 1 on both routed levels and the sign-off command on
+# each ECO level, then the project's own scripts on the ECO netlists, each
 # with its case that must fail, and the hand-off views read back. It runs
 # outside CI. Every step runs, and the last line counts them.
-SIGNOFF_STEPS := corr_sector-signoff corr_top-signoff corr_top-route-report corr_top-views \
+SIGNOFF_STEPS := corr_sector-signoff corr_top-signoff corr_sector_$(ECO)-signoff corr_top_$(ECO)-signoff \
+                 corr_top-route-report corr_top-eco-views \
                  test-scan-shift test-xprop test-gate-mbist test-gate-power \
                  test-gate-resets test-gate-resets-random netlist-cases \
                  flat-timing layout-figures handoff-check case-handoff
