@@ -20,10 +20,12 @@ The RTL is frozen at commit ``83279e1`` (RTL freeze), after the echo
 column's rework, with six top scan chains and with the record write ahead
 of the streamer on each echo SRAM. A change after the freeze needs a
 failing test, a report or a review finding as its reason, named in its
-commit. One has been made, after release 1.1: commit ``dca70a3`` holds
-each March engine's ``BIST_EN`` through a reset until the next clock edge
-(Section 11.2), because the resets run with the macros' MEN rule judged
-failed.
+commit, and reaches the layout as an ECO on the routed levels
+(Section 12.7). The delivered block is the frozen RTL with ECO 1, which
+holds each March engine's ``BIST_EN`` through a reset until the next clock
+edge (Section 11.2), takes the TAP's MBIST status word from one state of
+the run and sends an MBIST start from the falling edge of ``tck`` in
+Update-DR (interface specification, Sections 4.2 and 5).
 
 1. Structure
 ============
@@ -1090,9 +1092,10 @@ that shows DONE carries the run's result. While the synchronized DONE is
 
 Table 14 names the run that covers each test of the block. Runs at RTL
 take the testbench's runs (``+test=NAME``), which sign-off's bench check
-also runs, and the final-netlist runs take the routed netlists of both
-levels with the kit's cell models, the project's SRAM models and no
-timing. CI runs the
+also runs, and the final-netlist runs take the ECO netlists of both levels
+with the kit's cell models, the project's SRAM models and no timing. The
+runs marked ECO 1 belong to the testbench patched with ECO 1, and
+sign-off runs them as an extra bench of ``corr_top_eco1``. CI runs the
 first group on every change, and ``make signoff`` runs the second on the
 netlists that it has just routed, after sign-off of both levels.
 
@@ -1135,11 +1138,20 @@ and are not checked to the cycle.
    macro kind among them, reporting exactly their
    FAIL bits (0x222200)
    MEN check and fault run failing on a bad input    ``sram-cases``                           CI
-   MEN rule judged also under the resets             ``test-sram-men-resets``                 CI
+   MEN rule judged also under the resets, passing    ``test-eco-men-resets``,                 CI
+   with ECO 1 and stopping on the frozen RTL         ``case-sram-men-resets-frozen``
+   MBIST_STAT read once after ``tck`` stood still    bench run ``tappark`` (ECO 1)            CI
+   through the end of a run
+   MBIST_STAT polled over every ``tck`` phase of     bench run ``tappoll`` (ECO 1)            CI
+   the end of a run
+   MBIST start with ``tck`` stopped after Update-DR  bench run ``tapstart`` (ECO 1)           CI
+   The three TAP runs failing on the frozen RTL      ``case-eco-tap-frozen``                  CI
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
    Reference model                                   ``test-model``                           CI
    Coverage and mutants                              sign-off's coverage and mutants checks   CI
-   Routed netlists equal to the RTL                  ``eq-corr_sector``, ``eq-corr_top``      CI
+   Routed netlists equal to the RTL, and the ECO     ``eq-corr_sector``, ``eq-corr_top``,     CI
+   netlists equal to the patched RTL                 ``eq-corr_sector_eco1``,
+                                                     ``eq-corr_top_eco1``
    MBIST on all 24 SRAMs through the TAP, final      ``test-gate-mbist``                      make signoff
    netlists
    Every top output known while the sector outputs   ``test-gate-power``                      make signoff
@@ -1278,6 +1290,49 @@ from the saved global route.
 .. image:: images/corr_top_congestion.png
    :width: 700
    :alt: top global-route congestion, overflow at the north ends of the channels between sectors 1 and 2 and between sectors 2 and 3
+
+12.7 ECO 1
+----------
+
+The delivered layouts of both levels are ECO 1 on release 1.1's routed
+databases, which ``make`` rebuilds from the frozen RTL and flow. The RTL
+and testbench changes stand as patches in ``eco/eco1``, applied to a copy
+of ``rtl/`` and ``tb/`` that the patched synthesis reads with the frozen
+settings. The edits come from three netlists: the frozen synthesis, the
+patched one and the routed netlist, whose nets are matched by structure.
+Ports, registers (by name), macros and cells that the RTL instantiates are
+the leaves, a gate is its cell family with its inputs, and buffers pass
+their input on. Each register and macro pin in or behind the changed
+modules (the March engines and the TAP) whose cone differs is proved to
+compute a new function before it is rewired, so logic that synthesis only
+rebuilt differently stays as routed. The new logic reuses every net that
+the routed netlist already has. A register that the patch adds is placed
+beside a kept register of its module, on that register's clock leaf or
+on a copy of the leaf's driver where the leaf is full, and a scan flop
+joins the chain behind it. The ECO stage sweeps the logic left without
+loads, legalizes the new cells with every other cell locked, repairs
+slew, capacitance, fanout and setup on the placed estimate (a 0.1 ns
+setup margin for sign-off's extraction), routes the touched nets again
+and counts the scan chains anew. Sign-off's frozen check holds each
+level's ports, pin shapes, pin order and outline to the start.
+
+Table 17 gives the edits at each level, as the ECO of run r43 made them.
+
+.. table:: Table 17. ECO 1 at each level (run r43)
+
+   ============================ ============ ============
+   Figure                       Sector       Top
+   ============================ ============ ============
+   Registers added              5            5
+   Register and macro pins      38           33
+   rewired
+   Cells of the edits           200          140
+   Cells added, repair          278          181
+   included
+   Cells removed                98           90
+   Cell area added (um2)        1,969        1,167
+   Scan chain lengths           791 to 795   752 to 755
+   ============================ ============ ============
 
 13. Power grid
 ==============
