@@ -390,18 +390,19 @@ include eco/eco.mk
 # README picture
 # ============================================================================
 
-# The small pictures of the routed levels that the README and the records
+# The small pictures of the final levels that the README and the records
 # show, at 4 um a pixel for the top and 2 um for the sector
 .PHONY: readme-picture
-readme-picture: $(TOP_DIR)/7_route.odb $(SECTOR_DIR)/7_route.odb flow/lib/picture.tcl
+readme-picture: $(TOP_FINAL_DIR)/7_route.def $(SECTOR_FINAL_DIR)/7_route.def \
+                $(SECTOR_FINAL_VIEWS)/corr_sector.lef flow/lib/picture.tcl
 	@mkdir -p doc/images
-	LEVEL=corr_top RUN_DIR=$(TOP_DIR) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) \
-	  DEF=$(TOP_DIR)/7_route.def IMAGE=doc/images/corr_top_routed.png \
+	LEVEL=corr_top RUN_DIR=$(TOP_FINAL_DIR) TOP_SECTOR_VIEWS=$(SECTOR_FINAL_VIEWS) \
+	  DEF=$(TOP_FINAL_DIR)/7_route.def IMAGE=doc/images/corr_top_routed.png \
 	  PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_DIR)/logs/readme_picture.log 2>&1
-	LEVEL=corr_sector RUN_DIR=$(SECTOR_DIR) DEF=$(SECTOR_DIR)/7_route.def \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_FINAL_DIR)/readme_picture.log 2>&1
+	LEVEL=corr_sector RUN_DIR=$(SECTOR_FINAL_DIR) DEF=$(SECTOR_FINAL_DIR)/7_route.def \
 	  IMAGE=doc/images/corr_sector_routed.png PICTURE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(SECTOR_DIR)/logs/readme_picture.log 2>&1
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(SECTOR_FINAL_DIR)/readme_picture.log 2>&1
 
 # The congestion maps of both levels that the documents show
 .PHONY: congestion-pictures
