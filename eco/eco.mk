@@ -307,3 +307,7 @@ case-eco-tap-frozen: $(ECO_TEST_BUILD)/frozen.f
 	! $(call simulate,corr_tb,$<,$(RUN_tapstart),$(ECO_TEST_BUILD)/frozen_tapstart.log)
 	grep -q 'frame_ready still high 24 clk_core edges after the falling tck edge in Update-DR' \
 	  $(ECO_TEST_BUILD)/frozen_tapstart.log
+
+# The final-netlist runs read the patched testbench
+$(addprefix $(NETLIST_BUILD)/,gate_power.f gate_resets.f gate_resets_random.f case_gate_resets.f \
+  gate_mbist.f case_gate_power.f case_gate_mbist.f): $(ECO_SRC)/applied

@@ -58,10 +58,13 @@ $(NETLIST_BUILD)/gate/corr_top_powered.v: $(TOP_NETLIST) $(NETLIST_BUILD)/netlis
 # File lists
 # ============================================================================
 
+# The final netlists are ECO 1's, so they run the testbench patched with it
+NETLIST_BENCH = $(MODEL_FILES) $(ECO_BENCH_FILES)
+
 GATE_FILES  = $(PACKAGE) $(SRAM_MODELS) $(CELL_MODELS) $(SECTOR_NETLIST) \
               $(NETLIST_BUILD)/gate/corr_top_powered.v \
               tests/gate/corr_supply_pkg.sv tests/gate/corr_sector_powered.sv \
-              tests/gate/corr_output_check.sv $(BENCH_FILES)
+              tests/gate/corr_output_check.sv $(NETLIST_BENCH)
 
 $(NETLIST_BUILD)/gate_power.f: FORCE
 	$(call file_list,$(GATE_FILES))
