@@ -6,11 +6,15 @@ Dandenong-CORR is delivered to chip integration as one hard block,
 ``corr_top``, whose GDS contains the four sector partitions, the 24 SRAMs
 and the power grid. The behaviour behind the ports is given in the
 Dandenong-CORR interface specification and the physical plan in the
-Dandenong-CORR design specification. The block is delivered as release
-1.1, built in run r38 from a clean checkout of commit ``9d91a94``. Figures
-that name r38 come from that run. The pins, outline, keep-out, supply
-taps, scan chains and port budgets are those of release 1.0, and figures
-read from the reports of runs r32 and r33 name their run.
+Dandenong-CORR design specification. The block is delivered as ECO 1 on
+release 1.1, built in run r43 from a clean checkout of commit
+``f226b4d``: release 1.1's layout of both levels with one ECO, which holds
+the March engines' BIST_EN through a reset and repairs the TAP's MBIST
+status word and start request. Figures that name r43 come from that run,
+and figures that name r38 come from release 1.1's run, whose layout the
+ECO keeps outside the cells it changes. The pins, outline, keep-out,
+supply taps, scan chain order and port budgets are those of release 1.0,
+and figures read from the reports of runs r32 and r33 name their run.
 
 1. Block
 ========
@@ -477,22 +481,23 @@ fast corner. The scan pins have 18.0 ns in ``scan_shift``.
 ========
 
 The block has 22 scan chains, four in each sector and six in the top. All
-flops are on chains except the 80 of the TAP, which must keep its state
+flops are on chains except the 81 of the TAP, which must keep its state
 while the chains shift. No chain crosses a power domain. Table 7 gives the
-chains as stitched in run r32.
+chains as stitched in run r32, with the flops that ECO 1 joins behind a
+kept flop of their module.
 
-.. table:: Table 7. Scan chains (r32)
+.. table:: Table 7. Scan chains (r32, with ECO 1)
 
    ==================== ==================== ==================================
    Chains               Ports                Length (flops)
    ==================== ==================== ==================================
-   sector s, chain k    ``scan_in[4s+k]``,   791 for k = 0 to 2, 792 for k = 3
+   sector s, chain k    ``scan_in[4s+k]``,   791, 793, 791, 795 for k = 0 to 3
                         ``scan_out[4s+k]``
-   top, chains 0 to 5   ``scan_in[21:16]``,  752, 752, 753, 752, 752, 753
+   top, chains 0 to 5   ``scan_in[21:16]``,  752, 752, 753, 752, 754, 755
                         ``scan_out[21:16]``
    ==================== ==================== ==================================
 
-The 17,174 flops give a longest chain 1.053 times the shortest, against the
+The 17,198 flops give a longest chain 1.057 times the shortest, against the
 limit of 1.10. One top chain reaches the ``clk_reg`` flops through a lockup
 latch. The chains exist only in the layout, so each ``scan_out`` bit reads
 0 in the RTL.
@@ -722,25 +727,25 @@ that bear on integration:
 ``make case-handoff`` runs the same checks on damaged copies of the views
 and passes only when each check fails on its fault.
 
-The chip-level run of release run r38 gave the worst port slacks of
-Table 11. The ``mbist`` and ``sectors_off`` modes give the slacks of
-``func``. Every port that a mode does not hold constant is timed, 305 in
-``func``, ``mbist`` and ``sectors_off`` and 326 in the scan modes.
+The chip-level run of run r43 gave the worst port slacks of Table 11.
+The ``mbist`` and ``sectors_off`` modes give the slacks of ``func``. Every
+port that a mode does not hold constant is timed, 305 in ``func``,
+``mbist`` and ``sectors_off`` and 326 in the scan modes.
 
-.. table:: Table 11. Worst port slack of the top's models at chip level (ns, r38)
+.. table:: Table 11. Worst port slack of the top's models at chip level (ns, r43)
 
    ================ ============ ======== ======== ======== ==============
    Mode             Model        Corner   Setup    Hold     Untimed ports
    ================ ============ ======== ======== ======== ==============
-   ``func``         main         slow     +0.675   +0.397   0
-   ``func``         main         typ      +1.611   +0.227   0
-   ``func``         main         fast     +2.132   +0.037   0
-   ``scan_shift``   test         slow     +3.163   +0.397   0
-   ``scan_shift``   test         typ      +3.394   +0.219   0
-   ``scan_shift``   test         fast     +3.533   +0.036   0
-   ``scan_capture`` test         slow     +3.163   +0.336   0
-   ``scan_capture`` test         typ      +3.394   +0.170   0
-   ``scan_capture`` test         fast     +3.533   +0.024   0
+   ``func``         main         slow     +0.674   +0.403   0
+   ``func``         main         typ      +1.590   +0.227   0
+   ``func``         main         fast     +2.129   +0.037   0
+   ``scan_shift``   test         slow     +3.090   +0.403   0
+   ``scan_shift``   test         typ      +3.351   +0.218   0
+   ``scan_shift``   test         fast     +3.509   +0.037   0
+   ``scan_capture`` test         slow     +3.090   +0.337   0
+   ``scan_capture`` test         typ      +3.351   +0.170   0
+   ``scan_capture`` test         fast     +3.509   +0.025   0
    ================ ============ ======== ======== ======== ==============
 
 Every port meets its budget in every mode and corner. The smallest hold
@@ -749,34 +754,33 @@ models' largest differences from the layout
 are given in Table 12, as model minus layout, on the held side
 (optimistic) and on the side that is not held (pessimistic).
 
-.. table:: Table 12. Largest differences of the models from the layout (ns, r38)
+.. table:: Table 12. Largest differences of the models from the layout (ns, r43)
 
    ================ ======== ============ ============ ==============
    Model            Corner   Optimistic   Pessimistic  Slews, trees
    ================ ======== ============ ============ ==============
-   ``corr_top``     slow     -0.0008      +0.0291      +0.0033
-   ``corr_top``     typ      -0.0015      +0.0178      -0.0023
+   ``corr_top``     slow     -0.0009      +0.0291      +0.0033
+   ``corr_top``     typ      -0.0014      +0.0178      -0.0023
    ``corr_top``     fast     -0.0006      +0.0135      -0.0017
    test model       slow     +0.0090      +0.0287      -0.0025
-   test model       typ      +0.0071      +0.0183      -0.0023
-   test model       fast     +0.0045      +0.0137      -0.0017
-   ``corr_sector``  slow     -0.0005      +0.0335      -0.0031
-   ``corr_sector``  typ      -0.0005      +0.0205      -0.0025
-   ``corr_sector``  fast     -0.0005      +0.0140      -0.0016
+   test model       typ      +0.0071      +0.0182      -0.0023
+   test model       fast     +0.0045      +0.0136      -0.0017
+   ``corr_sector``  slow     -0.0007      +0.0090      -0.0031
+   ``corr_sector``  typ      -0.0005      +0.0052      -0.0025
+   ``corr_sector``  fast     -0.0006      +0.0028      -0.0016
    ================ ======== ============ ============ ==============
 
 Every optimistic value lies within its tolerance, the closest being the
 early clock-to-output delays of the scan outputs in the test model (0.0090
 against 0.0110 ns at the slow corner). The only values beyond the
 tolerance lie on the pessimistic side, which is not held: the hold of
-``reg_req`` in both top models, up to 0.029 ns, and the two hold values of
-``cfg_req`` at the sector. ``cfg_req`` drives an input buffer
-(``sg13g2_buf_1``) loaded with 45 to 60 fF, whose slew of 0.24 to 0.39 ns
-the two timers treat differently. ``reg_req``'s path carries the hold
-padding of the register port's inputs, and its difference was not
-analysed further. The minimum period of ``tck`` at the top
-is 0.17 to 0.24 ns longer in the models than the open timer's, and the
-other minimum periods agree within 0.001 ns. The open timer finds no pulse
+``reg_req`` in both top models, up to 0.029 ns. ``reg_req``'s path carries
+the hold padding of the register port's inputs, and its difference was
+not analysed further. At the sector every value now lies within the
+tolerance (the largest pessimistic one is 0.0090 ns, on ``cfg_wdata``).
+In run r38 the minimum period of ``tck`` at the top was 0.17 to 0.24 ns
+longer in the models than the open timer's, and the other minimum periods
+agreed within 0.001 ns; run r43's were not compared. The open timer finds no pulse
 width check, so the models' pulse widths are reported alone.
 
 The UPF check finds the one strategy's signal ``isolate`` on the gating
@@ -785,17 +789,10 @@ cell and all 388 loaded sector output bits clamped with ``test_mode`` at 0.
 14. Open items
 ==============
 
-These items are open at release 1.1 (run r38). The release note gives
-each with its cause.
+These items are open with ECO 1 (run r43). The release note gives each
+with its cause.
 
-* ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
-  within one cycle of an access, against the rule of the macros'
-  datasheet (Operation Tables). ``make test-sram-men-resets``, which
-  judges it, fails on the RTL of this release, first at echo SRAM 0 at
-  562,514 ns of the resets run. A change after the release keeps BIST_EN
-  to the next clock edge; it is not in this hand-off. The SRAM contents
-  are lost to an aborted run in any case.
-* Mutants: the top's survivors are 19, 99, 102, 103 and 106, and the
+* Mutants: the top's survivors are 19, 99, 101, 103 and 106, and the
   sector's 93, 97 and 100, with no port-level test found (reasons in the
   release note).
 * The tree clocks the sectors 0.10 to 0.14 ns ahead of the top's flops at
