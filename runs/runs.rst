@@ -98,6 +98,18 @@ r41    corr_top    sign-off, GDS  +0.295   0.000    +0.048    378      0       4
 r42a   corr_sector slack only     +0.874   0.000    +0.024    --       --      355,570         `r38 <r38_release.rst>`_
 r42a   corr_top    slack only     +0.546   0.000    +0.064    --       --      473,040         `r38 <r38_release.rst>`_
 r42b   corr_top    slack only     +0.542   0.000    +0.016    --       --      472,930         `r38 <r38_release.rst>`_
+r43c   corr_sector ECO slack only -11.069  -163.700 -0.997    --       --      --              `r43 <r43_eco1.rst>`_
+r43c   corr_sector ECO slack only +0.688   0.000    +0.039    --       0       355,597         `r43 <r43_eco1.rst>`_
+r43d   corr_top    ECO slack only +0.190   0.000    -0.644    --       0       461,746         `r43 <r43_eco1.rst>`_
+r43d   corr_sector ECO slack only +0.529   0.000    +0.041    --       0       355,597         `r43 <r43_eco1.rst>`_
+r43d   corr_top    ECO slack only +0.191   0.000    +0.048    --       0       461,746         `r43 <r43_eco1.rst>`_
+r43e   corr_sector ECO sign-off   +0.529   0.000    +0.041    --       0       355,597         `r43 <r43_eco1.rst>`_
+r43f   corr_sector ECO slack only +0.439   0.000    +0.041    --       0       354,883         `r43 <r43_eco1.rst>`_
+r43f   corr_top    ECO slack only +0.189   0.000    +0.048    --       0       461,781         `r43 <r43_eco1.rst>`_
+r43    corr_sector sign-off, GDS  +0.958   0.000    +0.039    0        0       352,914         `r43 <r43_eco1.rst>`_
+r43    corr_top    sign-off, GDS  +0.207   0.000    +0.047    431      0       460,614         `r43 <r43_eco1.rst>`_
+r43    corr_sector ECO release    +0.439   0.000    +0.041    --       0       354,880         `r43 <r43_eco1.rst>`_
+r43    corr_top    ECO release    +0.189   0.000    +0.048    --       0       461,780         `r43 <r43_eco1.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record

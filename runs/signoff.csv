@@ -22,6 +22,29 @@ corr_sector,setup_slack_ns,0.958442
 corr_sector,synth_cells,16114
 corr_sector,timed_endpoints,30243
 corr_sector,wire_length_um,1.12531e+06
+corr_sector_eco1,bench_cycles,77129
+corr_sector_eco1,bench_echo_frame_cycles_behind_dump,2043
+corr_sector_eco1,bench_echo_frame_cycles_steady,1023
+corr_sector_eco1,bench_echo_records_per_kcycle_behind_dump,500.7
+corr_sector_eco1,bench_echo_records_per_kcycle_steady,1000
+corr_sector_eco1,bench_flood_end_ns,487185
+corr_sector_eco1,bench_flood_start_ns,332673
+corr_sector_eco1,bench_frame_period_at_frame_ready_cycles,2044
+corr_sector_eco1,bench_photons_per_kcycle,4000
+corr_sector_eco1,bench_photons_per_kcycle_whole,3625.4
+corr_sector_eco1,bench_shortest_frame_period_cycles,1254
+corr_sector_eco1,cell_area_um2,354882
+corr_sector_eco1,core_area_um2,1.17011e+06
+corr_sector_eco1,die_area_um2,1.17473e+06
+corr_sector_eco1,excepted_endpoints,0
+corr_sector_eco1,exceptions,1
+corr_sector_eco1,hold_slack_ns,0.040532
+corr_sector_eco1,period_ns,6.666
+corr_sector_eco1,power_mw,13.3293
+corr_sector_eco1,setup_slack_ns,0.439455
+corr_sector_eco1,synth_cells,16158
+corr_sector_eco1,timed_endpoints,30273
+corr_sector_eco1,wire_length_um,1.15872e+06
 corr_top,bench_cycles,77129
 corr_top,bench_echo_frame_cycles_behind_dump,2043
 corr_top,bench_echo_frame_cycles_steady,1023
@@ -46,3 +69,27 @@ corr_top,setup_slack_ns,0.206682
 corr_top,synth_cells,16435
 corr_top,timed_endpoints,72539
 corr_top,wire_length_um,2.1311e+06
+corr_top_eco1,bench_cycles,77129
+corr_top_eco1,bench_echo_frame_cycles_behind_dump,2043
+corr_top_eco1,bench_echo_frame_cycles_steady,1023
+corr_top_eco1,bench_echo_records_per_kcycle_behind_dump,500.7
+corr_top_eco1,bench_echo_records_per_kcycle_steady,1000
+corr_top_eco1,bench_flood_end_ns,487185
+corr_top_eco1,bench_flood_start_ns,332673
+corr_top_eco1,bench_frame_period_at_frame_ready_cycles,2044
+corr_top_eco1,bench_photons_per_kcycle,4000
+corr_top_eco1,bench_photons_per_kcycle_whole,3625.4
+corr_top_eco1,bench_shortest_frame_period_cycles,1254
+corr_top_eco1,cell_area_um2,461781
+corr_top_eco1,core_area_um2,6.40513e+06
+corr_top_eco1,die_area_um2,6.42725e+06
+corr_top_eco1,excepted_endpoints,10816
+corr_top_eco1,exceptions,16
+corr_top_eco1,hold_slack_ns,0.048251
+corr_top_eco1,max_delays_ns,6.666
+corr_top_eco1,period_ns,6.666
+corr_top_eco1,power_mw,85.9399
+corr_top_eco1,setup_slack_ns,0.188726
+corr_top_eco1,synth_cells,16474
+corr_top_eco1,timed_endpoints,72589
+corr_top_eco1,wire_length_um,2.15024e+06
