@@ -6,6 +6,116 @@ Each release of Dandenong-CORR is a partition hand-off built from one
 commit in a run from a clean checkout, newest first. The data that chip
 integration needs is in the Dandenong-CORR integration notes.
 
+ECO 1
+=====
+
+ECO 1 is the hand-off of commit ``f226b4d``, built in run r43 from a clean
+checkout with ``build/`` empty. It is release 1.1 with one ECO on both
+routed levels. The RTL stays that of the freeze, and the change stands as
+a patch in ``eco/eco1``:
+
+* Each March engine holds BIST_EN through a reset to the next clock
+  edge, so that an MBIST run stopped by ``rst_n`` keeps the macros' MEN
+  rule (datasheet, Operation Tables).
+* MBIST_STAT is captured from one state of the run. DONE and the run's
+  FAIL bits are taken at the same ``tck`` edge, FAIL reads 0 while DONE
+  is 0, and RUNNING and DONE are never shown both set. The release before
+  could show DONE with the FAIL bits of the run before, a pass of a part
+  with a faulty SRAM, when the first DR scan after a pause of ``tck``
+  captured on the edge where DONE arrived.
+* The MBIST_START update is taken on the falling edge of ``tck`` in
+  Update-DR, as IEEE 1149.1 has it, and the run starts with ``tck``
+  stopped after it; the release before waited for two more rising edges.
+
+The interface specification (Sections 4.2 and 5) gives the timing of
+both, and its other corrections describe the block as it was already
+built. The design specification (Section 12.7) describes the ECO stage.
+
+ECO run
+-------
+
+Run r43 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of ``f226b4d``, then the sign-off command with ``--release`` at both ECO
+levels. ``make signoff`` rebuilt release 1.1's layouts, signed off the
+frozen levels, applied ECO 1, signed off both ECO levels and ran the
+project's own steps on the ECO netlists. Table 1 gives the result of each
+step.
+
+.. table:: Table 1. Steps of run r43
+
+   ================================ ================================================
+   Step                             Result
+   ================================ ================================================
+   ``make signoff``                 16 of 17 steps passed: SIGNOFF PASS at
+                                    ``corr_sector`` (28 checks), ``corr_top`` (30),
+                                    ``corr_sector_eco1`` (29) and ``corr_top_eco1``
+                                    (31), the scan shift and four-state runs, the
+                                    power, resets and random-start resets runs,
+                                    the netlist cases, flat timing, the layout
+                                    figures, the hand-off read-back (212 of 212
+                                    items) and the hand-off cases; the
+                                    final-netlist MBIST run failed
+   ``corr_sector_eco1``             SIGNOFF PASS, 30 checks
+   ``--release``
+   ``corr_top_eco1`` ``--release``  SIGNOFF PASS, 32 checks
+   ================================ ================================================
+
+The final-netlist MBIST run failed on the frozen testbench, whose trst_n
+race cut the start request at the edge where the frozen TAP raised it; the
+ECO's TAP raises it on the falling edge in Update-DR, so the core had
+taken the start, which the interface specification allows. The
+final-netlist runs now take the testbench patched with ECO 1 (commit
+``b2781d6``). On r43's netlists, whose checksums the rebuild in the
+working tree reproduced, the MBIST, power, resets and random-start resets
+runs and the netlist cases then pass. Both ECO levels are signed off at
+the release bars, and ``signoff/pending`` is empty.
+
+Table 2 gives the targets that the ECO moved.
+
+.. table:: Table 2. Targets of ECO 1 against release 1.1
+
+   ========================== ============================ ============================
+   Figure                     Release 1.1 (r38)            ECO 1 (r43)
+   ========================== ============================ ============================
+   Top setup, hold (ns)       +0.207, +0.047               +0.189, +0.048
+   Sector setup, hold (ns)    +0.958, +0.039               +0.439, +0.041
+   Cell area, top (um2)       460,614                      461,780
+   Cell area, sector (um2)    352,914                      354,880
+   Whole block placed         62.9%                        63.0% (217 um2 left)
+   Scan chains (flops)        752 to 792 (1.053)           752 to 795 (1.057)
+   Top mutants, all and       96.7%, 80.0%                 96.7%, 80.0%
+   control
+   Power, workload (mW)       85.78                        85.94
+   ========================== ============================ ============================
+
+Open items
+----------
+
+These items are open with ECO 1. The items of release 1.1 stand, except
+the MEN rule under ``rst_n``, which ECO 1 closes. The mutants drawn from
+the patched RTL leave the top's survivors 19, 99, 101, 103 and 106 and the
+sector's 93, 97 and 100, of the same kinds as release 1.1's.
+
+* The TAP's runs cannot show a synchronizer's first stage resolving late,
+  which neither simulator models. The held RUNNING and the fifth edge of
+  the start bound rest on reading the RTL. The poll run covers every
+  ``tck`` phase of a run's end for one phase of ``tck`` against
+  ``clk_core``.
+* A capture at the edge where DONE is first seen takes the FAIL bits
+  straight from ``clk_core``. They are written at least 16 cycles before
+  DONE rises, and the path is bounded by the 6.666 ns limit between
+  clocks, so this crossing is held by its timing and by sign-off's
+  qualified-crossing check, not by a synchronizer.
+* A core reset while ``tck`` stands still after an MBIST start leaves the
+  request high until ``tck`` runs again, so the core takes it after the
+  reset and refuses it, since the sectors are then off. This follows from
+  the RTL and is not tested.
+* The ECO rebuilt 200 cells in the sector and 140 in the top where the
+  patched synthesis laid out a changed function differently, among them
+  the code table's address and enable logic and the sector's
+  ``ph_ready``. Equivalence to the patched RTL is proved, and the rebuilt
+  paths are timed by sign-off.
+
 Release 1.1
 ===========
 
