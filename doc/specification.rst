@@ -1316,7 +1316,10 @@ setup margin for sign-off's extraction), routes the touched nets again
 and counts the scan chains anew. Sign-off's frozen check holds each
 level's ports, pin shapes, pin order and outline to the start.
 
-Table 17 gives the edits at each level, as the ECO of run r43 made them.
+Table 17 gives the edits at each level, as the ECO of run r43 made them
+and sign-off's frozen check counted them (removed cells include the
+antenna diodes of swept nets, and rerouted nets those that the router
+moved beside the touched ones).
 
 .. table:: Table 17. ECO 1 at each level (run r43)
 
@@ -1329,7 +1332,9 @@ Table 17 gives the edits at each level, as the ECO of run r43 made them.
    Cells of the edits           200          140
    Cells added, repair          278          181
    included
-   Cells removed                98           90
+   Cells removed                103          94
+   Start cells moved            0            0
+   Nets routed again            838          503
    Cell area added (um2)        1,969        1,167
    Scan chain lengths           791 to 795   752 to 755
    ============================ ============ ============
