@@ -447,8 +447,9 @@ Reset           Minimum length   Effect of this reset alone
                                  read data 0, dropping writes. A transfer in progress at the
                                  crossing is answered the same way, except that a read which
                                  the core had already made may return the value it read. An
-                                 MBIST run in progress stops, and MBIST_STAT then reads
-                                 RUNNING and DONE 0.
+                                 MBIST run in progress stops. A start request that ``rst_n``
+                                 meets before the core has taken it is dropped, also where
+                                 ``tck`` stopped after Update-DR. MBIST_STAT then reads 0.
 ``rst_reg_n``   4 ``clk_reg``    Clears the register port. ``reg_ack`` is 0 while it is low.
                 cycles (160 ns)  A request that the core had taken completes in the core, and
                                  its answer is discarded. After release the port takes a new
@@ -522,7 +523,8 @@ at one ``clk_core`` edge, each capture shows one of the two. A fall of
 RUNNING without DONE, when ``rst_n`` stops a run, is shown at the fourth
 or fifth edge. A DR scan straight from Run-Test/Idle after a pause of
 ``tck`` then still shows RUNNING set, and the next scan shows it clear.
-The first capture that shows DONE carries the FAIL bits of that run.
+The first capture that shows DONE carries the FAIL bits of that run, also
+where ``rst_n`` falls between that run's end and the capture.
 
 6. Where requests meet
 ======================

@@ -64,6 +64,75 @@
    // ==========================================================================
    // Read check
    // ==========================================================================
+--- a/rtl/top/corr_mbist_ctrl.sv
++++ b/rtl/top/corr_mbist_ctrl.sv
+@@ -57,7 +57,11 @@
+   // Start handshake
+   // ==========================================================================
+ 
+-  corr_sync u_req_sync (
++  // Reset value 1 on both: a request level that the TAP still holds after
++  // rst_n reads as acknowledged, because tck can stop before the TAP sees the
++  // acknowledge. A start that was taken is then not taken again, and one
++  // that rst_n met before it was taken is dropped.
++  corr_sync #(.RESET_VALUE(1'b1)) u_req_sync (
+     .clk   (clk),
+     .rst_n (rst_n),
+     .d     (start_req),
+@@ -68,7 +72,7 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      start_ack <= 1'b0;
++      start_ack <= 1'b1;
+     end else begin
+       start_ack <= req_sync;
+     end
+@@ -108,7 +112,6 @@
+       running     <= 1'b0;
+       refused     <= 1'b0;
+       done        <= 1'b0;
+-      fail        <= 24'h0;
+     end else begin
+       echo_clear <= 1'b0;
+       seq_reset  <= 1'b0;
+@@ -119,7 +122,6 @@
+             running     <= 1'b1;
+             refused     <= 1'b0;
+             done        <= 1'b0;
+-            fail        <= 24'h0;
+             quiet_count <= 6'd0;
+             state       <= DRAIN;
+           end else if (start) begin
+@@ -141,7 +143,6 @@
+ 
+         RUN: begin
+           if (sector_done_q == 4'b1111 && echo_done_q == 4'b1111) begin
+-            fail       <= {echo_fail_q, sector_fail_q[3], sector_fail_q[2], sector_fail_q[1], sector_fail_q[0]};
+             sector_run <= 4'b0000;
+             echo_run   <= 1'b0;
+             state      <= RESET_START;
+@@ -169,4 +170,20 @@
+     end
+   end
+ 
++  // ==========================================================================
++  // Fail bits
++  // ==========================================================================
++
++  // The fail bits have no reset and change only at a start and at the end of
++  // a run. The TAP reads DONE through a synchronizer, a tck edge or two late,
++  // and the fail bits directly, so a reset must not clear them under a DONE
++  // that the TAP still shows.
++  always_ff @(posedge clk) begin
++    if (state == IDLE && start && may_start) begin
++      fail <= 24'h0;
++    end else if (state == RUN && sector_done_q == 4'b1111 && echo_done_q == 4'b1111) begin
++      fail <= {echo_fail_q, sector_fail_q[3], sector_fail_q[2], sector_fail_q[1], sector_fail_q[0]};
++    end
++  end
++
+ endmodule
 --- a/rtl/top/corr_tap.sv
 +++ b/rtl/top/corr_tap.sv
 @@ -111,8 +111,11 @@
@@ -78,7 +147,7 @@
  
    corr_sync u_running_sync (
      .clk   (tck),
-@@ -139,16 +142,38 @@
+@@ -139,16 +142,39 @@
    // synchronized copy rises
    always_ff @(posedge tck or negedge trst_n) begin
      if (!trst_n) begin
@@ -104,7 +173,8 @@
 +  // DONE wins, and RUNNING is held one edge longer, so that a capture shows
 +  // only a state that the controller passes through. A capture on the edge
 +  // at which DONE is first seen takes the fail bits straight from clk_core,
-+  // where they have been stable since before DONE rose.
++  // where they have been stable since before DONE rose and a reset of
++  // clk_core leaves them.
 +  assign stat_running = (running_sync || running_seen) && !done_sync;
 +
 +  always_comb begin
@@ -120,7 +190,7 @@
    // ==========================================================================
    // Data registers
    // ==========================================================================
-@@ -166,7 +191,7 @@
+@@ -166,7 +192,7 @@
          CAPTURE_DR: begin
            case (ir)
              IR_IDCODE:     dr <= IDCODE_VALUE;
@@ -129,7 +199,7 @@
              default:       dr <= 32'h0;
            endcase
          end
-@@ -191,6 +216,7 @@
+@@ -191,6 +217,7 @@
    // ==========================================================================
  
    logic ack_sync;
@@ -137,7 +207,7 @@
    logic start_pending;
  
    // Reset value 1: a request waits until the last handshake is seen closed
-@@ -201,12 +227,17 @@
+@@ -201,12 +228,17 @@
      .q     (ack_sync)
    );
  
@@ -157,7 +227,7 @@
          start_pending <= 1'b1;
        end else if (!start_req && !ack_sync) begin
          start_pending <= 1'b0;
-@@ -215,7 +246,7 @@
+@@ -215,7 +247,7 @@
        if (start_req) begin
          start_req <= !ack_sync;
        end else begin
