@@ -67,7 +67,7 @@ ECO_LIBERTY  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_RENAMES  := u_march.bist_en=u_march.bist_on
 
 ECO_SECTOR_MODULES := u_mbist\.g_march\[\d\]\.u_march\.
-ECO_TOP_MODULES    := u_echo\.g_sram\[\d\]\.u_march\. u_tap\.
+ECO_TOP_MODULES    := u_echo\.g_sram\[\d\]\.u_march\. u_tap\. u_mbist\.
 
 # $(call eco_edits,OLD,NEW,ROUTED_DIR,MODULES,OUT_DIR,EXTRA_LEFS)
 define eco_edits
@@ -81,8 +81,13 @@ endef
 ECO_SECTOR_DIR := $(BUILD)/corr_sector/$(ECO)
 ECO_TOP_DIR    := $(BUILD)/corr_top/$(ECO)
 
-$(ECO_SECTOR_DIR)/edits.tcl: $(SECTOR_SYNTH)/corr_sector.v \
-                             $(ECO_SECTOR_SYNTH)/corr_sector.v $(SECTOR_DIR)/7_route.odb $(ECO_SCRIPT)
+# The edits are derived again when the netlists, the layout, the script or
+# the list of changed modules differ in content.
+$(ECO_SECTOR_DIR)/stamps/edits.sum: $(SECTOR_SYNTH)/corr_sector.v $(ECO_SECTOR_SYNTH)/corr_sector.v \
+                                    $(SECTOR_DIR)/7_route.odb $(ECO_SCRIPT) FORCE
+	$(call stamp,$(ECO_SECTOR_MODULES) $(ECO_RENAMES))
+
+$(ECO_SECTOR_DIR)/edits.tcl: $(ECO_SECTOR_DIR)/stamps/edits.sum
 	$(call eco_edits,$(SECTOR_SYNTH)/corr_sector.v,$(ECO_SECTOR_SYNTH)/corr_sector.v,$(SECTOR_DIR),$(ECO_SECTOR_MODULES),$(@D))
 
 # ============================================================================
@@ -115,7 +120,11 @@ $(eval $(call eq_level,corr_sector,$(ECO_SECTOR_DIR)/8_eco.v,$(ECO_SECTOR_SYNTH)
 # Top
 # ============================================================================
 
-$(ECO_TOP_DIR)/edits.tcl: $(TOP_SYNTH)/corr_top.v $(ECO_TOP_SYNTH)/corr_top.v $(TOP_DIR)/7_route.odb $(ECO_SCRIPT)
+$(ECO_TOP_DIR)/stamps/edits.sum: $(TOP_SYNTH)/corr_top.v $(ECO_TOP_SYNTH)/corr_top.v $(TOP_DIR)/7_route.odb \
+                                 $(ECO_SCRIPT) FORCE
+	$(call stamp,$(ECO_TOP_MODULES) $(ECO_RENAMES))
+
+$(ECO_TOP_DIR)/edits.tcl: $(ECO_TOP_DIR)/stamps/edits.sum
 	$(call eco_edits,$(TOP_SYNTH)/corr_top.v,$(ECO_TOP_SYNTH)/corr_top.v,$(TOP_DIR),$(ECO_TOP_MODULES),$(@D),$(TOP_SECTOR_VIEWS)/corr_sector.lef)
 
 .PHONY: corr_top-eco

@@ -437,6 +437,13 @@ def main():
 
     cone_cache = {}
 
+    # A register of a changed module that both syntheses map alike holds the
+    # same value, so a cone that reads only such registers there is unchanged.
+    def steady(name):
+        register = register_name(name)
+        return register in kept_registers_set and \
+            old_registers[register].split("$", 1)[1:] == name.split("$", 1)[1:]
+
     def touches(net):
         """Whether the new netlist's cone of a net reaches a changed module."""
         if net in cone_cache:
@@ -448,7 +455,7 @@ def main():
             name, pin = driver
             cell, pins = new.instances[name]
             if changed(name):
-                result = True
+                result = not (SEQUENTIAL.match(cell) and steady(name))
             elif not (SEQUENTIAL.match(cell) or new_sig.anchor(name, cell)):
                 result = any(touches(n) for p, n in pins.items() if not is_output(cell, p))
         cone_cache[net] = result
@@ -457,6 +464,7 @@ def main():
     old_registers = {old_sig.register(n): n for n, (c, _) in old.instances.items() if SEQUENTIAL.match(c)}
     new_registers = {register_name(n): n for n, (c, _) in new.instances.items() if SEQUENTIAL.match(c)}
     kept_registers = sorted(set(old_registers) & set(new_registers))
+    kept_registers_set = set(kept_registers)
     register_of = {old_registers[r]: r for r in kept_registers}
     added_registers = sorted(set(new_registers) - set(old_registers))
     removed_registers = sorted(set(old_registers) - set(new_registers))
