@@ -284,11 +284,14 @@ test-eco-men-resets: $(ECO_TEST_BUILD)/bench.f
 
 # The TAP's runs of the patched bench: MBIST_STAT read once after tck stood
 # still through the end of a run, polled over every tck phase of the end,
-# and a start with tck stopped after Update-DR
-ECO_TAP_RUNS := tappark tappoll tapstart
-RUN_tappark  := +test=tappark +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7
-RUN_tappoll  := +test=tappoll +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7
-RUN_tapstart := +test=tapstart
+# a start with tck stopped after Update-DR, and the read and the start
+# each met by rst_n
+ECO_TAP_RUNS      := tappark tappoll tapstart tapresetread tapresetstart
+RUN_tappark       := +test=tappark +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7
+RUN_tappoll       := +test=tappoll +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7
+RUN_tapstart      := +test=tapstart
+RUN_tapresetread  := +test=tapresetread +mbist_fail=000080 +sram_fault=u_sector1.u_accumulator.u_sram2:21
+RUN_tapresetstart := +test=tapresetstart
 
 .PHONY: test-eco-tap case-eco-tap-frozen
 test-eco-tap: $(addprefix eco-bench-,$(ECO_TAP_RUNS))

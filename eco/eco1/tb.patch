@@ -69,7 +69,7 @@
      forever begin
        reg_read(ADDR_STATUS, status);
        if (!status[STATUS_MBIST] && status[STATUS_CLEAR_LSB +: 4] == 4'hF && status[STATUS_SECTORS_ON]) begin
-@@ -2985,6 +3002,537 @@
+@@ -2985,6 +3002,773 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -604,16 +604,278 @@
 +  endtask
 +
 +  // --------------------------------------------------------------------------
++  // MBIST_STAT and MBIST_START across rst_n
++  // --------------------------------------------------------------------------
++
++  // rst_n falls at the first clk_core edge after the rising tck edge into
++  // Select-DR-Scan, at most RESET_READ_REACH ns after it, and the capture
++  // is the second rising tck edge after the fall
++  localparam real RESET_READ_REACH   = 7.0;
++  localparam int  RESET_READ_CAPTURE = 2;
++
++  // clk_core cycles from the end of a run to the DR scan
++  localparam int  RESET_READ_DELAYS [5] = '{20, 61, 150, 290, 400};
++
++  // One run with the faulty SRAM, started and left as in the tappark run.
++  // delay clk_core cycles after its end a DR scan of MBIST_STAT starts,
++  // and rst_n at its minimum falls between its first tck edge and the
++  // capture. A capture that shows DONE must carry the run's FAIL bits,
++  // and the next one must read 0. Returns whether DONE was shown, and
++  // whether the attempt got as far as the scan.
++  task automatic reset_read_point(input int delay, output bit done_seen, output bit scanned);
++    logic [31:0] status;
++    logic [31:0] after;
++    logic [31:0] expected;
++    longint      capture_rise;
++    longint      next_rise;
++    longint      reset_rises;
++    longint      start_cycle;
++    longint      reset_cycle;
++    realtime     select_time;
++    realtime     reset_time;
++    bit          ignored;
++
++    done_seen = 0;
++    scanned   = 0;
++    wait_until_frame_ready(4000);
++    stop_accounting();
++    model.mbist_phase       = MBIST_MOVING;
++    model.enables_unsettled = 1;
++
++    // Start, ten Run-Test/Idle cycles, MBIST_STAT, tck stopped
++    tap_instruction(IR_MBIST_START);
++    mbist_update();
++    repeat (9) begin
++      tap_step(0, 0, ignored);
++    end
++    tap_instruction(IR_MBIST_STAT);
++    tck_stop(1);
++    start_cycle = cycle;
++    if (frame_ready !== 1'b0) begin
++      fail("frame_ready still high when tck stopped after the start");
++      return;
++    end
++
++    // End of the run
++    while (frame_ready !== 1'b1 && cycle - start_cycle < 4 * MARCH_CYCLES) begin
++      @(negedge clk_core);
++    end
++    if (frame_ready !== 1'b1) begin
++      fail("frame_ready never rose at the end of the run");
++      return;
++    end
++    wait_core(delay);
++
++    // Select-DR-Scan, then rst_n with the scan going on
++    tck_resume();
++    select_time = $realtime;
++    @(posedge clk_core);
++    reset_time  = $realtime;
++    reset_rises = tck_rises;
++    reset_cycle = cycle;
++    fork
++      core_reset_minimum();
++      stat_scan(32, 1, status, capture_rise);
++    join
++    stat_scan(32, 0, after, next_rise);
++    scanned = 1;
++
++    if (reset_time - select_time > RESET_READ_REACH || capture_rise - reset_rises != RESET_READ_CAPTURE) begin
++      fail($sformatf("bench fault: rst_n fell %0.3f ns after the tck edge into Select-DR-Scan and %0d rising tck edges before the capture",
++                     reset_time - select_time, capture_rise - reset_rises));
++    end
++    note($sformatf("MBIST_STAT 0x%08h captured across rst_n, which fell %0d clk_core cycles after the end of the run and %0.3f ns after the tck edge into Select-DR-Scan",
++                   status, reset_cycle - end_cycle, reset_time - select_time));
++    done_seen = status[MBIST_DONE] === 1'b1;
++    expected  = done_seen ? {5'd0, 3'b001, mbist_expected_fail} : 32'd0;
++    if (status !== expected) begin
++      fail($sformatf("MBIST_STAT 0x%08h at the capture across rst_n, expected DONE with FAIL 0x%06h (0x%08h) or 0x00000000, %0d clk_core cycles after the end of the run",
++                     status, mbist_expected_fail, {5'd0, 3'b001, mbist_expected_fail}, reset_cycle - end_cycle));
++    end
++    if (after !== 32'd0) begin
++      fail($sformatf("MBIST_STAT 0x%08h at the next capture after rst_n, expected 0x00000000", after));
++    end
++  endtask
++
++  // The capture across rst_n over several delays from the end of a run
++  task automatic test_tapresetread();
++    int shown = 0;
++    bit done_seen;
++    bit scanned;
++
++    if (!fault_given("tapresetread")) begin
++      return;
++    end
++    tap_reset();
++    foreach (RESET_READ_DELAYS[index]) begin
++      power_up();
++      reset_read_point(RESET_READ_DELAYS[index], done_seen, scanned);
++      if (!scanned) begin
++        return;
++      end
++      shown += done_seen;
++      settle_after_core_reset();
++    end
++    note($sformatf("the capture across rst_n showed DONE in %0d of %0d runs", shown, $size(RESET_READ_DELAYS)));
++
++    // A run with no DONE shown would leave the FAIL bits unjudged
++    if (shown == 0) begin
++      fail("no capture across rst_n showed DONE");
++    end
++  endtask
++
++  // Starts stopped by rst_n: Run-Test/Idle cycles after Update-DR (0 or
++  // 1), falling clk_core edges from the fall of frame_ready to rst_n,
++  // rst_n length in clk_reg cycles, clk_core cycles from its release to
++  // the reads. The phase of the falling tck edge in Update-DR steps with
++  // the row.
++  localparam int RESET_STARTS [6][4] = '{
++    '{0,    6,  8,  10},
++    '{1,    6, 11, 200},
++    '{0, 3000, 11, 200},
++    '{1, 3000,  8,  10},
++    '{0,  417,  9,  64},
++    '{1, 1650, 10, 131}
++  };
++
++  // One start with tck stopped after Update-DR and idle_cycles cycles in
++  // Run-Test/Idle, which must be taken at the fourth clk_core edge after
++  // the falling tck edge in Update-DR. rst_n then stops the run with the
++  // request still held by the stopped tck, and two reads of MBIST_STAT
++  // after it must both give 0. Returns whether rst_n was reached.
++  task automatic reset_start_point(input int row, output bit reached);
++    int          idle_cycles  = RESET_STARTS[row][0];
++    int          delay        = RESET_STARTS[row][1];
++    int          reset_cycles = RESET_STARTS[row][2];
++    int          settle       = RESET_STARTS[row][3];
++    logic [31:0] status [2];
++    longint      capture_rise;
++    realtime     fall_time;
++    real         reset_delay;
++    int          edges = 0;
++
++    reached = 0;
++    wait_until_frame_ready(4000);
++    wait_core(2);
++    if (frame_ready !== 1'b1 || model.stream.size() != 0) begin
++      fail("bench fault: ingress not open or records owed before the start");
++      return;
++    end
++    stop_accounting();
++    model.mbist_phase       = MBIST_MOVING;
++    model.enables_unsettled = 1;
++    tap_instruction(IR_MBIST_START);
++
++    // Select-DR-Scan to Update-DR with a 1 shifted, tck driven here
++    tck_stop(1);
++    tck_cycle(1, 0);
++    tck_cycle(0, 0);
++    tck_cycle(0, 0);
++    tck_cycle(1, 1);
++    tms = 1'b1;
++    tdi = 1'b0;
++    #(TCK_PERIOD_NS / 2.0);
++    tck = 1'b1;
++    #(TCK_PERIOD_NS / 2.0);
++    @(posedge clk_core);
++    #(period_ns * (real'(row % START_PHASES) + 0.5) / real'(START_PHASES));
++    tck = 1'b0;
++    tms = 1'b0;
++
++    // Run-Test/Idle cycles, the fall of frame_ready and the wait for rst_n
++    fork
++      repeat (idle_cycles) begin
++        tck_cycle(0, 0);
++      end
++      begin
++        while (frame_ready !== 1'b0 && edges < START_WATCH_EDGES) begin
++          @(posedge clk_core);
++          fall_time = $realtime;
++          edges++;
++          #(0.1);
++        end
++        wait_core(delay);
++      end
++    join
++    if (frame_ready !== 1'b0) begin
++      fail($sformatf("frame_ready still high %0d clk_core edges after the falling tck edge in Update-DR, %0d Run-Test/Idle cycles",
++                     edges, idle_cycles));
++    end else if (edges > START_FALL_EDGES) begin
++      fail($sformatf("frame_ready fell at clk_core edge %0d after the falling tck edge in Update-DR, bound %0d",
++                     edges, START_FALL_EDGES));
++    end else begin
++      model.mbist_phase = MBIST_ACTIVE;
++    end
++
++    // rst_n with tck stopped, then two reads
++    reset_delay = ($realtime - fall_time) / period_ns;
++    core_reset_pulse(reset_cycles);
++    reached = 1;
++    wait_core(settle);
++    tck_free = 1'b1;
++    tap_instruction(IR_MBIST_STAT);
++    foreach (status[index]) begin
++      stat_scan(32, 0, status[index], capture_rise);
++    end
++    note($sformatf("MBIST_STAT 0x%08h and 0x%08h after rst_n: %0d Run-Test/Idle cycles, frame_ready fell at clk_core edge %0d, rst_n %0.1f cycles later for %0d clk_reg cycles, reads from %0d cycles after",
++                   status[0], status[1], idle_cycles, edges, reset_delay, reset_cycles, settle));
++    if (status[0] !== 32'd0 || status[1] !== 32'd0) begin
++      fail($sformatf("MBIST_STAT 0x%08h and 0x%08h at the two reads after rst_n stopped a start held by a stopped tck, expected 0x00000000 with REFUSED, RUNNING and DONE clear (%0d Run-Test/Idle cycles)",
++                     status[0], status[1], idle_cycles));
++    end
++  endtask
++
++  task automatic test_tapresetstart();
++    bit reached;
++
++    tap_reset();
++    for (int row = 0; row < $size(RESET_STARTS); row++) begin
++      power_up();
++      reset_start_point(row, reached);
++      if (!reached) begin
++        return;
++      end
++      settle_after_core_reset();
++    end
++  endtask
++
++  // --------------------------------------------------------------------------
    // Sectors enabled one frame apart
    // --------------------------------------------------------------------------
  
-@@ -3246,6 +3794,9 @@
-       "power":        test_power();
-       "mbist":        test_mbist();
-       "mbistfault":   test_mbistfault();
-+      "tappark":      test_tappark();
-+      "tappoll":      test_tappoll();
-+      "tapstart":     test_tapstart();
-       "stagger":      test_stagger();
-       "darkgap":      test_darkgap();
-       "echorate":     test_echorate();
+@@ -3238,18 +4022,23 @@
+ 
+   task automatic run_test();
+     case (test_name)
+-      "workload":     test_workload();
+-      "random":       test_random();
+-      "frames":       test_frames();
+-      "backpressure": test_backpressure();
+-      "resets":       test_resets();
+-      "power":        test_power();
+-      "mbist":        test_mbist();
+-      "mbistfault":   test_mbistfault();
+-      "stagger":      test_stagger();
+-      "darkgap":      test_darkgap();
+-      "echorate":     test_echorate();
+-      default:        fail($sformatf("unknown run %s", test_name));
++      "workload":      test_workload();
++      "random":        test_random();
++      "frames":        test_frames();
++      "backpressure":  test_backpressure();
++      "resets":        test_resets();
++      "power":         test_power();
++      "mbist":         test_mbist();
++      "mbistfault":    test_mbistfault();
++      "tappark":       test_tappark();
++      "tappoll":       test_tappoll();
++      "tapstart":      test_tapstart();
++      "tapresetread":  test_tapresetread();
++      "tapresetstart": test_tapresetstart();
++      "stagger":       test_stagger();
++      "darkgap":       test_darkgap();
++      "echorate":      test_echorate();
++      default:         fail($sformatf("unknown run %s", test_name));
+     endcase
+   endtask
+ 
