@@ -198,7 +198,7 @@ still fails, as the named run records.
 
    DR-27  medium   With the record write before the streamer on   Stated, not changed: the streamer sends a    echorate: 1,000.0 records a 1,000 cycles   in place;
                    one SRAM, a dump that followed the streamer    record every other cycle while a dump        steady, 500.7 behind a dump; frame         half rate
-                   took every other cycle: six back-to-back       follows it through one SRAM (specification,  starts every 1,254 cycles never held back  stated
+                   took every other cycle: six back-to-back       follows it through one SRAM (specification,  starts 1,279 cycles apart never held back  stated
                    frames left ``echo_ready`` high with nothing   Streamer; interface, Table 9). Putting the   (interface specification, echo port
                    offered for 5,100 cycles.                      streamer first held the dump, and the        rates). Latency check: with the streamer
                                                                   photons behind it, for a whole SRAM.         first, photons of the next frame waited

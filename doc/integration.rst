@@ -409,12 +409,10 @@ before any record of the next.
 The streamer offers one record a cycle while ``echo_ready`` is high, and
 every other cycle while a dump follows the streamer through one SRAM. The
 testbench's echorate run measured 1,000.0 and 500.7 records a 1,000
-cycles in these two cases, with an SoC that never stalls. Frame starts
-1,254 cycles (8.4 us) apart or more then always find ``frame_ready`` high,
-which is the shortest frame period that the block allows. A front end that
-gives each frame start as soon as ``frame_ready`` rises gets one frame
-every 2,044 cycles instead, because each dump then follows the streamer
-through the frame before it (interface specification, Section 3.6). A
+cycles in these two cases, with an SoC that never stalls. The shortest
+frame period that the block allows, and the longer one that a front end
+gets by giving each frame start as soon as ``frame_ready`` rises, are given
+in the interface specification, Section 3.6. A
 register read of an echo record also holds the streamer back for one
 cycle. A slow SoC holds back the dumps, and with them ``frame_ready`` and
 the sectors' ``ph<s>_ready``, but no record is lost.

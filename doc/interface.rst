@@ -369,17 +369,19 @@ through one SRAM, the port offers a record every other cycle.
    Records a 1,000 cycles, dump behind           500.7
    First to last record of a frame, no dump      1,023 cycles
    First to last record of a frame, dump behind  2,043 cycles
-   Shortest frame period never held back         1,254 cycles
+   Shortest frame period never held back         1,279 cycles
    Period with each start at once on frame_ready 2,044 cycles
    ============================================= ===================
 
 A lone frame's records leave 276 to 1,299 cycles after its frame start.
-Frame starts 1,254 cycles (8.4 us) apart or more find ``frame_ready`` high
-every time, so this is the shortest frame period that the block allows with
-an SoC that never stalls. A front end that gives each frame start as soon
-as ``frame_ready`` rises gets a longer period, one frame every 2,044
-cycles, because each dump then follows the streamer through the frame
-before it and halves the port's rate.
+Any number of frame starts 1,279 cycles (8.53 us) apart or more find
+``frame_ready`` high, so this is the shortest frame period that the block
+allows with an SoC that never stalls. At a shorter period each frame's last
+record leaves later than the one before, by the difference to 1,279
+cycles, until a dump follows the streamer, halves the port's rate and a
+start is held back. A front end that gives each frame start as soon as
+``frame_ready`` rises gets a longer period, one frame every 2,044 cycles,
+because each dump then follows the streamer through the frame before it.
 
 4. Power-down, MBIST and resets
 ===============================

@@ -379,8 +379,8 @@ Table 4 gives each target of the specification with its measured figure.
    ========================== ============================ ==========================================
 
 The echo port offers 1,000.0 records a 1,000 cycles, and 500.7 while the
-next frame's dump follows the streamer, and frame starts every 1,254
-cycles are never held back (bench run echorate). The views of ``make
+next frame's dump follows the streamer, and frame starts 1,279 cycles
+apart are never held back (bench run echorate). The views of ``make
 handoff`` passed all 158 items of their read-back.
 
 3. Open items

@@ -3090,22 +3090,67 @@ module corr_tb;
     last_offset  = record_cycle[base + ALL_PIXELS - 1] - start;
   endtask
 
-  // Frame starts every period cycles from an idle streamer. Returns whether
-  // frame_ready was low at one of them.
-  task automatic periodic_frames(input int period, input int count, output bit late);
-    bit accepted;
+  // Frame starts from an idle streamer, each a random period of period to
+  // period_high cycles after the last. Returns whether frame_ready was low at
+  // one of them, and each frame's records in cycles after the start that
+  // dumped them.
+  task automatic periodic_frames(input int period, input int period_high, input int count, output bit late,
+                                 output longint offsets[$][$]);
+    bit     accepted;
+    longint starts[$];
+    int     base;
     drain(40000);
+    base = record_cycle.size();
     close_frame();
-    frame_period = period;
-    frame_late   = 0;
+    starts.push_back(frame_start_cycle);
+    frame_late = 0;
     for (int index = 0; index < count; index++) begin
-      pulse_frame_start(FRAME_PERIODIC, 20 * period, accepted);
+      frame_period = $urandom_range(period_high, period);
+      pulse_frame_start(FRAME_PERIODIC, 20 * period_high, accepted);
       if (!accepted) begin
         fail("periodic frame start not accepted");
       end
+      starts.push_back(frame_start_cycle);
     end
     late = frame_late;
     drain(40000);
+    offsets.delete();
+    if (record_cycle.size() - base != starts.size() * ALL_PIXELS) begin
+      fail($sformatf("bench fault: %0d records logged over %0d frame starts", record_cycle.size() - base,
+                     starts.size()));
+      return;
+    end
+    foreach (starts[frame]) begin
+      longint frame_offsets[$];
+      for (int record = 0; record < ALL_PIXELS; record++) begin
+        frame_offsets.push_back(record_cycle[base + frame * ALL_PIXELS + record] - starts[frame]);
+      end
+      offsets.push_back(frame_offsets);
+    end
+  endtask
+
+  // A period is clean when no start is held back and the last two frames
+  // followed by a dump leave their records at the same cycles after their
+  // starts, so that every later frame repeats them. Below the shortest such
+  // period the last record leaves later frame by frame until a start is held
+  // back. A run that shows neither has not settled, and fails.
+  task automatic period_clean(input int period, output bit clean);
+    longint offsets[$][$];
+    bit     late;
+    int     last;
+    periodic_frames(period, period, SETTLE_FRAMES, late, offsets);
+    last  = offsets.size() - 2;
+    clean = !late && offsets[last] == offsets[last - 1];
+    if (!late && !clean) begin
+      for (int frame = last - 2; frame <= last; frame++) begin
+        if (offsets[frame][ALL_PIXELS - 1] <= offsets[frame - 1][ALL_PIXELS - 1]) begin
+          fail($sformatf("frame starts %0d cycles apart not settled after %0d frames", period, SETTLE_FRAMES));
+        end
+      end
+    end
+    $display("period %0d: last record %0d, %0d and %0d cycles after three starts, %s", period,
+             offsets[last - 2][ALL_PIXELS - 1], offsets[last - 1][ALL_PIXELS - 1], offsets[last][ALL_PIXELS - 1],
+             late ? "held back" : clean ? "settled" : "growing");
   endtask
 
   // Echo port figures of the interface specification (Echo port rate)
@@ -3116,7 +3161,10 @@ module corr_tb;
   localparam int  RATE_TENTHS_STEADY  = 10000;
   localparam int  RATE_TENTHS_BEHIND  = 5007;
   localparam int  PERIOD_AT_READY     = 2044;
-  localparam int  PERIOD_SHORTEST     = 1254;
+  localparam int  PERIOD_SHORTEST     = 1279;
+  localparam int  SETTLE_FRAMES       = 16;
+  localparam int  RANDOM_FRAMES       = 24;
+  localparam int  RANDOM_SPREAD       = 400;
 
   function automatic void check_figure(string name, longint seen, longint expected);
     if (seen != expected) begin
@@ -3139,7 +3187,9 @@ module corr_tb;
     real    steady_rate;
     int     clean_period;
     int     held_period;
+    bit     clean;
     bit     late;
+    longint offsets[$][$];
 
     echo_mode = ECHO_ALWAYS;
     power_up();
@@ -3209,31 +3259,38 @@ module corr_tb;
     check_figure("frame period with each start at once on frame_ready", frame_start_cycle - previous_start,
                  PERIOD_AT_READY);
 
-    // Shortest period at which frame_ready is high at every frame start.
-    // Starts one cycle after a lone frame's last record always find the
-    // streamer idle, and 1,024 records at one a cycle bound it from below.
+    // Shortest period at which frame_ready is high at every frame start, for
+    // any number of starts. Starts one cycle after a lone frame's last record
+    // always find the streamer idle, and 1,024 records at one a cycle bound it
+    // from below.
     lone_frame(first_offset, last_offset);
     $display("lone frame: records %0d to %0d cycles after its frame start", first_offset, last_offset);
     check_figure("first record of a lone frame, cycles after its frame start", first_offset, LONE_FIRST_CYCLES);
     check_figure("last record of a lone frame, cycles after its frame start", last_offset, LONE_LAST_CYCLES);
     clean_period = int'(last_offset) + 1;
     held_period  = ALL_PIXELS - 1;
-    periodic_frames(clean_period, PERIOD_FRAMES, late);
-    if (late) begin
+    period_clean(clean_period, clean);
+    if (!clean) begin
       fail($sformatf("frame starts %0d cycles apart held back, after a lone frame's last record", clean_period));
     end
     while (clean_period - held_period > 1) begin
       int period = (clean_period + held_period) / 2;
-      periodic_frames(period, PERIOD_FRAMES, late);
-      $display("period %0d: %s", period, late ? "held back" : "never held back");
-      if (late) begin
-        held_period = period;
-      end else begin
+      period_clean(period, clean);
+      if (clean) begin
         clean_period = period;
+      end else begin
+        held_period = period;
       end
     end
     $display("FIGURE shortest_frame_period_cycles %0d", clean_period);
     check_figure("shortest frame period never held back", clean_period, PERIOD_SHORTEST);
+
+    // Random periods from the shortest one up
+    periodic_frames(clean_period, clean_period + RANDOM_SPREAD, RANDOM_FRAMES, late, offsets);
+    if (late) begin
+      fail($sformatf("a frame start held back with random periods of %0d to %0d cycles", clean_period,
+                     clean_period + RANDOM_SPREAD));
+    end
   endtask
 
   task automatic run_test();

@@ -843,7 +843,7 @@
    // Sectors enabled one frame apart
    // --------------------------------------------------------------------------
  
-@@ -3238,18 +4022,23 @@
+@@ -3295,18 +4079,23 @@
  
    task automatic run_test();
      case (test_name)
