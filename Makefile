@@ -424,7 +424,7 @@ CI_STEPS := corr_top-function corr_sector-function \
             corr_top_$(ECO)-function corr_sector_$(ECO)-function corr_top_$(ECO)-coverage \
             corr_top_$(ECO)-mutants corr_sector_$(ECO)-mutants \
             test-model test-latency sram-cases case-sram-men-resets-frozen test-eco-men-resets \
-            test-eco-tap case-eco-tap-frozen \
+            test-eco-tap case-eco-tap-frozen case-eco-tap-premend \
             corr_sector-early corr_sector-cts-report corr_sector-cts-early \
             corr_top-report corr_top-early-placed corr_top-check \
             corr_top-cts-report corr_top-cts-early \

@@ -320,6 +320,29 @@ case-eco-tap-frozen: $(ECO_TEST_BUILD)/frozen.f
 	grep -q 'frame_ready still high 24 clk_core edges after the falling tck edge in Update-DR' \
 	  $(ECO_TEST_BUILD)/frozen_tapstart.log
 
+# The two runs across rst_n must fail on ECO 1 without the repairs of the
+# MBIST controller, each with the fault it was written for
+ECO_PREMEND := $(ECO_TEST_BUILD)/premend
+
+$(ECO_PREMEND)/applied: $(ECO_SRC)/applied tests/cases/eco1_reset_mend_reverted.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(ECO_SRC)/rtl $(@D)/
+	patch -d $(@D) -p1 --no-backup-if-mismatch < tests/cases/eco1_reset_mend_reverted.patch
+	touch $@
+
+$(ECO_TEST_BUILD)/premend.f: $(ECO_PREMEND)/applied FORCE
+	$(call file_list,$(addprefix $(ECO_PREMEND)/,$(TOP_FILES)) $(SRAM_MODELS) $(CELL_MODELS) $(MODEL_FILES) $(ECO_BENCH_FILES))
+
+.PHONY: case-eco-tap-premend
+case-eco-tap-premend: $(ECO_TEST_BUILD)/premend.f
+	! $(call simulate,corr_tb,$<,$(RUN_tapresetread),$(ECO_TEST_BUILD)/premend_tapresetread.log)
+	grep -q 'MBIST_STAT 0x01000000 at the capture across rst_n, expected DONE with FAIL 0x000080' \
+	  $(ECO_TEST_BUILD)/premend_tapresetread.log
+	! $(call simulate,corr_tb,$<,$(RUN_tapresetstart),$(ECO_TEST_BUILD)/premend_tapresetstart.log)
+	grep -q 'MBIST_STAT 0x02000000 and 0x02000000 at the two reads after rst_n stopped a start held by a stopped tck' \
+	  $(ECO_TEST_BUILD)/premend_tapresetstart.log
+
 # The final-netlist runs read the patched testbench
 $(addprefix $(NETLIST_BUILD)/,gate_power.f gate_resets.f gate_resets_random.f case_gate_resets.f \
   gate_mbist.f case_gate_power.f case_gate_mbist.f): $(ECO_SRC)/applied

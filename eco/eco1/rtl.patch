@@ -66,29 +66,36 @@
    // ==========================================================================
 --- a/rtl/top/corr_mbist_ctrl.sv
 +++ b/rtl/top/corr_mbist_ctrl.sv
-@@ -57,7 +57,11 @@
+@@ -57,21 +57,21 @@
    // Start handshake
    // ==========================================================================
  
--  corr_sync u_req_sync (
-+  // Reset value 1 on both: a request level that the TAP still holds after
-+  // rst_n reads as acknowledged, because tck can stop before the TAP sees the
-+  // acknowledge. A start that was taken is then not taken again, and one
-+  // that rst_n met before it was taken is dropped.
-+  corr_sync #(.RESET_VALUE(1'b1)) u_req_sync (
++  // No reset on the synchronizer and the acknowledge. tck can stop before the
++  // TAP sees the acknowledge, so the request level can stay high through
++  // rst_n. Both follow it while rst_n is low, so a start that was taken is
++  // not taken again, and one that rst_n meets before it is taken is dropped.
+   corr_sync u_req_sync (
      .clk   (clk),
-     .rst_n (rst_n),
+-    .rst_n (rst_n),
++    .rst_n (1'b1),
      .d     (start_req),
-@@ -68,7 +72,7 @@
+     .q     (req_sync)
+   );
  
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
+   assign start = req_sync && !start_ack;
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
 -      start_ack <= 1'b0;
-+      start_ack <= 1'b1;
-     end else begin
-       start_ack <= req_sync;
-     end
-@@ -108,7 +112,6 @@
+-    end else begin
+-      start_ack <= req_sync;
+-    end
++  always_ff @(posedge clk) begin
++    start_ack <= req_sync;
+   end
+ 
+   // ==========================================================================
+@@ -108,7 +108,6 @@
        running     <= 1'b0;
        refused     <= 1'b0;
        done        <= 1'b0;
@@ -96,7 +103,7 @@
      end else begin
        echo_clear <= 1'b0;
        seq_reset  <= 1'b0;
-@@ -119,7 +122,6 @@
+@@ -119,7 +118,6 @@
              running     <= 1'b1;
              refused     <= 1'b0;
              done        <= 1'b0;
@@ -104,7 +111,7 @@
              quiet_count <= 6'd0;
              state       <= DRAIN;
            end else if (start) begin
-@@ -141,7 +143,6 @@
+@@ -141,7 +139,6 @@
  
          RUN: begin
            if (sector_done_q == 4'b1111 && echo_done_q == 4'b1111) begin
@@ -112,7 +119,7 @@
              sector_run <= 4'b0000;
              echo_run   <= 1'b0;
              state      <= RESET_START;
-@@ -169,4 +170,20 @@
+@@ -169,4 +166,20 @@
      end
    end
  
