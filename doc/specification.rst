@@ -24,8 +24,9 @@ commit, and reaches the layout as an ECO on the routed levels
 (Section 12.7). The delivered block is the frozen RTL with ECO 1, which
 holds each March engine's ``BIST_EN`` through a reset until the next clock
 edge (Section 11.2), takes the TAP's MBIST status word from one state of
-the run and sends an MBIST start from the falling edge of ``tck`` in
-Update-DR (interface specification, Sections 4.2 and 5).
+the run, sends an MBIST start from the falling edge of ``tck`` in
+Update-DR, and keeps the MBIST fail bits and the start handshake through
+``rst_n`` (interface specification, Sections 4.2, 4.3 and 5).
 
 1. Structure
 ============
@@ -604,13 +605,15 @@ is bounded by one ``clk_core`` period.
                                                                        held read data
    core alive                    ``clk_core``       ``clk_reg``        level, two-stage synchronizer, reset to 1
    MBIST start request           ``tck``            ``clk_core``       four-phase level from a falling-edge
-                                                                       register, two-stage synchronizer
+                                                                       register, two-stage synchronizer and
+                                                                       acknowledge without reset
    MBIST start acknowledge       ``clk_core``       ``tck``            four-phase level, two-stage synchronizer,
                                                                        reset to 1
    MBIST RUNNING, REFUSED, DONE  ``clk_core``       ``tck``            level, two-stage synchronizer
-   MBIST FAIL                    ``clk_core``       ``tck``            held word, taken at the first synchronized
-                                                                       edge of DONE, and at that edge also
-                                                                       straight into the captured word
+   MBIST FAIL                    ``clk_core``       ``tck``            word without reset, held in ``tck`` from
+                                                                       the first synchronized edge of DONE, and
+                                                                       at that edge also taken straight into the
+                                                                       captured word
    ``cor_pwr_ack``               asynchronous       ``clk_core``       level, two-stage synchronizer, reset to 1
    ============================= ================== ================== ===========================================
 
@@ -773,7 +776,9 @@ suffices.
                                      The synchronizer takes up to three ``clk_reg`` edges and the port
                                      one more, so eight cycles leave a margin of four. The 48
                                      ``clk_core`` cycles of the pulse cover the core's own two-edge
-                                     release many times over.
+                                     release many times over, and the three edges in which the MBIST
+                                     start synchronizer and acknowledge, which have no reset, take up
+                                     the TAP's request level.
    ``rst_reg_n``   4 ``clk_reg``     The ``clk_reg`` side is cleared at assertion and drops its request
                    cycles (160 ns)   level. In the 24 ``clk_core`` cycles of the pulse the core side,
                                      which this reset does not touch, sees the request fall within three
@@ -1068,7 +1073,11 @@ start request, so the request leaves without a further ``tck`` edge and
 still closing is kept in a second falling-edge register and sent once the
 synchronized acknowledge is low. The paths from the state register to
 both are half-cycle paths, like the one to the register that drives
-``tdo`` (Section 7.5). In ``clk_core`` the request passes the
+``tdo`` (Section 7.5). With ``tck`` stopped the TAP cannot lower the
+request, so the controller's synchronizer and acknowledge have no reset
+and follow the request level while ``rst_n`` is low. A held request that
+the core had taken is then not taken again after the reset, and one that
+the reset met before the core took it is dropped. In ``clk_core`` the request passes the
 controller's two-stage synchronizer, and the next edge sets RUNNING, which
 closes the sequencer's ``open`` term at once, so the registered
 ``frame_ready`` and ``ph<s>_ready`` fall at the edge after. The interface
@@ -1081,7 +1090,10 @@ synchronizers can resolve a ``tck`` edge apart, so RUNNING is held for
 one more ``tck`` edge and is masked while DONE is set. A capture at the
 end of a run therefore shows RUNNING or DONE, never both and never
 neither. The controller latches the FAIL bits before DONE rises and keeps
-them while DONE is set. At the first ``tck`` edge that sees the
+them until the next start. They have no reset, because DONE reaches the
+TAP up to two ``tck`` edges after ``rst_n`` has cleared it in the
+controller, and a capture that still shows DONE must carry the FAIL bits
+of the same run. At the first ``tck`` edge that sees the
 synchronized DONE they are loaded into a held word, and a capture at that
 same edge takes them straight from the controller, so the first capture
 that shows DONE carries the run's result. While the synchronized DONE is
@@ -1146,6 +1158,13 @@ and are not checked to the cycle.
    the end of a run
    MBIST start with ``tck`` stopped after Update-DR  bench run ``tapstart`` (ECO 1)           CI
    The three TAP runs failing on the frozen RTL      ``case-eco-tap-frozen``                  CI
+   MBIST_STAT captured while ``rst_n`` falls after   bench run ``tapresetread`` (ECO 1)       CI
+   a failing run, with ``tck`` stopped through the
+   run
+   MBIST start with ``tck`` stopped after Update-DR  bench run ``tapresetstart`` (ECO 1)      CI
+   and stopped by ``rst_n``, then MBIST_STAT read
+   The two runs across ``rst_n`` failing on ECO 1    ``case-eco-tap-premend``                 CI
+   without the controller's repairs
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
    Reference model                                   ``test-model``                           CI
    Coverage and mutants                              sign-off's coverage and mutants checks   CI
@@ -1303,9 +1322,11 @@ patched one and the routed netlist, whose nets are matched by structure.
 Ports, registers (by name), macros and cells that the RTL instantiates are
 the leaves, a gate is its cell family with its inputs, and buffers pass
 their input on. Each register and macro pin in or behind the changed
-modules (the March engines and the TAP) whose cone differs is proved to
-compute a new function before it is rewired, so logic that synthesis only
-rebuilt differently stays as routed. The new logic reuses every net that
+modules (the March engines, the TAP and the MBIST controller) whose cone
+differs is proved to compute a new function before it is rewired, so logic
+that synthesis only rebuilt differently stays as routed. A register of a
+changed module that both syntheses map alike counts as unchanged, so a
+cone that reads only such registers there is not compared. The new logic reuses every net that
 the routed netlist already has. A register that the patch adds is placed
 beside a kept register of its module, on that register's clock leaf or
 on a copy of the leaf's driver where the leaf is full, and a scan flop

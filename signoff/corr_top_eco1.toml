@@ -87,13 +87,16 @@ model = ["model/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "model/sram/corr_sram_
 
 # The TAP's MBIST runs of the patched bench: one DR scan after tck stood
 # still through the end of a run, a poll over every tck phase of the end,
-# and a start with tck stopped after Update-DR
+# a start with tck stopped after Update-DR, and a capture and a start each
+# met by rst_n
 [[extra_bench]]
 top      = "corr_tb"
 files    = ["model/corr_model.sv", "build/eco1/src/tb/corr_tb_pkg.sv", "build/eco1/src/tb/corr_tb.sv"]
 plusargs = ["+test=tappark +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7",
             "+test=tappoll +mbist_fail=000800 +sram_fault=u_sector2.u_accumulator.u_sram1:7",
-            "+test=tapstart"]
+            "+test=tapstart",
+            "+test=tapresetread +mbist_fail=000080 +sram_fault=u_sector1.u_accumulator.u_sram2:21",
+            "+test=tapresetstart"]
 
 # The sector partition after its ECO, placed four times, from its views
 [[macro]]
