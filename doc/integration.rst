@@ -227,7 +227,9 @@ Table 7).
                    (320 ns)                lowers ``cor_pwr_req``. While it is low the register port
                                            answers each request itself with read data 0, except that
                                            a read which the core had already made may return the
-                                           value it read.
+                                           value it read. An MBIST run stops, a start that the core
+                                           has not taken is dropped, and MBIST_STAT then reads 0.
+                                           ``clk_core`` must run while it is low.
    ``rst_reg_n``   4 ``clk_reg`` cycles    clears the register port, which takes a new request within 8
                    (160 ns)                ``clk_reg`` cycles of the release
    ``trst_n``      1 ``tck`` cycle         puts the TAP in Test-Logic-Reset with IDCODE selected. An

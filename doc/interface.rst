@@ -452,6 +452,7 @@ Reset           Minimum length   Effect of this reset alone
                                  MBIST run in progress stops. A start request that ``rst_n``
                                  meets before the core has taken it is dropped, also where
                                  ``tck`` stopped after Update-DR. MBIST_STAT then reads 0.
+                                 ``clk_core`` must run while ``rst_n`` is low.
 ``rst_reg_n``   4 ``clk_reg``    Clears the register port. ``reg_ack`` is 0 while it is low.
                 cycles (160 ns)  A request that the core had taken completes in the core, and
                                  its answer is discarded. After release the port takes a new
