@@ -69,7 +69,7 @@
      forever begin
        reg_read(ADDR_STATUS, status);
        if (!status[STATUS_MBIST] && status[STATUS_CLEAR_LSB +: 4] == 4'hF && status[STATUS_SECTORS_ON]) begin
-@@ -2985,6 +3002,773 @@
+@@ -2985,6 +3002,938 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -184,6 +184,27 @@
 +    tck = 1'b1;
 +    #(TCK_PERIOD_NS / 2.0);
 +    tck = 1'b0;
++  endtask
++
++  // From Run-Test/Idle with MBIST_START selected, Select-DR-Scan to
++  // Update-DR with a 1 shifted and tck driven here. The falling tck edge in
++  // Update-DR comes (step + 0.5) / START_PHASES of a clk_core period after
++  // a rising edge, and tck stays at 0 after it.
++  task automatic stopped_update(input int step);
++    tck_stop(1);
++    tck_cycle(1, 0);
++    tck_cycle(0, 0);
++    tck_cycle(0, 0);
++    tck_cycle(1, 1);
++    tms = 1'b1;
++    tdi = 1'b0;
++    #(TCK_PERIOD_NS / 2.0);
++    tck = 1'b1;
++    #(TCK_PERIOD_NS / 2.0);
++    @(posedge clk_core);
++    #(period_ns * (real'(step) + 0.5) / real'(START_PHASES));
++    tck = 1'b0;
++    tms = 1'b0;
 +  endtask
 +
 +  // A status word that the block may show: bits 31 to 27 zero, RUNNING
@@ -475,25 +496,10 @@
 +    model.enables_unsettled = 1;
 +    tap_instruction(IR_MBIST_START);
 +
-+    // Select-DR-Scan, Capture-DR, one bit in Shift-DR with TDI 1 and TMS 1,
-+    // Exit1-DR, Update-DR
-+    tck_stop(1);
-+    tck_cycle(1, 0);
-+    tck_cycle(0, 0);
-+    tck_cycle(0, 0);
-+    tck_cycle(1, 1);
-+    tms = 1'b1;
-+    tdi = 1'b0;
-+    #(TCK_PERIOD_NS / 2.0);
-+    tck = 1'b1;
-+    #(TCK_PERIOD_NS / 2.0);
-+    @(posedge clk_core);
-+    #(period_ns * (real'(step) + 0.5) / real'(START_PHASES));
-+    tck          = 1'b0;
++    stopped_update(step);
 +    update_time  = $realtime;
 +    update_rises = tck_rises;
 +    start_cycle  = cycle;
-+    tms          = 1'b0;
 +
 +    fork
 +      begin
@@ -766,21 +772,7 @@
 +    model.enables_unsettled = 1;
 +    tap_instruction(IR_MBIST_START);
 +
-+    // Select-DR-Scan to Update-DR with a 1 shifted, tck driven here
-+    tck_stop(1);
-+    tck_cycle(1, 0);
-+    tck_cycle(0, 0);
-+    tck_cycle(0, 0);
-+    tck_cycle(1, 1);
-+    tms = 1'b1;
-+    tdi = 1'b0;
-+    #(TCK_PERIOD_NS / 2.0);
-+    tck = 1'b1;
-+    #(TCK_PERIOD_NS / 2.0);
-+    @(posedge clk_core);
-+    #(period_ns * (real'(row % START_PHASES) + 0.5) / real'(START_PHASES));
-+    tck = 1'b0;
-+    tms = 1'b0;
++    stopped_update(row % START_PHASES);
 +
 +    // Run-Test/Idle cycles, the fall of frame_ready and the wait for rst_n
 +    fork
@@ -825,6 +817,169 @@
 +    end
 +  endtask
 +
++  // Starts that rst_n meets before the core takes them. Attempt a has a / 8
++  // Run-Test/Idle cycles after Update-DR, and rst_n falls past (a / 2) % 4
++  // rising clk_core edges after the falling tck edge in Update-DR,
++  // EARLY_EDGE_GAP ns after the last of them (or after the tck edge) where
++  // a is even and as far before the next where it is odd. The rst_n lengths
++  // in clk_reg cycles and the clk_core cycles from the release to the reads
++  // are taken in turn.
++  localparam int  EARLY_RESETS      = 16;
++  localparam real EARLY_EDGE_GAP    = 0.3;
++  localparam int  EARLY_LENGTHS [5] = '{8, 12, 9, 11, 10};
++  localparam int  EARLY_DELAYS  [4] = '{10, 200, 47, 133};
++
++  // clk_core cycles after the sectors are on again by which frame_ready
++  // must be high and over which it must stay so
++  localparam int  EARLY_QUIET       = 1000;
++
++  // One start with tck stopped after Update-DR that rst_n meets before the
++  // core takes it. Two reads of MBIST_STAT after the release and a third
++  // with the sectors on again must give 0, and frame_ready must stay high
++  // in between. The start after it must be taken and show RUNNING, and is
++  // then stopped by rst_n. Returns whether rst_n was reached.
++  task automatic early_reset_point(input int attempt, output bit reached);
++    int          idle_cycles  = attempt / 8;
++    int          edges        = (attempt / 2) % 4;
++    bit          late         = attempt % 2;
++    int          reset_cycles = EARLY_LENGTHS[attempt % $size(EARLY_LENGTHS)];
++    int          settle       = EARLY_DELAYS[attempt % $size(EARLY_DELAYS)];
++    int          step         = attempt % START_PHASES;
++    logic [31:0] status [3];
++    logic [31:0] running;
++    longint      capture_rise;
++    longint      update_cycle;
++    longint      release_cycle;
++    realtime     update_time;
++    realtime     reset_time;
++    realtime     next_edge;
++    logic        ready_at_reset;
++    int          passed;
++    int          quiet      = 0;
++    int          opened     = 0;
++    int          fall_edges = 0;
++    string       point;
++
++    reached = 0;
++    wait_until_frame_ready(4000);
++    wait_core(2);
++    if (frame_ready !== 1'b1 || model.stream.size() != 0) begin
++      fail("bench fault: ingress not open or records owed before the start");
++      return;
++    end
++    stop_accounting();
++    model.mbist_phase       = MBIST_MOVING;
++    model.enables_unsettled = 1;
++    tap_instruction(IR_MBIST_START);
++    stopped_update(step);
++    update_time  = $realtime;
++    update_cycle = cycle;
++    next_edge    = update_time + period_ns * (1.0 - (real'(step) + 0.5) / real'(START_PHASES));
++
++    // Run-Test/Idle cycles, and rst_n with tck stopped
++    fork
++      repeat (idle_cycles) begin
++        tck_cycle(0, 0);
++      end
++      begin
++        repeat (edges) begin
++          @(posedge clk_core);
++          next_edge = $realtime + period_ns;
++        end
++        if (late) begin
++          #(next_edge - EARLY_EDGE_GAP - $realtime);
++        end else begin
++          #(EARLY_EDGE_GAP);
++        end
++        reset_time     = $realtime;
++        passed         = int'(cycle - update_cycle);
++        ready_at_reset = frame_ready;
++        core_reset_pulse(reset_cycles);
++      end
++    join
++    reached       = 1;
++    release_cycle = cycle;
++    point         = $sformatf("%0d Run-Test/Idle cycles, rst_n past %0d clk_core edges after the falling tck edge in Update-DR, just %s",
++                              idle_cycles, edges, late ? "before the next" : (edges == 0) ? "after the tck edge" : "after the last");
++    if (passed != edges) begin
++      fail($sformatf("bench fault: rst_n fell past %0d clk_core edges after the falling tck edge in Update-DR, expected %0d",
++                     passed, edges));
++    end
++    if (ready_at_reset !== 1'b1) begin
++      fail($sformatf("frame_ready low before the fourth clk_core edge after the falling tck edge in Update-DR, when rst_n fell (%s)",
++                     point));
++    end
++
++    // Two reads once tck runs again
++    wait_core(settle);
++    tck_free = 1'b1;
++    tap_instruction(IR_MBIST_STAT);
++    stat_scan(32, 0, status[0], capture_rise);
++    stat_scan(32, 0, status[1], capture_rise);
++    if (status[0] !== 32'd0 || status[1] !== 32'd0) begin
++      fail($sformatf("MBIST_STAT 0x%08h and 0x%08h after rst_n met a start not yet taken, expected 0x00000000 with REFUSED, RUNNING and DONE clear (%s)",
++                     status[0], status[1], point));
++    end
++
++    // No run once the sectors are on again
++    power_up();
++    while (frame_ready !== 1'b1 && quiet < EARLY_QUIET) begin
++      @(negedge clk_core);
++      quiet++;
++    end
++    opened = quiet;
++    while (frame_ready === 1'b1 && quiet < EARLY_QUIET) begin
++      @(negedge clk_core);
++      quiet++;
++    end
++    if (frame_ready !== 1'b1) begin
++      fail($sformatf("frame_ready low at clk_core cycle %0d of %0d with the sectors on again after rst_n met a start not yet taken (%s)",
++                     quiet, EARLY_QUIET, point));
++    end
++    stat_scan(32, 0, status[2], capture_rise);
++    if (status[2] !== 32'd0) begin
++      fail($sformatf("MBIST_STAT 0x%08h with the sectors on again after rst_n met a start not yet taken, expected 0x00000000 (%s, %0d clk_core cycles after the release)",
++                     status[2], point, cycle - release_cycle));
++    end
++
++    // The next start is taken
++    stop_accounting();
++    model.mbist_phase       = MBIST_MOVING;
++    model.enables_unsettled = 1;
++    tap_instruction(IR_MBIST_START);
++    stopped_update((step + 3) % START_PHASES);
++    if (frame_ready !== 1'b1) begin
++      fail($sformatf("frame_ready low at the falling tck edge in Update-DR of the start after rst_n met one not yet taken (%s)",
++                     point));
++    end
++    while (frame_ready !== 1'b0 && fall_edges < START_WATCH_EDGES) begin
++      @(posedge clk_core);
++      fall_edges++;
++      #(0.1);
++    end
++    if (frame_ready !== 1'b0) begin
++      fail($sformatf("frame_ready still high %0d clk_core edges after the falling tck edge in Update-DR of the start after rst_n met one not yet taken (%s)",
++                     fall_edges, point));
++    end else if (fall_edges > START_FALL_EDGES) begin
++      fail($sformatf("frame_ready fell at clk_core edge %0d after the falling tck edge in Update-DR of the start after rst_n met one not yet taken, bound %0d (%s)",
++                     fall_edges, START_FALL_EDGES, point));
++    end else begin
++      model.mbist_phase = MBIST_ACTIVE;
++    end
++    tck_free = 1'b1;
++    tap_instruction(IR_MBIST_STAT);
++    stat_scan(32, 0, running, capture_rise);
++    if (running !== 32'h0400_0000) begin
++      fail($sformatf("MBIST_STAT 0x%08h during the start after rst_n met one not yet taken, expected RUNNING alone (%s)",
++                     running, point));
++    end
++    core_reset_pulse(RST_N_REG_CYCLES);
++
++    note($sformatf("MBIST_STAT 0x%08h, 0x%08h and 0x%08h after rst_n met a start not yet taken: %s, %0.2f ns after the tck edge for %0d clk_reg cycles, reads from %0d cycles after, frame_ready high from cycle %0d of %0d with the sectors on; next start: frame_ready fell at edge %0d, MBIST_STAT 0x%08h",
++                   status[0], status[1], status[2], point, reset_time - update_time, reset_cycles, settle, opened,
++                   EARLY_QUIET, fall_edges, running));
++  endtask
++
 +  task automatic test_tapresetstart();
 +    bit reached;
 +
@@ -837,13 +992,23 @@
 +      end
 +      settle_after_core_reset();
 +    end
++
++    // rst_n before the start is taken
++    for (int attempt = 0; attempt < EARLY_RESETS; attempt++) begin
++      power_up();
++      early_reset_point(attempt, reached);
++      if (!reached) begin
++        return;
++      end
++      settle_after_core_reset();
++    end
 +  endtask
 +
 +  // --------------------------------------------------------------------------
    // Sectors enabled one frame apart
    // --------------------------------------------------------------------------
  
-@@ -3295,18 +4079,23 @@
+@@ -3295,18 +4244,23 @@
  
    task automatic run_test();
      case (test_name)
