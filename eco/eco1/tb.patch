@@ -69,7 +69,7 @@
      forever begin
        reg_read(ADDR_STATUS, status);
        if (!status[STATUS_MBIST] && status[STATUS_CLEAR_LSB +: 4] == 4'hF && status[STATUS_SECTORS_ON]) begin
-@@ -2985,6 +3002,938 @@
+@@ -2985,6 +3002,946 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -613,9 +613,11 @@
 +  // MBIST_STAT and MBIST_START across rst_n
 +  // --------------------------------------------------------------------------
 +
-+  // rst_n falls at the first clk_core edge after the rising tck edge into
-+  // Select-DR-Scan, at most RESET_READ_REACH ns after it, and the capture
-+  // is the second rising tck edge after the fall
++  // rst_n falls RESET_READ_GAP ns after the first clk_core edge after the
++  // rising tck edge into Select-DR-Scan, at most RESET_READ_REACH ns after
++  // that tck edge, and the capture is the second rising tck edge after the
++  // fall
++  localparam real RESET_READ_GAP     = 0.3;
 +  localparam real RESET_READ_REACH   = 7.0;
 +  localparam int  RESET_READ_CAPTURE = 2;
 +
@@ -675,7 +677,13 @@
 +    // Select-DR-Scan, then rst_n with the scan going on
 +    tck_resume();
 +    select_time = $realtime;
++
++    // rst_n falls just after the clk_core edge rather than with it. In the
++    // edge's time step the core monitor could sample rst_n low before the
++    // reset has cleared the outputs, depending on the simulator's order of
++    // evaluation.
 +    @(posedge clk_core);
++    #(RESET_READ_GAP);
 +    reset_time  = $realtime;
 +    reset_rises = tck_rises;
 +    reset_cycle = cycle;
@@ -1008,7 +1016,7 @@
    // Sectors enabled one frame apart
    // --------------------------------------------------------------------------
  
-@@ -3295,18 +4244,23 @@
+@@ -3295,18 +4252,23 @@
  
    task automatic run_test();
      case (test_name)
