@@ -1162,7 +1162,8 @@ and are not checked to the cycle.
    a failing run, with ``tck`` stopped through the
    run
    MBIST start with ``tck`` stopped after Update-DR  bench run ``tapresetstart`` (ECO 1)      CI
-   and stopped by ``rst_n``, then MBIST_STAT read
+   and met by ``rst_n`` before and after the core
+   took it, then MBIST_STAT read
    The two runs across ``rst_n`` failing on ECO 1    ``case-eco-tap-premend``                 CI
    without the controller's repairs
    Photon to accumulator write within 7 cycles       ``test-latency``                         CI
