@@ -9,7 +9,7 @@ corr_sector,bench_flood_start_ns,332673
 corr_sector,bench_frame_period_at_frame_ready_cycles,2044
 corr_sector,bench_photons_per_kcycle,4000
 corr_sector,bench_photons_per_kcycle_whole,3625.4
-corr_sector,bench_shortest_frame_period_cycles,1254
+corr_sector,bench_shortest_frame_period_cycles,1279
 corr_sector,cell_area_um2,352914
 corr_sector,core_area_um2,1.17011e+06
 corr_sector,die_area_um2,1.17473e+06
@@ -32,7 +32,7 @@ corr_sector_eco1,bench_flood_start_ns,332673
 corr_sector_eco1,bench_frame_period_at_frame_ready_cycles,2044
 corr_sector_eco1,bench_photons_per_kcycle,4000
 corr_sector_eco1,bench_photons_per_kcycle_whole,3625.4
-corr_sector_eco1,bench_shortest_frame_period_cycles,1254
+corr_sector_eco1,bench_shortest_frame_period_cycles,1279
 corr_sector_eco1,cell_area_um2,354882
 corr_sector_eco1,core_area_um2,1.17011e+06
 corr_sector_eco1,die_area_um2,1.17473e+06
@@ -55,7 +55,7 @@ corr_top,bench_flood_start_ns,332673
 corr_top,bench_frame_period_at_frame_ready_cycles,2044
 corr_top,bench_photons_per_kcycle,4000
 corr_top,bench_photons_per_kcycle_whole,3625.4
-corr_top,bench_shortest_frame_period_cycles,1254
+corr_top,bench_shortest_frame_period_cycles,1279
 corr_top,cell_area_um2,460614
 corr_top,core_area_um2,6.40513e+06
 corr_top,die_area_um2,6.42725e+06
@@ -79,17 +79,17 @@ corr_top_eco1,bench_flood_start_ns,332673
 corr_top_eco1,bench_frame_period_at_frame_ready_cycles,2044
 corr_top_eco1,bench_photons_per_kcycle,4000
 corr_top_eco1,bench_photons_per_kcycle_whole,3625.4
-corr_top_eco1,bench_shortest_frame_period_cycles,1254
-corr_top_eco1,cell_area_um2,461781
+corr_top_eco1,bench_shortest_frame_period_cycles,1279
+corr_top_eco1,cell_area_um2,461908
 corr_top_eco1,core_area_um2,6.40513e+06
 corr_top_eco1,die_area_um2,6.42725e+06
-corr_top_eco1,excepted_endpoints,10816
+corr_top_eco1,excepted_endpoints,10762
 corr_top_eco1,exceptions,16
-corr_top_eco1,hold_slack_ns,0.048251
+corr_top_eco1,hold_slack_ns,0.047972
 corr_top_eco1,max_delays_ns,6.666
 corr_top_eco1,period_ns,6.666
-corr_top_eco1,power_mw,85.9399
-corr_top_eco1,setup_slack_ns,0.188726
-corr_top_eco1,synth_cells,16474
-corr_top_eco1,timed_endpoints,72589
-corr_top_eco1,wire_length_um,2.15024e+06
+corr_top_eco1,power_mw,85.9429
+corr_top_eco1,setup_slack_ns,0.184933
+corr_top_eco1,synth_cells,16841
+corr_top_eco1,timed_endpoints,72454
+corr_top_eco1,wire_length_um,2.15991e+06
