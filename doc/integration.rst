@@ -7,10 +7,11 @@ Dandenong-CORR is delivered to chip integration as one hard block,
 and the power grid. The behaviour behind the ports is given in the
 Dandenong-CORR interface specification and the physical plan in the
 Dandenong-CORR design specification. The block is delivered as ECO 1 on
-release 1.1, built in run r43 from a clean checkout of commit
-``f226b4d``: release 1.1's layout of both levels with one ECO, which holds
-the March engines' BIST_EN through a reset and repairs the TAP's MBIST
-status word and start request. Figures that name r43 come from that run,
+release 1.1, built in run r44 from a clean checkout of commit
+``143586c``: release 1.1's layout of both levels with one ECO, which holds
+the March engines' BIST_EN through a reset and repairs the MBIST status
+word and start request between the TAP and the controller. Figures that
+name r44 come from that run,
 and figures that name r38 come from release 1.1's run, whose layout the
 ECO keeps outside the cells it changes. The pins, outline, keep-out,
 supply taps, scan chain order and port budgets are those of release 1.0,
@@ -727,20 +728,20 @@ that bear on integration:
 ``make case-handoff`` runs the same checks on damaged copies of the views
 and passes only when each check fails on its fault.
 
-The chip-level run of run r43 gave the worst port slacks of Table 11.
+The chip-level run of run r44 gave the worst port slacks of Table 11.
 The ``mbist`` and ``sectors_off`` modes give the slacks of ``func``. Every
 port that a mode does not hold constant is timed, 305 in ``func``,
 ``mbist`` and ``sectors_off`` and 326 in the scan modes.
 
-.. table:: Table 11. Worst port slack of the top's models at chip level (ns, r43)
+.. table:: Table 11. Worst port slack of the top's models at chip level (ns, r44)
 
    ================ ============ ======== ======== ======== ==============
    Mode             Model        Corner   Setup    Hold     Untimed ports
    ================ ============ ======== ======== ======== ==============
-   ``func``         main         slow     +0.674   +0.403   0
+   ``func``         main         slow     +0.672   +0.405   0
    ``func``         main         typ      +1.590   +0.227   0
    ``func``         main         fast     +2.129   +0.037   0
-   ``scan_shift``   test         slow     +3.090   +0.403   0
+   ``scan_shift``   test         slow     +3.090   +0.405   0
    ``scan_shift``   test         typ      +3.351   +0.218   0
    ``scan_shift``   test         fast     +3.509   +0.037   0
    ``scan_capture`` test         slow     +3.090   +0.337   0
@@ -754,7 +755,7 @@ models' largest differences from the layout
 are given in Table 12, as model minus layout, on the held side
 (optimistic) and on the side that is not held (pessimistic).
 
-.. table:: Table 12. Largest differences of the models from the layout (ns, r43)
+.. table:: Table 12. Largest differences of the models from the layout (ns, r44)
 
    ================ ======== ============ ============ ==============
    Model            Corner   Optimistic   Pessimistic  Slews, trees
@@ -780,7 +781,7 @@ not analysed further. At the sector every value now lies within the
 tolerance (the largest pessimistic one is 0.0090 ns, on ``cfg_wdata``).
 In run r38 the minimum period of ``tck`` at the top was 0.17 to 0.24 ns
 longer in the models than the open timer's, and the other minimum periods
-agreed within 0.001 ns; run r43's were not compared. The open timer finds no pulse
+agreed within 0.001 ns; run r44's were not compared. The open timer finds no pulse
 width check, so the models' pulse widths are reported alone.
 
 The UPF check finds the one strategy's signal ``isolate`` on the gating
@@ -789,7 +790,7 @@ cell and all 388 loaded sector output bits clamped with ``test_mode`` at 0.
 14. Open items
 ==============
 
-These items are open with ECO 1 (run r43). The release note gives each
+These items are open with ECO 1 (run r44). The release note gives each
 with its cause.
 
 * Mutants: the top's survivors are 19, 99, 101, 103 and 106, and the

@@ -9,79 +9,88 @@ integration needs is in the Dandenong-CORR integration notes.
 ECO 1
 =====
 
-ECO 1 is the hand-off of commit ``f226b4d``, built in run r43 from a clean
+ECO 1 is the hand-off of commit ``143586c``, built in run r44 from a clean
 checkout with ``build/`` empty. It is release 1.1 with one ECO on both
 routed levels. The RTL stays that of the freeze, and the change stands as
-a patch in ``eco/eco1``:
+a patch in ``eco/eco1``. It replaces the ECO 1 hand-off of commit
+``f226b4d`` (run r43), whose sector it keeps unchanged.
 
 * Each March engine holds BIST_EN through a reset to the next clock
   edge, so that an MBIST run stopped by ``rst_n`` keeps the macros' MEN
   rule (datasheet, Operation Tables).
 * MBIST_STAT is captured from one state of the run. DONE and the run's
   FAIL bits are taken at the same ``tck`` edge, FAIL reads 0 while DONE
-  is 0, and RUNNING and DONE are never shown both set. The release before
-  could show DONE with the FAIL bits of the run before, a pass of a part
-  with a faulty SRAM, when the first DR scan after a pause of ``tck``
-  captured on the edge where DONE arrived.
+  is 0, and RUNNING and DONE are never shown both set. Release 1.1 could
+  show DONE with the FAIL bits of the run before, a pass of a part with a
+  faulty SRAM, when the first DR scan after a pause of ``tck`` captured on
+  the edge where DONE arrived.
+* The controller's FAIL bits have no reset and change only at a start and
+  at a run's end, so a capture that still shows DONE after ``rst_n``
+  carries that run's FAIL bits. The hand-off of ``f226b4d`` read DONE
+  with FAIL 0 there.
 * The MBIST_START update is taken on the falling edge of ``tck`` in
   Update-DR, as IEEE 1149.1 has it, and the run starts with ``tck``
-  stopped after it; the release before waited for two more rising edges.
+  stopped after it. Release 1.1 waited for two more rising edges.
+* The controller's start synchronizer and acknowledge have no reset and
+  follow the TAP's request level while ``rst_n`` is low. A start held by
+  a stopped ``tck`` is not taken again after the reset, and a start that
+  the reset meets before the core takes it is dropped. The hand-off of
+  ``f226b4d`` took the held start again and refused it. ``clk_core`` must
+  run while ``rst_n`` is low.
 
-The interface specification (Sections 4.2 and 5) gives the timing of
-both, and its other corrections describe the block as it was already
-built. The design specification (Section 12.7) describes the ECO stage.
+The interface specification (Sections 4.2, 4.3 and 5) gives the timing and
+the outcomes, and its other corrections describe the block as it was
+already built. The shortest frame period never held back is 1,279 cycles
+(interface specification, Section 3.6); release 1.1's documents gave
+1,254 from too few frames. The design specification (Section 12.7)
+describes the ECO stage.
 
 ECO run
 -------
 
-Run r43 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
-of ``f226b4d``, then the sign-off command with ``--release`` at both ECO
+Run r44 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of ``143586c``, then the sign-off command with ``--release`` at both ECO
 levels. ``make signoff`` rebuilt release 1.1's layouts, signed off the
 frozen levels, applied ECO 1, signed off both ECO levels and ran the
 project's own steps on the ECO netlists. Table 1 gives the result of each
 step.
 
-.. table:: Table 1. Steps of run r43
+.. table:: Table 1. Steps of run r44
 
    ================================ ================================================
    Step                             Result
    ================================ ================================================
-   ``make signoff``                 16 of 17 steps passed: SIGNOFF PASS at
+   ``make signoff``                 17 of 17 steps passed: SIGNOFF PASS at
                                     ``corr_sector`` (28 checks), ``corr_top`` (30),
                                     ``corr_sector_eco1`` (29) and ``corr_top_eco1``
                                     (31), the scan shift and four-state runs, the
-                                    power, resets and random-start resets runs,
-                                    the netlist cases, flat timing, the layout
-                                    figures, the hand-off read-back (212 of 212
-                                    items) and the hand-off cases; the
-                                    final-netlist MBIST run failed
+                                    final-netlist MBIST, power, resets and
+                                    random-start resets runs, the netlist cases,
+                                    flat timing, the layout figures, the hand-off
+                                    read-back (212 of 212 items) and the hand-off
+                                    cases
    ``corr_sector_eco1``             SIGNOFF PASS, 30 checks
    ``--release``
    ``corr_top_eco1`` ``--release``  SIGNOFF PASS, 32 checks
    ================================ ================================================
 
-The final-netlist MBIST run failed on the frozen testbench, whose trst_n
-race cut the start request at the edge where the frozen TAP raised it; the
-ECO's TAP raises it on the falling edge in Update-DR, so the core had
-taken the start, which the interface specification allows. The
-final-netlist runs now take the testbench patched with ECO 1 (commit
-``b2781d6``). On r43's netlists, whose checksums the rebuild in the
-working tree reproduced, the MBIST, power, resets and random-start resets
-runs and the netlist cases then pass. Both ECO levels are signed off at
-the release bars, and ``signoff/pending`` is empty.
+Both ECO levels are signed off at the release bars, the project's own
+checks pass on the same netlists, and ``signoff/pending`` is empty. The
+ECO netlist, DEF and GDS of the top equal those of the trials in the
+working tree (same checksums).
 
 Table 2 gives the targets that the ECO moved.
 
 .. table:: Table 2. Targets of ECO 1 against release 1.1
 
    ========================== ============================ ============================
-   Figure                     Release 1.1 (r38)            ECO 1 (r43)
+   Figure                     Release 1.1 (r38)            ECO 1 (r44)
    ========================== ============================ ============================
-   Top setup, hold (ns)       +0.207, +0.047               +0.189, +0.048
+   Top setup, hold (ns)       +0.207, +0.047               +0.185, +0.048
    Sector setup, hold (ns)    +0.958, +0.039               +0.439, +0.041
-   Cell area, top (um2)       460,614                      461,780
+   Cell area, top (um2)       460,614                      461,910
    Cell area, sector (um2)    352,914                      354,880
-   Whole block placed         62.9%                        63.0% (217 um2 left)
+   Whole block placed         62.9%                        63.0% (about 87 um2 left)
    Scan chains (flops)        752 to 792 (1.053)           752 to 795 (1.057)
    Top mutants, all and       96.7%, 80.0%                 96.7%, 80.0%
    control
@@ -106,11 +115,14 @@ sector's 93, 97 and 100, of the same kinds as release 1.1's.
   DONE rises, and the path is bounded by the 6.666 ns limit between
   clocks, so this crossing is held by its timing and by sign-off's
   qualified-crossing check, not by a synchronizer.
-* A core reset while ``tck`` stands still after an MBIST start leaves the
-  request high until ``tck`` runs again, so the core takes it after the
-  reset and refuses it, since the sectors are then off. This follows from
-  the RTL and is not tested.
-* The ECO rebuilt 200 cells in the sector and 140 in the top where the
+* The runs across ``rst_n`` give one SRAM a fault per run and never saw a
+  capture across the reset show DONE 0, which the specification also
+  allows. A reset within a cycle of the core's edge that takes a start can
+  stop the run or drop the start, and MBIST_STAT reads 0 either way, so
+  the run cannot tell the two apart.
+* The start synchronizer and acknowledge start unknown if ``clk_core`` is
+  stopped through a power-up reset, which no run covers.
+* The ECO rebuilt 200 cells in the sector and 160 in the top where the
   patched synthesis laid out a changed function differently, among them
   the code table's address and enable logic and the sector's
   ``ph_ready``. Equivalence to the patched RTL is proved, and the rebuilt
@@ -379,8 +391,8 @@ Table 4 gives each target of the specification with its measured figure.
    ========================== ============================ ==========================================
 
 The echo port offers 1,000.0 records a 1,000 cycles, and 500.7 while the
-next frame's dump follows the streamer, and frame starts 1,279 cycles
-apart are never held back (bench run echorate). The views of ``make
+next frame's dump follows the streamer (bench run echorate). The
+shortest frame period is corrected with ECO 1. The views of ``make
 handoff`` passed all 158 items of their read-back.
 
 3. Open items

@@ -1338,26 +1338,26 @@ setup margin for sign-off's extraction), routes the touched nets again
 and counts the scan chains anew. Sign-off's frozen check holds each
 level's ports, pin shapes, pin order and outline to the start.
 
-Table 17 gives the edits at each level, as the ECO of run r43 made them
+Table 17 gives the edits at each level, as the ECO of run r44 made them
 and sign-off's frozen check counted them (removed cells include the
 antenna diodes of swept nets, and rerouted nets those that the router
 moved beside the touched ones).
 
-.. table:: Table 17. ECO 1 at each level (run r43)
+.. table:: Table 17. ECO 1 at each level (run r44)
 
    ============================ ============ ============
    Figure                       Sector       Top
    ============================ ============ ============
    Registers added              5            5
-   Register and macro pins      38           33
+   Register and macro pins      38           60
    rewired
-   Cells of the edits           200          140
-   Cells added, repair          278          181
+   Cells of the edits           200          160
+   Cells added, repair          278          203
    included
    Cells removed                103          94
    Start cells moved            0            0
-   Nets routed again            838          503
-   Cell area added (um2)        1,969        1,167
+   Nets routed again            838          564
+   Cell area added (um2)        1,969        1,294
    Scan chain lengths           791 to 795   752 to 755
    ============================ ============ ============
 
