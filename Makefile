@@ -387,6 +387,12 @@ include tests/sram.mk
 include eco/eco.mk
 
 # ============================================================================
+# The kit's recommended TopMetal2 rule
+# ============================================================================
+
+include scripts/topmetal2.mk
+
+# ============================================================================
 # README picture
 # ============================================================================
 
@@ -417,9 +423,10 @@ congestion-pictures: $(TOP_DIR)/reports/6_groute_congestion.png $(SECTOR_DIR)/re
 
 # Function sign-off of both levels with coverage and mutants, the project's
 # own tests, the flow at full size as far as it goes, early sign-off on the
-# placed designs, the floorplan check, the routed levels' rules and the
-# equivalence of each level's last netlist to the RTL. Every step runs, and
-# the last line counts them.
+# placed designs, the floorplan check, the routed levels' rules, the
+# equivalence of each level's last netlist to the RTL, and the cases of the
+# kit's recommended TopMetal2 rule. Every step
+# runs, and the last line counts them.
 CI_STEPS := corr_top-function corr_sector-function \
             corr_top_$(ECO)-function corr_sector_$(ECO)-function corr_top_$(ECO)-coverage \
             corr_top_$(ECO)-mutants corr_sector_$(ECO)-mutants \
@@ -432,7 +439,8 @@ CI_STEPS := corr_top-function corr_sector-function \
             corr_sector-eco-routing corr_top-eco-routing \
             corr_sector_$(ECO)-coverage eq-corr_sector eq-corr_sector-broken eq-corr_top eq-corr_top-broken \
             eq-corr_sector_$(ECO) eq-corr_top_$(ECO) \
-            test-resets-random case-resets-start
+            test-resets-random case-resets-start \
+            case-topmetal2-rules
 
 .PHONY: corr_top-function corr_sector-function corr_top-coverage corr_sector-coverage \
         corr_top-mutants corr_sector-mutants
@@ -493,13 +501,15 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # sector first, then ECO 1 on both routed levels and the sign-off command on
 # each ECO level, then the project's own scripts on the ECO netlists, each
-# with its case that must fail, and the hand-off views read back. It runs
+# with its case that must fail, the hand-off views read back, and the kit's
+# recommended TopMetal2 rule on the top's GDS, with its cases. It runs
 # outside CI. Every step runs, and the last line counts them.
 SIGNOFF_STEPS := corr_sector-signoff corr_top-signoff corr_sector_$(ECO)-signoff corr_top_$(ECO)-signoff \
                  corr_top-route-report corr_top-eco-views \
                  test-scan-shift test-xprop test-gate-mbist test-gate-power \
                  test-gate-resets test-gate-resets-random netlist-cases \
-                 flat-timing layout-figures handoff-check case-handoff
+                 flat-timing layout-figures handoff-check case-handoff \
+                 case-topmetal2-frozen case-topmetal2-rules
 
 .PHONY: corr_sector-final corr_sector-signoff corr_top-final corr_top-signoff signoff
 corr_sector-final: corr_sector-route-report corr_sector-views corr_sector-gds
