@@ -25,8 +25,10 @@ case-topmetal2-rules: scripts/topmetal2_rules.py tests/cases/topmetal2_wide_spac
 	$(PYTHON_EXE) tests/cases/topmetal2_wide_space.py --out $(TM2_DIR)/case --topcell corr_top --map $(GDS_MAP)
 	$(TM2_CHECK) --gds $(TM2_DIR)/case/good.gds --topcell corr_top --level good | tee $(TM2_DIR)/case/good.txt
 	set -e; for case in wide_narrow wide_wide; do \
-	  ! $(TM2_CHECK) --gds $(TM2_DIR)/case/$${case}_bad.gds --topcell corr_top --level $$case \
-	    > $(TM2_DIR)/case/$$case.txt; \
+	  if $(TM2_CHECK) --gds $(TM2_DIR)/case/$${case}_bad.gds --topcell corr_top --level $$case \
+	    > $(TM2_DIR)/case/$$case.txt; then \
+	    cat $(TM2_DIR)/case/$$case.txt; echo "the check passed the bad layout $$case"; exit 1; \
+	  fi; \
 	  cat $(TM2_DIR)/case/$$case.txt; \
 	  grep -q "^FAIL  $$case:topmetal2/TM2.bR  1 marker in" $(TM2_DIR)/case/$$case.txt; \
 	  grep -q 'TM2.bR marker at (7.00, 50.00) um, space 2.00 um over 100.00 um' $(TM2_DIR)/case/$$case.txt; \
