@@ -424,8 +424,8 @@ congestion-pictures: $(TOP_DIR)/reports/6_groute_congestion.png $(SECTOR_DIR)/re
 # Function sign-off of both levels with coverage and mutants, the project's
 # own tests, the flow at full size as far as it goes, early sign-off on the
 # placed designs, the floorplan check, the routed levels' rules, the
-# equivalence of each level's last netlist to the RTL, and the cases of the
-# kit's recommended TopMetal2 rule. Every step
+# equivalence of each level's last netlist to the RTL, and the kit's
+# recommended TopMetal2 rule on the ECO top's GDS with its cases. Every step
 # runs, and the last line counts them.
 CI_STEPS := corr_top-function corr_sector-function \
             corr_top_$(ECO)-function corr_sector_$(ECO)-function corr_top_$(ECO)-coverage \
@@ -440,7 +440,7 @@ CI_STEPS := corr_top-function corr_sector-function \
             corr_sector_$(ECO)-coverage eq-corr_sector eq-corr_sector-broken eq-corr_top eq-corr_top-broken \
             eq-corr_sector_$(ECO) eq-corr_top_$(ECO) \
             test-resets-random case-resets-start \
-            case-topmetal2-rules
+            corr_top_$(ECO)-topmetal2 case-topmetal2-rules
 
 .PHONY: corr_top-function corr_sector-function corr_top-coverage corr_sector-coverage \
         corr_top-mutants corr_sector-mutants
@@ -509,7 +509,7 @@ SIGNOFF_STEPS := corr_sector-signoff corr_top-signoff corr_sector_$(ECO)-signoff
                  test-scan-shift test-xprop test-gate-mbist test-gate-power \
                  test-gate-resets test-gate-resets-random netlist-cases \
                  flat-timing layout-figures handoff-check case-handoff \
-                 case-topmetal2-frozen case-topmetal2-rules
+                 corr_top_$(ECO)-topmetal2 case-topmetal2-frozen case-topmetal2-rules
 
 .PHONY: corr_sector-final corr_sector-signoff corr_top-final corr_top-signoff signoff
 corr_sector-final: corr_sector-route-report corr_sector-views corr_sector-gds

@@ -130,13 +130,24 @@ $(ECO_TOP_DIR)/edits.tcl: $(ECO_TOP_DIR)/stamps/edits.sum
 .PHONY: corr_top-eco
 corr_top-eco: $(ECO_TOP_DIR)/8_eco.odb
 
-$(ECO_TOP_DIR)/stamps/8_eco.sum: $(ECO_TOP_DIR)/edits.tcl $(TOP_DIR)/7_route.odb flow/lib/eco.tcl \
+# The first ECO stage of the top keeps its TopMetal2 straps to the kit's
+# wide-line space (flow/corr_top/eco_grid.tcl); the functional ECO starts
+# from its database.
+$(ECO_TOP_DIR)/stamps/7_grid.sum: $(TOP_DIR)/7_route.odb flow/corr_top/eco_grid.tcl $(TOP_FLOW) FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(THREADS))
+
+$(ECO_TOP_DIR)/7_grid.odb: $(ECO_TOP_DIR)/stamps/7_grid.sum
+	@mkdir -p $(@D)/logs
+	LEVEL=corr_top RUN_DIR=$(@D) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) GRID_START=$(TOP_DIR)/7_route.odb \
+	  $(call layout,flow/corr_top/eco_grid.tcl,$(@D)/logs/7_grid.log)
+
+$(ECO_TOP_DIR)/stamps/8_eco.sum: $(ECO_TOP_DIR)/edits.tcl $(ECO_TOP_DIR)/7_grid.odb flow/lib/eco.tcl \
                                  flow/corr_top/eco.tcl tools/hooks/route.tcl $(TOP_FLOW) FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(THREADS))
 
 $(ECO_TOP_DIR)/8_eco.odb: $(ECO_TOP_DIR)/stamps/8_eco.sum
 	@mkdir -p $(@D)/logs
-	LEVEL=corr_top RUN_DIR=$(@D) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) ECO_START=$(TOP_DIR)/7_route.odb \
+	LEVEL=corr_top RUN_DIR=$(@D) TOP_SECTOR_VIEWS=$(TOP_SECTOR_VIEWS) ECO_START=$(ECO_TOP_DIR)/7_grid.odb \
 	  ECO_EDITS=$(@D)/edits.tcl ECO_CHAINS=$(TOP_DIR)/reports/scan_chains.tsv HOOK_ROUTE=tools/hooks/route.tcl \
 	  $(call layout,flow/corr_top/eco.tcl,$(@D)/logs/8_eco.log)
 

@@ -4,14 +4,20 @@
 
 # Sign-off's DRC leaves out the kit's recommended rules, and TM2.bR applies
 # to the top's TopMetal2 straps (scripts/topmetal2_rules.py). The sectors
-# draw no TopMetal2. The frozen level's layout breaks the rule between the
-# VDD and VSS straps of each of the five channels: its case must fail with
-# those five markers.
+# draw no TopMetal2. The delivered top, ECO 1, must keep the rule. The frozen
+# level's layout, which make rebuilds unchanged from the frozen flow, breaks
+# it between the VDD and VSS straps of each of the five channels: its case
+# must fail with those five markers.
 TM2_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 TM2_CHECK := $(PYTHON_EXE) scripts/topmetal2_rules.py --map $(GDS_MAP) --rules $(TM2_RULES)
 TM2_DIR   := $(BUILD)/topmetal2
 
-.PHONY: case-topmetal2-frozen case-topmetal2-rules
+.PHONY: corr_top_$(ECO)-topmetal2 case-topmetal2-frozen case-topmetal2-rules
+corr_top_$(ECO)-topmetal2: $(TOP_FINAL_GDS) scripts/topmetal2_rules.py
+	@mkdir -p $(TM2_DIR)
+	$(TM2_CHECK) --gds $(TOP_FINAL_GDS) --topcell corr_top --level corr_top_$(ECO) \
+	  | tee $(TM2_DIR)/corr_top_$(ECO).txt
+
 case-topmetal2-frozen: $(TOP_GDS) scripts/topmetal2_rules.py
 	@mkdir -p $(TM2_DIR)
 	! $(TM2_CHECK) --gds $(TOP_GDS) --topcell corr_top --level corr_top > $(TM2_DIR)/corr_top.txt
