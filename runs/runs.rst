@@ -116,6 +116,13 @@ r44    corr_sector sign-off, GDS  +0.958   0.000    +0.039    0        0       3
 r44    corr_top    sign-off, GDS  +0.207   0.000    +0.047    431      0       460,614         `r44 <r44_eco1_resets.rst>`_
 r44    corr_sector ECO release    +0.439   0.000    +0.041    --       0       354,880         `r44 <r44_eco1_resets.rst>`_
 r44    corr_top    ECO release    +0.185   0.000    +0.048    --       0       461,910         `r44 <r44_eco1_resets.rst>`_
+r45c   corr_top    ECO route      --       --       --        --       2       --              `r45 <r45_topmetal2.rst>`_
+r45d   corr_sector ECO sign-off   +0.439   0.000    +0.041    --       0       354,882         `r45 <r45_topmetal2.rst>`_
+r45d   corr_top    ECO sign-off   +0.185   0.000    +0.048    --       0       461,908         `r45 <r45_topmetal2.rst>`_
+r45    corr_sector sign-off, GDS  +0.958   0.000    +0.039    0        0       352,914         `r45 <r45_topmetal2.rst>`_
+r45    corr_top    sign-off, GDS  +0.207   0.000    +0.047    431      0       460,614         `r45 <r45_topmetal2.rst>`_
+r45    corr_sector ECO release    +0.439   0.000    +0.041    --       0       354,882         `r45 <r45_topmetal2.rst>`_
+r45    corr_top    ECO release    +0.185   0.000    +0.048    --       0       461,908         `r45 <r45_topmetal2.rst>`_
 ====== =========== ============== ======== ======== ========= ======== ======= =============== ===============================
 
 2. Sign-off record

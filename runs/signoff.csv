@@ -85,11 +85,11 @@ corr_top_eco1,core_area_um2,6.40513e+06
 corr_top_eco1,die_area_um2,6.42725e+06
 corr_top_eco1,excepted_endpoints,10762
 corr_top_eco1,exceptions,16
-corr_top_eco1,hold_slack_ns,0.047972
+corr_top_eco1,hold_slack_ns,0.047961
 corr_top_eco1,max_delays_ns,6.666
 corr_top_eco1,period_ns,6.666
-corr_top_eco1,power_mw,85.9429
-corr_top_eco1,setup_slack_ns,0.184933
+corr_top_eco1,power_mw,85.9428
+corr_top_eco1,setup_slack_ns,0.184969
 corr_top_eco1,synth_cells,16841
 corr_top_eco1,timed_endpoints,72454
 corr_top_eco1,wire_length_um,2.15991e+06
