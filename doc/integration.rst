@@ -7,11 +7,12 @@ Dandenong-CORR is delivered to chip integration as one hard block,
 and the power grid. The behaviour behind the ports is given in the
 Dandenong-CORR interface specification and the physical plan in the
 Dandenong-CORR design specification. The block is delivered as ECO 1 on
-release 1.1, built in run r44 from a clean checkout of commit
-``143586c``: release 1.1's layout of both levels with one ECO, which holds
-the March engines' BIST_EN through a reset and repairs the MBIST status
-word and start request between the TAP and the controller. Figures that
-name r44 come from that run,
+release 1.1, built in run r45 from a clean checkout of commit
+``555d2de``: release 1.1's layout of both levels with one ECO, which holds
+the March engines' BIST_EN through a reset, repairs the MBIST status word
+and start request between the TAP and the controller, and keeps the top's
+TopMetal2 straps to the kit's wide-line space. Figures that name r45 come
+from that run,
 and figures that name r38 come from release 1.1's run, whose layout the
 ECO keeps outside the cells it changes. The pins, outline, keep-out,
 supply taps, scan chain order and port budgets are those of release 1.0,
@@ -136,7 +137,10 @@ The supply enters only through TopMetal2 taps, five a rail, which are the
 block's supply pins. VDD enters on the north edge, and VDD_COR and VSS on
 the south edge west of the keep-out. Each tap is a 4 x 8 um rectangle at
 the die edge. Inside the block, TopMetal2 straps run north-south over the
-height of the die and carry each rail between the edges. Both domains run at
+height of the die and carry each rail between the edges. Straps of
+different nets keep at least 5 um of space where either is wider than 5 um
+over a run of more than 50 um, the kit's recommended rule TM2.bR; the
+layout of release 1.1 keeps 2 um in the five channels. Both domains run at
 1.2 V and the block contains no power switch.
 
 Table 2 gives the tap centres and the current that sign-off's static IR
@@ -145,7 +149,9 @@ The currents are estimates, because they rest on the typical corner
 (1.20 V, 25 C) and on switching activity from a simulation without cell
 delays, which leaves out glitch power. The current of each tap was summed from
 the branch currents of the analysis around its source point, and the five
-taps of each rail add up to the rail's total.
+taps of each rail add up to the rail's total. They come from run r32's
+layout; the split among the VDD taps with ECO 1's narrower VDD straps was
+not analysed.
 
 .. table:: Table 2. Supply taps and currents at full flood (r32, estimates)
 
@@ -728,12 +734,12 @@ that bear on integration:
 ``make case-handoff`` runs the same checks on damaged copies of the views
 and passes only when each check fails on its fault.
 
-The chip-level run of run r44 gave the worst port slacks of Table 11.
+The chip-level run of run r45 gave the worst port slacks of Table 11.
 The ``mbist`` and ``sectors_off`` modes give the slacks of ``func``. Every
 port that a mode does not hold constant is timed, 305 in ``func``,
 ``mbist`` and ``sectors_off`` and 326 in the scan modes.
 
-.. table:: Table 11. Worst port slack of the top's models at chip level (ns, r44)
+.. table:: Table 11. Worst port slack of the top's models at chip level (ns, r45)
 
    ================ ============ ======== ======== ======== ==============
    Mode             Model        Corner   Setup    Hold     Untimed ports
@@ -742,11 +748,11 @@ port that a mode does not hold constant is timed, 305 in ``func``,
    ``func``         main         typ      +1.590   +0.227   0
    ``func``         main         fast     +2.129   +0.037   0
    ``scan_shift``   test         slow     +3.090   +0.405   0
-   ``scan_shift``   test         typ      +3.351   +0.218   0
+   ``scan_shift``   test         typ      +3.351   +0.219   0
    ``scan_shift``   test         fast     +3.509   +0.037   0
-   ``scan_capture`` test         slow     +3.090   +0.337   0
+   ``scan_capture`` test         slow     +3.090   +0.335   0
    ``scan_capture`` test         typ      +3.351   +0.170   0
-   ``scan_capture`` test         fast     +3.509   +0.025   0
+   ``scan_capture`` test         fast     +3.509   +0.024   0
    ================ ============ ======== ======== ======== ==============
 
 Every port meets its budget in every mode and corner. The smallest hold
@@ -755,7 +761,7 @@ models' largest differences from the layout
 are given in Table 12, as model minus layout, on the held side
 (optimistic) and on the side that is not held (pessimistic).
 
-.. table:: Table 12. Largest differences of the models from the layout (ns, r44)
+.. table:: Table 12. Largest differences of the models from the layout (ns, r45)
 
    ================ ======== ============ ============ ==============
    Model            Corner   Optimistic   Pessimistic  Slews, trees
@@ -781,7 +787,7 @@ not analysed further. At the sector every value now lies within the
 tolerance (the largest pessimistic one is 0.0090 ns, on ``cfg_wdata``).
 In run r38 the minimum period of ``tck`` at the top was 0.17 to 0.24 ns
 longer in the models than the open timer's, and the other minimum periods
-agreed within 0.001 ns; run r44's were not compared. The open timer finds no pulse
+agreed within 0.001 ns; run r45's were not compared. The open timer finds no pulse
 width check, so the models' pulse widths are reported alone.
 
 The UPF check finds the one strategy's signal ``isolate`` on the gating
@@ -790,7 +796,7 @@ cell and all 388 loaded sector output bits clamped with ``test_mode`` at 0.
 14. Open items
 ==============
 
-These items are open with ECO 1 (run r44). The release note gives each
+These items are open with ECO 1 (run r45). The release note gives each
 with its cause.
 
 * Mutants: the top's survivors are 19, 99, 101, 103 and 106, and the
@@ -818,3 +824,11 @@ with its cause.
 * The top's global route keeps an overflow of 431 (against 1,075 in
   release 1.0), and detailed routing leaves no marker. The router counts
   17.4 Metal4 tracks a gcell where the layer's grid has 15.0.
+* Known issue ``corr_top:drc:rule/TM2.bR``: the layout of release 1.1, and
+  the ECO 1 hand-offs of ``f226b4d`` and ``143586c``, keep 2.00 um between
+  the VDD and VSS straps on TopMetal2 in each of the five channels over
+  the die height, 5 markers of the kit's recommended rule TM2.bR. The
+  delivered block keeps the rule (0 markers, r45).
+* The top's TopMetal2 rule is measured by the project's own check, since
+  sign-off's DRC does not run the kit's recommended rules and the kit's
+  deck misses pairs of lines that are both wider than 5 um.

@@ -9,12 +9,22 @@ integration needs is in the Dandenong-CORR integration notes.
 ECO 1
 =====
 
-ECO 1 is the hand-off of commit ``143586c``, built in run r44 from a clean
+ECO 1 is the hand-off of commit ``555d2de``, built in run r45 from a clean
 checkout with ``build/`` empty. It is release 1.1 with one ECO on both
 routed levels. The RTL stays that of the freeze, and the change stands as
 a patch in ``eco/eco1``. It replaces the ECO 1 hand-off of commit
-``f226b4d`` (run r43), whose sector it keeps unchanged.
+``143586c`` (run r44), whose sector it keeps unchanged. The top's ECO
+netlist is that of the ECO without the new stage (same checksum), and its
+DEF differs only in VDD's TopMetal2 straps, pin patches and vias.
 
+* The top's VDD straps on TopMetal2 keep 5 um from the VSS straps beside
+  them in all five channels, the kit's recommended rule TM2.bR for lines
+  wider than 5 um over runs of more than 50 um. Release 1.1 and the
+  hand-offs of ``f226b4d`` and ``143586c`` keep 2 um there, five TM2.bR
+  markers over the die height, which sign-off's DRC does not run. The
+  channels' VDD straps are 3.0 um narrower (11.24 um between sectors,
+  3.58 um in the west margin and beside the keep-out), and the supply pins
+  are unchanged.
 * Each March engine holds BIST_EN through a reset to the next clock
   edge, so that an MBIST run stopped by ``rst_n`` keeps the macros' MEN
   rule (datasheet, Operation Tables).
@@ -43,24 +53,24 @@ the outcomes, and its other corrections describe the block as it was
 already built. The shortest frame period never held back is 1,279 cycles
 (interface specification, Section 3.6); release 1.1's documents gave
 1,254 from too few frames. The design specification (Section 12.7)
-describes the ECO stage.
+describes the ECO stages.
 
 ECO run
 -------
 
-Run r44 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
-of ``143586c``, then the sign-off command with ``--release`` at both ECO
+Run r45 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of ``555d2de``, then the sign-off command with ``--release`` at both ECO
 levels. ``make signoff`` rebuilt release 1.1's layouts, signed off the
 frozen levels, applied ECO 1, signed off both ECO levels and ran the
-project's own steps on the ECO netlists. Table 1 gives the result of each
-step.
+project's own steps on the ECO netlists and the ECO top's GDS. Table 1
+gives the result of each step.
 
-.. table:: Table 1. Steps of run r44
+.. table:: Table 1. Steps of run r45
 
    ================================ ================================================
    Step                             Result
    ================================ ================================================
-   ``make signoff``                 17 of 17 steps passed: SIGNOFF PASS at
+   ``make signoff``                 20 of 20 steps passed: SIGNOFF PASS at
                                     ``corr_sector`` (28 checks), ``corr_top`` (30),
                                     ``corr_sector_eco1`` (29) and ``corr_top_eco1``
                                     (31), the scan shift and four-state runs, the
@@ -68,7 +78,9 @@ step.
                                     random-start resets runs, the netlist cases,
                                     flat timing, the layout figures, the hand-off
                                     read-back (212 of 212 items) and the hand-off
-                                    cases
+                                    cases, the TopMetal2 check on the ECO top (0
+                                    markers) and its cases, the frozen top's with
+                                    its 5 markers
    ``corr_sector_eco1``             SIGNOFF PASS, 30 checks
    ``--release``
    ``corr_top_eco1`` ``--release``  SIGNOFF PASS, 32 checks
@@ -76,7 +88,7 @@ step.
 
 Both ECO levels are signed off at the release bars, the project's own
 checks pass on the same netlists, and ``signoff/pending`` is empty. The
-ECO netlist, DEF and GDS of the top equal those of the trials in the
+ECO netlist, DEF and GDS of the top equal those of the trial in the
 working tree (same checksums).
 
 Table 2 gives the targets that the ECO moved.
@@ -84,7 +96,7 @@ Table 2 gives the targets that the ECO moved.
 .. table:: Table 2. Targets of ECO 1 against release 1.1
 
    ========================== ============================ ============================
-   Figure                     Release 1.1 (r38)            ECO 1 (r44)
+   Figure                     Release 1.1 (r38)            ECO 1 (r45)
    ========================== ============================ ============================
    Top setup, hold (ns)       +0.207, +0.047               +0.185, +0.048
    Sector setup, hold (ns)    +0.958, +0.039               +0.439, +0.041
@@ -95,16 +107,32 @@ Table 2 gives the targets that the ECO moved.
    Top mutants, all and       96.7%, 80.0%                 96.7%, 80.0%
    control
    Power, workload (mW)       85.78                        85.94
+   Top IR drop, VDD           0.416%                       0.523%
+   TM2.bR markers, top        5                            0
    ========================== ============================ ============================
 
 Open items
 ----------
 
 These items are open with ECO 1. The items of release 1.1 stand, except
-the MEN rule under ``rst_n``, which ECO 1 closes. The mutants drawn from
-the patched RTL leave the top's survivors 19, 99, 101, 103 and 106 and the
-sector's 93, 97 and 100, of the same kinds as release 1.1's.
+the MEN rule under ``rst_n`` and the TopMetal2 space, which ECO 1 closes.
+The mutants drawn from the patched RTL leave the top's survivors 19, 99,
+101, 103 and 106 and the sector's 93, 97 and 100, of the same kinds as
+release 1.1's.
 
+* Known issue ``corr_top:drc:rule/TM2.bR``: the frozen level keeps release
+  1.1's grid, 2.00 um between the VDD and VSS straps on TopMetal2 over the
+  die height in each of the five channels, 5 markers at (10.58, 1098.09),
+  (648.96, 1098.09), (1289.76, 1098.09), (1930.56, 1098.09) and
+  (2563.70, 1098.09) um. The frozen flow stays as it is, so that ``make``
+  rebuilds release 1.1's database; ECO 1's first top stage repairs it.
+* The TopMetal2 rule is the project's own measure: sign-off's DRC leaves
+  the kit's recommended rules out, and the kit's deck, asked for them,
+  finds no marker between two lines that are both wider than 5 um. The
+  check leaves out the rule's exception inside inductor regions, which
+  the design does not draw.
+* The narrower VDD straps raise the top's VDD drop from 0.418% (r44) to
+  0.523% of its 0.8% share.
 * The TAP's runs cannot show a synchronizer's first stage resolving late,
   which neither simulator models. The held RUNNING and the fifth edge of
   the start bound rest on reading the RTL. The poll run covers every
@@ -262,6 +290,13 @@ Open items
 ----------
 
 These items are open at release 1.1, each with its figure and cause.
+
+* Known issue ``corr_top:drc:rule/TM2.bR``, found after the release: the
+  top's VDD and VSS straps on TopMetal2 lie 2.00 um apart over the die
+  height in each of the five channels, where the kit's recommended rule
+  TM2.bR asks for 5.0 um beside lines wider than 5 um, 5 markers.
+  Sign-off's DRC does not run the recommended rules. ECO 1 repairs it
+  from commit ``555d2de`` on.
 
 * ``rst_n`` stops an MBIST run at once, so every macro's BIST_EN falls
   within one cycle of an access, against the rule of the macros'

@@ -1184,6 +1184,11 @@ and are not checked to the cycle.
    Each final-netlist check failing on a bad input   ``netlist-cases``                        make signoff
    Timing across the partition edges                 ``flat-timing``                          make signoff
    Hand-off views read back and held to the layout   ``handoff-check``, ``case-handoff``      make signoff
+   The kit's recommended TopMetal2 space (TM2.bR)    ``corr_top_eco1-topmetal2``,             CI and make
+   on the ECO top's GDS, and the check failing on    ``case-topmetal2-rules``                 signoff
+   bad layouts
+   The same check failing on the frozen top with     ``case-topmetal2-frozen``                make signoff
+   its five markers
    ================================================= ======================================== ============
 
 12. Floorplan
@@ -1338,12 +1343,33 @@ setup margin for sign-off's extraction), routes the touched nets again
 and counts the scan chains anew. Sign-off's frozen check holds each
 level's ports, pin shapes, pin order and outline to the start.
 
-Table 17 gives the edits at each level, as the ECO of run r44 made them
+On the top the ECO begins with a stage of its own on the routed database,
+before the edits, which keeps the TopMetal2 straps to the kit's
+recommended rule TM2.bR (layout rules, Section 5.25): beside a TopMetal2
+line wider than 5 um, over a parallel run of more than 50 um, the space is
+at least 5 um. The frozen grid keeps only the main rule's 2 um between the
+VDD and VSS straps of each of the five channels, over the whole die
+height. The stage narrows each channel's VDD strap on its east side to
+5 um from the VSS strap, from 14.24 to 11.24 um in the three channels
+between sectors and from 6.58 to 3.58 um in the west margin and beside
+the keep-out. It makes the 12 VDD via arrays between TopMetal1 and
+TopMetal2 that reached into the strip again with the columns of cuts that
+fit, and gives the two VDD supply pins that the narrowed straps leave
+partly bare a TopMetal2 patch of their own shape. TopMetal2 carries no
+signal, so no signal wire changes, and the pins keep their shapes.
+Sign-off's DRC runs the kit's main and extra rules but not the
+recommended ones, and the kit's deck, asked for TM2.bR, finds no marker
+between two lines that are both wider than 5 um. The project's TopMetal2
+check therefore measures the rule on the top's GDS itself: it finds the
+five pairs in the frozen top and none in the ECO top.
+
+Table 17 gives the edits at each level, as the ECO of run r45 made them
 and sign-off's frozen check counted them (removed cells include the
 antenna diodes of swept nets, and rerouted nets those that the router
-moved beside the touched ones).
+moved beside the touched ones, and at the top VDD, whose straps the first
+stage changed).
 
-.. table:: Table 17. ECO 1 at each level (run r44)
+.. table:: Table 17. ECO 1 at each level (run r45)
 
    ============================ ============ ============
    Figure                       Sector       Top
@@ -1356,7 +1382,7 @@ moved beside the touched ones).
    included
    Cells removed                103          94
    Start cells moved            0            0
-   Nets routed again            838          564
+   Nets routed again            838          565
    Cell area added (um2)        1,969        1,294
    Scan chain lengths           791 to 795   752 to 755
    ============================ ============ ============
@@ -1380,6 +1406,11 @@ along the edges to join the taps. Both run against their layers' preferred
 directions, which the grid generator does not do, so the grid script draws
 them as special wires with their own via arrays. The fuse-bank corner
 forces the VDD_COR straps of sector 3 to route around the keep-out.
+Straps of different nets on TopMetal2 keep 5 um of space where either is
+wider than 5 um over a run of more than 50 um, the kit's recommended rule
+TM2.bR. The frozen grid keeps 2 um between each channel's VDD and VSS
+straps, and ECO 1 narrows the channels' VDD straps to the 5 um (Section
+12.7).
 
 With TopMetal2 left east-west, only the channel straps would carry current
 north. A hand estimate (about 0.2 A on VDD_COR over five TopMetal1 paths of
@@ -1397,25 +1428,25 @@ power, and the drop scales with the current, so the limit there is 2% /
 into 0.8% in each partition and 0.8% in the top. The top's sign-off takes
 the real taps as its sources.
 
-Table 17 gives the drops that sign-off measured on the die of Section 12.1
-(run r31).
+Table 18 gives the drops that sign-off measured at both ECO levels on the
+die of Section 12.1 (run r45), with ECO 1's narrower VDD straps.
 
-.. table:: Table 17. Static IR drop at the workload's power
+.. table:: Table 18. Static IR drop at the workload's power (run r45)
 
    ======= ========== ============= =========== ================
    Net     Top (%)    Sector (%)    Sum (%)     Sum x 1.25 (%)
    ======= ========== ============= =========== ================
-   VDD     0.535      --            0.535       0.669
-   VDD_COR 0.230      0.039         0.269       0.336
-   VSS     0.570      0.039         0.609       0.761
+   VDD     0.523      --            0.523       0.654
+   VDD_COR 0.230      0.037         0.267       0.333
+   VSS     0.545      0.038         0.583       0.728
    ======= ========== ============= =========== ================
 
 14. Targets
 ===========
 
-Table 18 lists the targets and how each is measured.
+Table 19 lists the targets and how each is measured.
 
-.. table:: Table 18. Targets
+.. table:: Table 19. Targets
 
    ============================ ================================ =========================================
    Target                       Limit                            Measured by
